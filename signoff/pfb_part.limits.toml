@@ -1,0 +1,29 @@
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 34000
+
+[limits]
+ir_drop_pct = 1.5
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+# CLOCKS
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 7.14
+uncertainty_ns = [0.05, 0.2]
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 0.2]
+
+[[timing.clock]]
+name = ["ring_clk"]
+modes = ["func", "shift"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 0.2]
