@@ -287,7 +287,8 @@ sample. The FFT input is
 where >> is an arithmetic shift and sat_W clamps to -2^(W-1) .. 2^(W-1)-1. In
 other words the fold u[q] = sum h[q+64t] x(e-255+q+64t) enters the FFT rotated
 right by r places: v[p] = u[(p - r) mod 64]. With ``lane_mute`` set in a
-partition's ring segment, that partition's v[p] is 0.
+partition's ring segment, that partition's v[p] is 0. The filter still runs,
+and a clamp in it still sets ``filter_sat``.
 
 FFT
 ~~~
@@ -306,8 +307,9 @@ blocks of length L = 64 / 4^k of the working array a (initially a = v):
    is multiplied by the twiddle of exponent m * rev2(g) in W_L, where rev2
    swaps the two bits of g (0, 2, 1, 3).
 
-R(z) is the rounded half, applied to I and Q alike: (z + 1) >> 1, from an exact
-sum of W+1 bits. It cannot overflow.
+R(z) is the rounded half, applied to I and Q alike: sat_W((z + 1) >> 1), from
+an exact sum of W+1 bits. Only z = 2^W - 1 clamps (to 2^(W-1) - 1), and that
+clamp sets ``fft_sat`` like a twiddle clamp.
 
 The twiddle of exponent x in W_L is cr + j ci with cr = round(1024 cos(2 pi x / L))
 and ci = round(-1024 sin(2 pi x / L)), rounded half away from zero (12-bit
