@@ -1,0 +1,155 @@
+Design review
+=============
+
+The plan was reviewed before design work in three independent passes against
+the requirements alone. One pass worked through ordinary operation, one through
+limits, errors and mode changes, and one recomputed the budgets. Each pass
+reported only faults that it could show with a failing case. The plan was then
+fixed (R1 to R7). A second reading of the fixed plan found three more cases
+(S1 to S3), and the plan was fixed again.
+
+The passes also recomputed the bank mapping, the circular shift, the overwrite
+distance of a window, the position of a block's last sample, the 50-cycle
+reorder start and the SRAM clock-to-DOUT figures, and found them right. The
+plan gives those derivations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 8 26 20 6
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - R1. Coefficient path one cycle over its bound
+     - With a register on both sides of every boundary, the coefficient needs
+       address, SRAM, capture, top port register, partition input register and
+       operand register. That is 5 cycles against the bound of 4, and one
+       cycle behind the history data.
+     - high
+     - The rotation sits between the capture register and a top port register
+       beside each partition, and the partition's ``coef_data`` input register
+       is the multipliers' operand register. The path is 4 cycles, from cycle
+       2 to cycle 6.
+     - RTL assertions of the 4-cycle depth from the address register to the
+       operand register, the bit-exact runs (``+test=workload``,
+       ``+test=pattern``), and placed top timing of the
+       capture-to-port-register wire at the first top placement.
+     - open
+   * - R2. One-sided resets break the ring-to-core handshake
+     - ``rst_n`` alone after an odd number of updates replays the last
+       command, and after an even number restores nothing. Two updates during
+       ``rst_n`` cancel and lose a coefficient write without an error. Ring
+       nodes that leave ring reset on different edges shift every field.
+     - high
+     - The core reset returns both ends of each handshake to idle and the
+       core's control copies to their defaults. Updates during the core reset
+       are refused and set ``update_refused``. The held data register has no
+       reset. All nodes leave ring reset on one edge, and the interface
+       specification gives the minimum wait before the first ring access. The
+       ring reset's part was changed again by S2.
+     - ``+test=reset_core`` (``rst_n`` alone after odd and even update counts,
+       updates during ``rst_n`` refused), ``+test=reset_ring`` (``ring_rst_n``
+       in each cycle of a handshake), both with a ring access at exactly the
+       specified minimum wait.
+     - open
+   * - R3. First sample after an idle lost
+     - ``ctl_run`` taken from the input register opens the partition's gate one
+       cycle after sample 0 reaches the partition input register. Sample 0 is
+       lost, its row keeps a sample from 1,024 earlier, and five blocks go out
+       with one stale sample. If that sample ends a block, the sweep start is
+       lost too.
+     - high
+     - ``ctl_run`` is raised from the ``in_valid`` pin, the partition's
+       ``ctl_run`` register is ungated, and the first gated edge captures
+       sample 0. The ``in_valid`` register is never gated.
+     - ``+test=idle``, bit-exact, including a resume whose first sample ends a
+       block.
+     - open
+   * - R4. BIST with stopped partition clocks, and march data in the history
+     - BIST is accepted only when idle, when every partition gate is closed,
+       so 16 of the 19 SRAMs report good untested. Once BIST reaches the
+       banks, the next five blocks go out with march data in their windows.
+       Samples during the march collide with BIST accesses, and the gated ring
+       core side stops refreshing status.
+     - high
+     - ``ctl_run`` is high while streaming or while BIST is busy. The core side
+       of ``part_ring`` is ungated. BIST start and coefficient writes are
+       accepted only with the datapath empty. Samples during BIST are
+       discarded with a sticky bit, and output is suppressed after BIST as
+       after reset.
+     - ``+test=bist`` (faults injected in a partition bank and in a top SRAM,
+       BIST after an idle, streaming after BIST with the suppressed blocks,
+       ``in_valid`` during BIST).
+     - open
+   * - R5. A stall over 19 cycles breaks the latency bound for good
+     - The output link is busy in every cycle while streaming. A 20-cycle
+       ``out_ready`` low makes every later block leave at cycle 225, and the
+       lag never shrinks.
+     - medium
+     - The reorder read keeps a fixed schedule, 50 cycles after each block's
+       first write. A block whose start comes while the previous one is still
+       being sent is dropped whole and counted. Delivered blocks are complete
+       and keep the fixed latency.
+     - ``+test=backpressure`` (short and long stalls, whole-block drops, fixed
+       latency of delivered blocks, drop count).
+     - open
+   * - R6. Partition outline below 52% utilization
+     - (300,000 + 230,082) / (2,290 x 450) = 51.4%, and the cell area was
+       undercounted, since about 2,900 scan flops give 330,000 to 340,000 um².
+     - medium
+     - First cut 2,340 x 460 um. The width is derived again from the first
+       synthesis as W = (cell area + 230,082) / (0.52 x height).
+     - The project's floorplan check on the placed and routed partition.
+     - open
+   * - R7. Output delay against insertion delay
+     - Counted from the ``clk`` port, the 3.6 ns output delay leaves at most
+       2.7 ns for insertion, against an aim of 3.5 to 4.5 ns. The aim's 1.0 ns
+       window was also wider than the 0.7 ns skew limit.
+     - none (reported high)
+     - No fault under the stated budgets. Port budgets count from the mean
+       clock arrival at the registers, as for a neighbour on the same
+       balanced chip tree, so insertion cancels. The plan now says so and aims
+       the tree at about 3 ns with every sink inside the 0.7 ns window.
+     - ``signoff`` timing (sdc, slack, clocks) on both levels, and the
+       project's insertion and skew script.
+     - open
+   * - S1. A long stall lets a new block overwrite the slot being sent
+     - With four slots used in turn, block N is first written at cycle 0 and
+       read from 50. ``out_ready`` goes low after about 10 words and stays low
+       until 310. Block N+4 starts writing into N's slot at 256 and replaces
+       about 54 of its 64 words before ``out_ready`` returns.
+     - medium
+     - A new block is written into the lowest-numbered free slot, never the one
+       being sent. A dropped block frees its slot at its scheduled start, so
+       four slots suffice.
+     - ``+test=backpressure`` with a stall of more than 300 cycles.
+     - open
+   * - S2. A ring reset during an update loses it or loads a mixed value
+     - ``requant_shift`` goes from 3 to 4 while the core's load strobe is high
+       as ``ring_rst_n`` falls. The update is lost, or 011 to 100 loads as 111
+       or 000, and the ring reset leaves the wrong value in place.
+     - high
+     - The ring reset stays off the control and status handshakes. Their
+       toggles, held data and core end keep their state, so a started update
+       completes. Only the core reset clears both ends of each handshake. A
+       pending stage on the ring side, cleared by either reset, sits between
+       the held data and the request toggle, so an update within one
+       ``ring_clk`` cycle of a reset's start is taken whole or refused whole.
+     - ``+test=reset_ring`` (``ring_rst_n`` in each cycle of a handshake).
+     - open
+   * - S3. Stale status hides a failed BIST
+     - While status came back by the same handshake as the control, the
+       snapshot that ``ring_update`` loaded dated from the previous update. A
+       BIST run that failed in between read as clean.
+     - medium
+     - The status handshake runs all the time, and a snapshot is never older
+       than 8 ``ring_clk`` cycles at an update's edge. ``bist_done`` and
+       ``bist_fail`` are cleared when a BIST start is accepted.
+     - ``+test=ring`` (status age), ``+test=bist`` (a second run after a
+       passing one, with a fault).
+     - open
+
+A row stays open until the run that covers it has passed on the design.

@@ -1,0 +1,525 @@
+Design plan
+===========
+
+Ladispolite-PFB is a coarse channelizer for the front-end chip of a radio
+telescope station. It takes four complex inputs of 8-bit I/Q, each at
+118.125 MS/s (27 samples in every 32 cycles of the 140 MHz core clock), and
+splits each into 64 channels with a polyphase filter bank of 4 taps per
+branch. The bank advances by 54 samples per block, so the channels are
+oversampled by 32/27. One 64-bit word leaves per cycle, holding one channel of
+all four inputs, and a block of 64 channels leaves every 64 cycles.
+
+The design is built in IHP SG13G2 as four copies of one hardened partition,
+``pfb_part`` (instances ``u_part0`` to ``u_part3``, input lane i in
+``u_part<i>``), under the top level ``pfb_top``. We expect about 17,000 cells
+in each partition and 13,000 in the top's own logic, with 19 SRAMs. A
+register ring on its own 20 MHz clock carries control and status. Ports,
+formats, the ring map, resets and latency are those of the interface
+specification.
+
+Data flow and units
+-------------------
+
+The input word is registered at the west edge of the top. The top counts
+valid samples, writes each lane into its partition's history and, once per
+block, starts a 64-cycle read sweep in all four partitions at once. Each
+partition filters and transforms its own lane. The four FFT outputs meet in
+the east column, where they are requantized to 8-bit I/Q, put back into
+natural channel order and framed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Level
+     - Unit
+     - Function
+   * - top
+     - ``top_input``
+     - input register, lane split
+   * - top
+     - ``top_schedule``
+     - sample counter, block end, sweep, coefficient address, ``ctl_run``,
+       start-up suppression, overrun
+   * - top
+     - ``top_coef``
+     - coefficient store, host writes from the ring, tap rotation,
+       distribution to the four partitions
+   * - top
+     - ``top_requant``
+     - rounding and saturation to 8-bit I/Q with the ring's shift
+   * - top
+     - ``top_reorder``
+     - two reorder buffers, four block slots, drop of late blocks
+   * - top
+     - ``top_framer``
+     - output skid buffer, ``out_channel``, ``out_first``
+   * - top
+     - ``top_bist``
+     - March controller for all 19 SRAMs
+   * - top
+     - ``top_ring``
+     - top ring segment and its crossings to ``clk``
+   * - top
+     - ``top_reset``
+     - reset synchronizers and distribution
+   * - partition
+     - ``part_history``
+     - four banks, write decode, read addressing, read capture
+   * - partition
+     - ``part_filter``
+     - eight 8x12 multipliers, adder tree, rounding to ``FFT_WIDTH``
+   * - partition
+     - ``part_fft``
+     - 64-point radix-2\ :sup:`2` single-path delay feedback FFT with two
+       twiddle multipliers
+   * - partition
+     - ``part_bist``
+     - expansion of the BIST commands to the banks, compare
+   * - partition
+     - ``part_ring``
+     - partition ring segment and its crossings
+   * - partition
+     - ``part_clock``
+     - root clock gate
+
+SRAMs, clock gates and synchronizers are reached only through their wrappers
+(``sram_2p_256x16``, ``sram_1p_64x64``, ``sram_2p_256x32``,
+``cell_clock_gate``, ``cell_sync``, ``reset_sync``).
+
+Every partition port except clocks, resets, scan and the ring wires is
+registered next to its pin on both sides of the boundary, so each path across
+it is flop, wire, flop. Two of these registers do double duty. The
+``coef_data`` input register is the multipliers' coefficient operand register,
+and the bank read capture register is their sample operand register. The
+``ctl_run`` input register and the core side of ``part_ring`` are clocked
+ahead of the root clock gate.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Place
+     - Size (um)
+     - Clock to DOUT (ns)
+   * - sample history
+     - RM_IHPSG13_2P_256x16_c2_bm_bist
+     - 4 per partition (16)
+     - partition west end, 2x2, write on port A, read on port B
+     - 419.95 x 136.97
+     - 5.14
+   * - coefficient store
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 1
+     - top west column, mid-height, 48 of 64 bits used
+     - 784.48 x 64.36
+     - 5.22
+   * - reorder buffers
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 2
+     - top east column, around mid-height, lanes 0-1 and 2-3, write on port A,
+       read on port B
+     - 702.83 x 136.97
+     - 5.32
+
+Sizes are from the kit's LEF views. Clock to DOUT is read from the slow-corner
+Liberty at a clock slew of 0.11 ns and a 10 fF load. It leaves too little of
+the period for logic, so DOUT goes straight into a register placed at the
+pins (see the read path budget below).
+
+- Every macro has all its signal pins on one long edge, on Metal2. The history
+  banks face a central channel, so the bottom row is mirrored.
+- The top's SRAMs are turned a quarter so their pins face the partitions (R90
+  in the west column, R270 in the east). Their LEF allows it, but the Metal2
+  pins then lie across the layer's preferred direction, so we check pin access
+  at the first placement.
+- BIST overwrites the coefficient store, and the host reloads it afterwards.
+
+Sample history and the circular shift
+-------------------------------------
+
+Sample s (the index modulo 1024) is written once, into bank s[7:6] at row
+{s[9:8], s[5:0]}. The four banks of a partition therefore hold the last 1,024
+samples of its lane, against a window of 256.
+
+- Block n ends with sample e = 54n - 1. FFT input position p reads
+  ``rd_base`` + 64t for t = 0 to 3, where ``rd_base`` = e - 255 + q and
+  q = (p - 54n) mod 64. Adding 64 to an index adds one to s[7:6] modulo 4, so
+  the four reads of a position always fall in four different banks. Each bank
+  has one read per cycle on port B, and the sample write uses port A.
+- A sample is overwritten only by the sample 1,024 places later. The oldest
+  window sample, e - 255, is therefore first overwritten by sample e + 769.
+  The sweep of block n has read its last position about 70 cycles after
+  sample e, and at most one sample arrives per cycle, so no window sample is
+  overwritten before it is read. During an idle the index does not move.
+- The sample path is the top's input register (cycle 1), the top port register
+  (2), the partition input register (3) and the bank write (4). Sample e is
+  read at position p = e mod 64. Since 54n is even, e is odd, so p is odd and
+  never 0. The earliest read of sample e is then position 1, whose address is
+  latched at cycle 6, two edges after the write.
+- Coefficient word q holds h[q], h[q+64], h[q+128] and h[q+192], so the word
+  address of position p is q. Tap t comes from bank (``rd_base``\ [7:6] + t)
+  mod 4, and the top rotates the word into bank order before distribution.
+- Reading by absolute sample phase gives the window fold rotated right by
+  r = 54n mod 64, as the interface specification states in its section Filter
+  and circular shift. This is the per-block circular shift, and it needs no
+  storage of its own.
+
+Fixed-point formats
+-------------------
+
+The formulas are in the interface specification (Data path). The widths below
+are per I and per Q, with W = ``FFT_WIDTH``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Width
+     - W = 12
+   * - input sample, coefficient
+     - 8, 12
+     - 8, 12
+   * - product
+     - 20
+     - 20
+   * - sum of four products
+     - 22
+     - 22
+   * - FFT input after rounding by S = 19 - W and saturation
+     - W
+     - 12 (S = 7)
+   * - butterfly sum before the rounded half
+     - W + 1
+     - 13
+   * - twiddle product, sum of two products
+     - W + 12, W + 13
+     - 24, 25
+   * - twiddle output after rounding by 10 and saturation
+     - W
+     - 12
+   * - FFT output (``fft_data``, I and Q)
+     - 2W
+     - 24
+   * - requantized output
+     - 8
+     - 8
+
+W is planned at 12 and accepted from 11 to 14 (S from 8 down to 5). The filter
+is the same for every W, only its final shift changes. In the FFT every stored
+value is W bits wide, so each bit of W adds 126 flops to the delay lines (63
+complex words), one bit to every butterfly adder and to the data operand of
+both twiddle multipliers, and two bits to ``fft_data`` and to each of the
+top's four capture registers. The delay lines hold 1,386 flops at W = 11,
+1,512 at 12 and 1,764 at 14. At 69 um² per scan flop, they alone add about
+8,700 um² per bit, which widens the partition by about 36 um through the width
+formula under Floorplan. Throughput does not depend on W.
+
+Latency budget
+--------------
+
+The steps and their cycles are in the interface specification (Fixed
+latency). The last channel of a block is on ``out_data`` 205 cycles after the
+block's last sample, against the requirement's 224, so 19 cycles remain for
+stages that layout may need. A stage added on the main path delays every block
+alike, so the latency spread stays 0.
+
+The coefficient path has no such reserve. It takes exactly the 4 cycles that
+the requirement allows, from the address register in the west column to the
+partition's operand register. The capture register feeds a 4:1 rotation and
+then a top port register beside each partition, up to about 1.2 mm away with
+a fanout of four, and that wire must fit one cycle. We check it at the first
+top placement.
+
+Reorder and back-pressure
+-------------------------
+
+FFT output j of a block is channel rev6(j) and is written j cycles after the
+block's first write. Channel m is read, in natural order, 50 + m cycles after
+the first write. Every read must come after its write, so the start must
+exceed rev6(m) - m for every m. That difference peaks at 49 for m = 7
+(rev6(7) = 56), so 50 is the earliest start, and channel 7 is read in the cycle
+after it is written.
+
+- The read side keeps a fixed schedule. Each block starts exactly 50 cycles
+  after its first write. While streaming, the output link is busy in every
+  cycle, so a stall can never be made up. If the framer is still sending the
+  previous block at a block's start, the new block is dropped whole and
+  counted, and the one after it starts on its own schedule. Every delivered
+  block is then complete and has the fixed latency.
+- A slot is held from its block's first write until its last word has been
+  read, or until the block is dropped at its start. A new block goes into the
+  lowest-numbered free slot, never into the slot that is being sent.
+- At most one block is being sent, because a block that would start during a
+  send is dropped. At most one block is between its first write and its
+  start, because first writes are at least 64 cycles apart and the start comes
+  50 cycles after the first write. At most two slots are therefore held at
+  once, or three if a slot were kept until its last word had left the framer.
+  Four slots leave a spare, so a new block always finds a free slot however
+  long ``out_ready`` stays low. At full rate two are in use.
+
+Clocks, resets and crossings
+----------------------------
+
+``clk`` enters at the middle of the west edge and drives one tree for both
+levels. Each partition gates its own clock at its root (``part_clock``) from
+``ctl_run``. The top gates its input register group (the ``in_valid``
+register itself is never gated) and its reorder, framer and BIST groups. Every
+gate is a ``cell_clock_gate`` whose test enable is ``scan_mode`` or
+``scan_en``.
+
+- ``ctl_run`` is high while streaming or while BIST is busy, and drops after
+  the FFT has drained. The top raises it from the ``in_valid`` pin, not from
+  the input register, so the first gated edge in the partition captures the
+  first sample after an idle.
+- The partition's clock pin is at the middle of its south edge, so its own
+  tree spans half its width. The top's tree reaches the pin through the
+  channel below the partition.
+- The limits are an insertion delay of at most 5.1 ns to every flop and SRAM
+  clock pin and a skew within 0.7 ns over both levels. We aim at about 3 ns,
+  with every sink of both levels inside one 0.7 ns window. The root gates sit
+  on this path. We build the partition tree first and give its insertion from
+  the pin to the top's tree as the pin's latency, so the top balances the
+  partition pins against its own registers and SRAMs.
+- SRAM clock pins may arrive up to 0.3 ns ahead of the registers within the
+  window. The early clock adds to the read path and to the hold margin at the
+  SRAM inputs, and costs setup only on the short paths into the SRAMs.
+- Port budgets at both levels count from the mean clock arrival at the
+  block's registers, as for a neighbour on the same balanced chip clock tree,
+  so insertion delay does not eat into them.
+- ``ring_clk`` enters on the south edge and has its own small tree. The two
+  clocks are asynchronous in both modes, and in ``shift`` both run at 50 ns.
+
+The top holds one ``reset_sync`` per reset. The synchronized ``rst_n``
+reaches all four partitions through one register stage each, so they leave
+reset in lock step. ``ring_rst_n`` is distributed the same way on
+``ring_clk``, and the top's own ring node takes it through an equal stage, so
+every ring node leaves ring reset on the same edge. ``rst_n`` is also
+synchronized into the ``ring_clk`` domain, where it holds the ring side of
+both handshakes idle.
+
+The only crossings are between ``ring_clk`` and ``clk``, inside each ring
+node. Control goes to ``clk`` by a toggle handshake. The node keeps the
+segment in a held data register without reset, toggles a request, and the
+core loads the held value once the toggle has passed a ``cell_sync``, then
+returns an acknowledge toggle. A pending stage on the ring side, cleared by
+either reset, sits between the held data and the request toggle, so an update
+that meets the start of a reset is taken whole or refused whole. Status comes
+back by a second handshake that runs all the time, so the status that an
+update loads is always recent.
+
+- The core reset clears both ends of each handshake, returns the core's
+  control copies to their reset values, empties the datapath and clears the
+  core's sticky status. An update that comes during it is refused and sets
+  ``update_refused``.
+- The ring reset clears the ring segments, ``update_refused`` and the pending
+  stage. It stays off the handshakes, whose toggles, held data and core end
+  keep their state, so an update that has started completes.
+- The minimum reset lengths, the waits before the first access and the
+  spacing of updates are given in the interface specification (Resets, and
+  Transfer to and from ``clk``).
+
+SRAM read path budget
+---------------------
+
+The reorder buffers have the slowest DOUT, so they set the budget for every
+SRAM read at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ns
+   * - ``clk`` period
+     - 7.14
+   * - clock to DOUT
+     - -5.32
+   * - setup uncertainty
+     - -0.20
+   * - 5% late derate on the clock to DOUT
+     - -0.27
+   * - capture flop setup (scan flop, slow corner)
+     - -0.35
+   * - left for the wire and its 5% derate
+     - 1.00
+   * - wire allowance (1.00 / 1.05)
+     - 0.95
+
+That is room for a capture register at the pins and nothing else. The SRAM
+and its capture register share the clock tree down to its last branches, so
+the clock derates on the two sides mostly cancel, and the early SRAM clock of
+up to 0.3 ns is kept as reserve. The coefficient store and the banks have 0.10 and
+0.18 ns more.
+
+Floorplan
+---------
+
+This is a first cut, sized again from the first synthesis. The partitions are
+stacked south to north, ``u_part0`` to ``u_part3``, all unmirrored, so each
+copy has the same pins and one budget set serves all four placed contexts.
+
+Partition:
+
+- Height. The banks form a 2x2 block at the west end, 2 x 136.97 = 273.94 um
+  tall, with a central channel of about 150 um between the rows for read
+  capture and the filter. This gives 423.94 um, and about 18 um above and
+  below for halos and pin access make 460 um.
+- Width. We estimate 330,000 um² of cells (about 2,900 scan flops at 69 um²,
+  1,512 of them in the FFT delay lines) and 4 x 419.95 x 136.97 = 230,082 um²
+  of banks. At 52% utilization on the 460 um height,
+  W = (cell area + 230,082) / (0.52 x 460) = 2,341 um, so the first cut is
+  2,340 x 460 um (1.08 mm²). W is set again from the first synthesis with the
+  same formula.
+- Utilization is (standard cells + macros) / core area on the routed
+  partition, fill excluded, and must be at least 52%.
+- The bank block is 839.9 um wide. The FFT runs east from it along the
+  partition, and its outputs leave on the east edge.
+- Pins. The 100 input pins (sample, read, coefficient, ``ctl_run`` and BIST
+  commands) and ``bist_fail`` are on the west edge. ``fft_*`` is on the east
+  edge. The clock and resets are at the middle of the south edge. ``ring_si``
+  and ``scan_in[2]`` enter on the south edge and ``ring_so`` and
+  ``scan_out[2]`` leave on the north edge, so the ring runs straight up from
+  ``u_part0`` to ``u_part3``. The other scan pins are on the north edge.
+
+Top:
+
+- Die height is 4 x 460 um of partitions, 3 x 40 um of channels and 40 um
+  margins in the south (ring pins, top ring segment) and the north (scan
+  pins), which gives 2,040 um. Die width is 220 um (west column) + 2,340 um +
+  290 um (east column) = 2,850 um, an aspect ratio of 1.40.
+- West column. The ``in_*`` pins are grouped by lane beside their partition,
+  with the input registers, the schedule and the coefficient store at
+  mid-height (64.36 um wide when turned). The capture, rotation and one port
+  register group beside each partition follow it. ``clk`` and ``rst_n`` enter
+  at mid-height.
+- East column. The FFT output capture sits beside each partition, followed by
+  requantization, the two reorder buffers stacked around mid-height (each
+  136.97 um wide and 702.83 um tall when turned, 1,406 um together), the
+  framer and the ``out_*`` pins at mid-height.
+- The channels between partitions are plain and 40 um wide. They carry the
+  clock branch to each partition pin with its buffers, the reset and ring
+  hops, and nothing else.
+- The top's ``ring_so`` pin is on the south edge, so the ring comes back from
+  the north edge of ``u_part3`` through a column. At 20 MHz this wire is not
+  critical.
+
+Routing layers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signals
+     - Power
+   * - ``pfb_part``
+     - Metal1 to Metal5
+     - Metal1 rails, Metal5 and TopMetal1 straps, supply pins on TopMetal1
+   * - ``pfb_top``
+     - Metal1 to TopMetal1, in its columns, margins and channels
+     - Metal1 rails, Metal5 and TopMetal1 straps in the columns, TopMetal2
+       straps over the whole die
+
+Power grid
+----------
+
+The block has one supply pair, VDD and VSS, at 1.2 V nominal. The SRAMs'
+array supply pins join VDD.
+
+- Partition. Metal5 straps run east-west and TopMetal1 straps north-south,
+  and the TopMetal1 straps are the partition's supply pins. The banks'
+  supply pins are north-south Metal4 stripes, so the Metal5 straps cross them
+  and connect them.
+- Top. The columns and margins get the same grid. The top's SRAMs are turned,
+  so their Metal4 stripes run east-west, and TopMetal1 straps cross them
+  instead. TopMetal2 straps run east-west over the whole die, land on the
+  partitions' TopMetal1 pins and the top's TopMetal1 straps, and carry nothing
+  but power.
+- Static IR drop is limited to 3% per rail. The drop in the top and the drop
+  in a partition add, so each level gets 1.5% (18 mV). The partition's share
+  counts from its TopMetal1 pins, and the top's from its TopMetal2 straps to
+  the partition pins and its own cells.
+
+Partition port budgets
+----------------------
+
+Every registered partition port is flop, wire, flop across the boundary. We
+start with a 50/50 split of the period, counted from the mean clock arrival,
+and change it only where one side is seen to need more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside the partition
+     - Inside the partition
+   * - sample, read, coefficient, ``ctl_run``, BIST inputs
+     - ``clk``
+     - 3.57 ns
+     - 3.57 ns
+   * - ``fft_*``, ``bist_fail``
+     - ``clk``
+     - 3.57 ns
+     - 3.57 ns
+   * - ``ring_*``
+     - ``ring_clk``
+     - 25 ns
+     - 25 ns
+   * - every port in ``shift``
+     - 50 ns clocks
+     - 25 ns
+     - 25 ns
+
+The same budget set must hold for the partition in each of its four placed
+contexts, which the flat timing run checks.
+
+Power plan
+----------
+
+With ``in_valid`` low, the top drops ``ctl_run`` once the datapath has
+drained, and the four partition root gates close. The top's input, reorder,
+framer and BIST groups are gated too. What keeps running is the clock tree
+from the pin to the root gates, the ``in_valid`` register and the schedule,
+the ring nodes (the ``ring_clk`` side and the ungated core side with its
+status handshake), and leakage. The target is standard-cell power at most 15%
+of the sustained workload's. Both figures are measured on the final netlist
+from the testbench's idle and workload activity by the project's own script.
+
+Scan plan
+---------
+
+Full mux-D scan, with chains as in the interface specification (Scan). A
+partition has about 2,900 scan flops, so chains 0 and 1 hold about 1,450 each
+and chain 2 holds the ``ring_clk`` flops. No chain mixes clocks or ends on a
+synchronizer's first stage. The RTL ties the scan outputs low, so the scan
+flops are put in during layout and the chains are stitched by location after
+the first global placement by an odb script.
+``scan_en`` gets its own buffer tree.
+
+Sign-off plan
+-------------
+
+``signoff`` runs on ``pfb_part`` and on ``pfb_top``. ``pfb_part`` has no bench
+of its own and is tested in place by the top's bench, so its power comes from
+the workload run. The design is done when the top and all four placed
+partitions sign off together.
+
+The project's own scripts cover what the command does not judge:
+
+- flat timing across both levels, with each level's parasitics, in both modes
+  at both corners
+- insertion delay and skew over every sink of both levels, SRAM clock pins and
+  partition registers included
+- utilization and the floorplan rules (keep-outs, pin sides, macro
+  orientation, scan chains, routing layers), also run in CI on the placed
+  partition
+- scan shift through every chain
+- a four-state simulation in which no control output is unknown after reset
+- the idle-power ratio
+
+Until a run passes, each miss stands in ``signoff/pending`` with its figure.
