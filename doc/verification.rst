@@ -1,0 +1,160 @@
+Verification
+============
+
+The top-level testbench (``tb/pfb_tb.sv``) drives ``pfb_top`` through its ports
+only and checks it against the reference model's cases in ``tests/cases``. We
+wrote it from the interface specification, not from the RTL. It runs in
+Verilator (``--binary --timing``) and in the project's four-state simulator from
+the file list ``tb/pfb_tb.f``. ``tools/`` says which simulator runs each step.
+
+Bench
+-----
+
+``clk`` runs at the period given by ``+period_ns`` (7.14 ns by default) and
+``ring_clk`` at 50 ns, started 17.3 ns late, so the two clocks never share an
+edge. Inputs change shortly after a rising edge and outputs are sampled at the
+falling edge. Cycle k of the bench is the one that follows the k-th rising
+edge, so a latency is a plain difference of cycle numbers.
+
+Each run plays one or more case segments. A segment's ``stim.hex`` is applied
+one line per cycle, and every transfer (``out_valid`` and ``out_ready`` high)
+is compared with ``expect.hex``, together with ``out_channel`` and
+``out_first``. For every block the bench measures the cycles from the one that
+carries its last sample (``blocks.hex``) to the transfer of channel 63, which
+must be 205, and checks that channel 0 is offered 142 cycles after that
+sample. It also checks that an offered word stays unchanged while
+``out_ready`` is low, and that ``out_valid`` is low during the core reset.
+
+The ring is driven as the specification describes it: 92 shifts, then a
+one-cycle ``ring_update``. Status is the word shifted out behind an update, and
+it is always compared as a whole 92-bit word, so the unused bits and the
+layout are checked with every read. At the end of a segment the bench compares
+``overrun``, ``saturation``, ``filter_sat`` and ``fft_sat`` with the segment's
+``config.hex``, and ``drop_count`` and ``overflow`` with the blocks it counted
+as missing.
+
+The partitions' sticky bits are also set by the suppressed blocks, which
+compute on whatever the history held before. We therefore stop the input
+after sample 215, which ends block 4, clear the partitions' bits through the
+ring and resume. An idle is allowed anywhere and changes nothing else where
+block 5 is computed, so the partition flags are exact over the output blocks.
+Where this is not possible (block 5 skipped, or a stream that must start at the
+minimum wait after a reset) the flags are cleared later, which can only miss a
+flag, or are not judged.
+
+Models
+------
+
+``tb/models`` holds behavioural models of the three SRAM macros, written from
+the macros' datasheets. ``DOUT`` holds the last read, a write-through returns
+``DIN``, writes follow the bit mask, and the contents start random. A read of
+the row that the other port writes in the same cycle returns X, since the
+macros have no conflict handling. The BIST ports are ignored, since they are
+tied off.
+
+A fault is given as ``+sram_fault=PATH:BIT[:VALUE],...``. It makes data bit
+BIT of every read stuck at VALUE (1 by default) in each macro whose instance
+path contains PATH. It acts only while the bench arms it, which the ``bist``
+run does for its first BIST run alone, so the stream afterwards is clean. The
+expected fail bits are given as ``+bist_fail=MASK`` in hex. A model of the
+kit's clock-gate cell (``sg13g2_slgcp_1``) is there for simulators that have no
+cell library.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 58 24
+
+   * - Run
+     - Checks
+     - Finding covered
+   * - ``+test=workload``
+     - Case workload at 27 samples in 32 cycles with ``out_ready`` high: every
+       word bit-exact, latency 205 on every block. Prints the throughput, the
+       latency figures and the stream window for power.
+     - Requirement 7, R1
+   * - ``+test=idle``
+     - Case idle: idles of 400 cycles after a block end, 1000 cycles in
+       mid-block, and one whose first sample ends a block. Bit-exact, latency
+       205.
+     - R3
+   * - ``+test=backpressure``
+     - Case backpressure with stalls of 1 to 10 cycles and of 310 and 450
+       cycles. Delivered blocks are identified by their data and must be
+       complete, in order and bit-exact. The missing blocks must equal
+       ``drop_count``, with ``overflow`` set. A block that no stall reached
+       keeps latency 205.
+     - R5, S1
+   * - ``+test=pattern``
+     - Case pattern, which breaks the 27-in-32 pattern. Bit-exact on every
+       computed block, latency 205, ``overrun`` set.
+     - R1
+   * - ``+test=ring``
+     - Ring cleared by its reset, exactly 92 places long, status layout after
+       power-up. Coefficient set A, then set B with ``requant_shift`` 2 and
+       ``lane_mute`` 0100 after an idle (case ring). A coefficient write and a
+       BIST start while streaming are rejected with ``cmd_rejected``.
+       ``clear_status`` clears it. An overrun is seen by an update 8
+       ``ring_clk`` cycles later. An update one cycle after another is refused
+       with ``update_refused`` in every node, which ``clear_status`` keeps.
+     - R4, S3
+   * - ``+test=bist``
+     - BIST after an idle with faults in bank 1 of partition 2 and in the
+       coefficient store: exactly those fail bits, ``bist_done``, and
+       ``bist_discard`` from samples sent during the run. A second run without
+       faults clears the result at its start and rejects a coefficient write.
+       Case bist seg1 after reloading the coefficients, bit-exact with its
+       suppressed blocks.
+     - R4, S3
+   * - ``+test=reset_core``
+     - ``rst_n`` alone in mid-traffic, first at its minimum length after an
+       odd number of updates, then after an even number. The last update
+       before each carries a command and levels that a replay would expose.
+       Two updates during the second reset are refused with
+       ``update_refused``. After each reset ``in_valid`` starts in the first
+       allowed cycle. The first reset is followed by an update at the minimum
+       wait, and the second by no update at all, so that its stream runs on
+       the reset values of the levels. Case reset seg1, bit-exact, each time.
+     - R2
+   * - ``+test=reset_ring``
+     - ``ring_rst_n`` alone in mid-traffic, with the stream bit-exact and a
+       shift at the minimum wait read back whole. ``ring_rst_n`` starting in
+       each of the six ``ring_clk`` cycles from an update onwards, twice each.
+       The update changes every bit of ``requant_shift`` and mutes or unmutes
+       all lanes, and the next block must show exactly the old or the new
+       value.
+     - R2, S2
+   * - ``+test=reset_both``
+     - Both resets together at the minimum length, at power-up and in
+       mid-traffic. The ring reads all zero at the minimum wait, and case reset
+       seg2 is bit-exact.
+     - R2
+   * - ``+test=saturate``
+     - Case saturate: seg0 sets ``saturation``, ``filter_sat`` and ``fft_sat``
+       in every partition, and seg1, after ``rst_n`` and with
+       ``requant_shift`` 7, sets none.
+     - Status layout
+
+The ``bist`` run takes ``+test=bist
++sram_fault=u_part2.u_history.u_bank1.:5,u_coef.u_store.:17 +bist_fail=1001``.
+
+Figures
+-------
+
+The workload run prints ``channel_msps`` (words delivered over the time from
+the first word to one cycle after the last, using the real ``clk`` period),
+``block_latency_cycles`` (the largest block latency) and
+``latency_spread_cycles``. The idle and pattern runs print the latency figures
+too. The workload and idle runs print ``stream_from_ns`` and ``stream_to_ns``,
+the window of delivered words, for the power measurement.
+
+Limits
+------
+
+- When the core takes the update from the muted state, the new
+  ``requant_shift`` is hidden, so a mixed value is caught only on the way back.
+- ``ring_rst_n`` is started 5 ns into each cycle. Other phases within a cycle
+  are not tried.
+- The scan chains are not exercised here, since they exist only in the layout.

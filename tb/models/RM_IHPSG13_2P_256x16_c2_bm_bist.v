@@ -1,0 +1,83 @@
+module RM_IHPSG13_2P_256x16_c2_bm_bist (
+    input  wire        A_CLK,
+    input  wire        A_MEN,
+    input  wire        A_WEN,
+    input  wire        A_REN,
+    input  wire [7:0]  A_ADDR,
+    input  wire [15:0] A_DIN,
+    input  wire        A_DLY,
+    output reg  [15:0] A_DOUT,
+    input  wire [15:0] A_BM,
+    input  wire        A_BIST_CLK,
+    input  wire        A_BIST_EN,
+    input  wire        A_BIST_MEN,
+    input  wire        A_BIST_WEN,
+    input  wire        A_BIST_REN,
+    input  wire [7:0]  A_BIST_ADDR,
+    input  wire [15:0] A_BIST_DIN,
+    input  wire [15:0] A_BIST_BM,
+    input  wire        B_CLK,
+    input  wire        B_MEN,
+    input  wire        B_WEN,
+    input  wire        B_REN,
+    input  wire [7:0]  B_ADDR,
+    input  wire [15:0] B_DIN,
+    input  wire        B_DLY,
+    output reg  [15:0] B_DOUT,
+    input  wire [15:0] B_BM,
+    input  wire        B_BIST_CLK,
+    input  wire        B_BIST_EN,
+    input  wire        B_BIST_MEN,
+    input  wire        B_BIST_WEN,
+    input  wire        B_BIST_REN,
+    input  wire [7:0]  B_BIST_ADDR,
+    input  wire [15:0] B_BIST_DIN,
+    input  wire [15:0] B_BIST_BM
+);
+
+    reg [15:0] memory [0:255];
+    logic [63:0] fault_mask;
+    logic [63:0] fault_value;
+
+    initial begin
+        sram_fault_pkg::lookup($sformatf("%m"), 16, fault_mask, fault_value);
+        for (int i = 0; i < 256; i++)
+            memory[i] = 16'($urandom);
+    end
+
+    function automatic [15:0] stuck(input [15:0] word);
+        stuck = sram_fault_pkg::armed ? (word & ~fault_mask[15:0]) | (fault_value[15:0] & fault_mask[15:0]) : word;
+    endfunction
+
+    // PORT A
+    always @(posedge A_CLK) begin
+        if (A_MEN && !A_BIST_EN) begin
+            if (A_WEN)
+                memory[A_ADDR] <= (memory[A_ADDR] & ~A_BM) | (A_DIN & A_BM);
+            if (A_REN && A_WEN)
+                A_DOUT <= A_DIN;
+            else if (A_REN)
+                A_DOUT <= (B_MEN && B_WEN && !B_BIST_EN && B_ADDR == A_ADDR) ? 16'bx : stuck(memory[A_ADDR]);
+        end
+    end
+
+    // PORT B
+    always @(posedge B_CLK) begin
+        if (B_MEN && !B_BIST_EN) begin
+            if (B_WEN)
+                memory[B_ADDR] <= (memory[B_ADDR] & ~B_BM) | (B_DIN & B_BM);
+            if (B_REN && B_WEN)
+                B_DOUT <= B_DIN;
+            else if (B_REN) begin
+                // The macro has no conflict handling, so a read of the row that port A writes gives X.
+                if (A_MEN && A_WEN && !A_BIST_EN && A_ADDR == B_ADDR) begin
+                    B_DOUT <= 16'bx;
+                    $display("SRAM collision: %m row %0d read and written in one cycle", B_ADDR);
+                end else begin
+                    B_DOUT <= stuck(memory[B_ADDR]);
+                end
+            end
+        end
+    end
+
+endmodule

@@ -1,0 +1,1337 @@
+`timescale 1ns/1ps
+
+module pfb_tb;
+
+    // TIMING
+    localparam real RING_PERIOD = 50.0;
+    localparam real RING_PHASE = 17.3;          // keeps ring_clk edges off the clk grid
+    localparam real RING_DRIVE = 10.0;
+    localparam real RESET_NS = 150.0;           // minimum low time of either reset
+    localparam real WATCHDOG_NS = 4.0e6;
+    localparam int START_WAIT = 4;              // cycles from a reset release to the first access
+    localparam int LATENCY = 205;
+    localparam int FIRST_OFFER = LATENCY - 63;
+    localparam int MAX_ERRORS = 30;
+
+    // CASE LIMITS
+    localparam int MAX_LINES = 16384;
+    localparam int MAX_BLOCKS = 128;
+
+    real clk_period;
+    real drive_ns;
+    string test_name;
+
+    // PORTS
+    logic clk = 1'b0;
+    logic ring_clk = 1'b0;
+    logic rst_n;
+    logic ring_rst_n;
+    logic [63:0] in_data = '0;
+    logic in_valid = 1'b0;
+    logic out_ready = 1'b1;
+    logic ring_si = 1'b0;
+    logic ring_shift = 1'b0;
+    logic ring_update = 1'b0;
+    wire [63:0] out_data;
+    wire [5:0] out_channel;
+    wire out_first;
+    wire out_valid;
+    wire ring_so;
+    wire [8:0] scan_out;
+
+    pfb_top dut (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .in_data     (in_data),
+        .in_valid    (in_valid),
+        .out_data    (out_data),
+        .out_channel (out_channel),
+        .out_first   (out_first),
+        .out_valid   (out_valid),
+        .out_ready   (out_ready),
+        .ring_clk    (ring_clk),
+        .ring_rst_n  (ring_rst_n),
+        .ring_si     (ring_si),
+        .ring_shift  (ring_shift),
+        .ring_update (ring_update),
+        .ring_so     (ring_so),
+        .scan_en     (1'b0),
+        .scan_mode   (1'b0),
+        .scan_in     (9'd0),
+        .scan_out    (scan_out)
+    );
+
+    // CLOCKS
+    initial begin
+        if (!$value$plusargs("period_ns=%f", clk_period))
+            clk_period = 7.14;
+        drive_ns = 0.15 * clk_period;
+        forever #(clk_period / 2.0) clk = ~clk;
+    end
+
+    initial begin
+        #(RING_PHASE);
+        forever begin
+            ring_clk = 1'b1;
+            #(RING_PERIOD / 2.0);
+            ring_clk = 1'b0;
+            #(RING_PERIOD / 2.0);
+        end
+    end
+
+    int cycle = 0;
+    int ring_cycle = 0;
+
+    always @(posedge clk)
+        cycle <= cycle + 1;
+
+    always @(posedge ring_clk)
+        ring_cycle <= ring_cycle + 1;
+
+    // ERRORS
+    int errors = 0;
+
+    task automatic finish_fail(input string reason);
+        $display("BENCH FAIL: %s", reason);
+        $error("pfb_tb %s: %s", test_name, reason);
+        $finish;
+    endtask
+
+    int max_errors = MAX_ERRORS;
+
+    task automatic fail(input string message);
+        errors++;
+        if (errors <= max_errors)
+            $display("ERROR cycle %0d (%0t ps): %s", cycle, $time, message);
+        if (errors == max_errors)
+            finish_fail($sformatf("%0d errors, stopped", errors));
+    endtask
+
+    initial begin
+        #(WATCHDOG_NS);
+        finish_fail($sformatf("watchdog at %0.0f ns", WATCHDOG_NS));
+    end
+
+    // CASE DATA
+    string case_name;
+    int segment;
+    logic [31:0] config_words [0:8];
+    logic [31:0] peek_words [0:8];
+    logic [67:0] stim [0:MAX_LINES-1];
+    logic [31:0] blocks [0:MAX_BLOCKS-1];
+    logic [63:0] expect_words [0:MAX_BLOCKS*64-1];
+    logic [47:0] coef_file [0:63];
+    logic [47:0] coef_loaded [0:63];
+    bit coef_known = 1'b0;
+    int stim_length;
+    int block_count;
+    logic [2:0] config_shift;
+    logic [3:0] config_mute;
+    bit config_restart;
+    bit config_overrun;
+    bit config_saturation;
+    logic [3:0] config_filter;
+    logic [3:0] config_fft;
+
+    function automatic string case_file(input string name, input int number, input string file);
+        return $sformatf("tests/cases/%s/seg%0d/%s", name, number, file);
+    endfunction
+
+    task automatic need_file(input string path);
+        int handle;
+        handle = $fopen(path, "r");
+        if (handle == 0)
+            finish_fail($sformatf("cannot read %s", path));
+        $fclose(handle);
+    endtask
+
+    task automatic peek_config(input string name, input int number);
+        need_file(case_file(name, number, "config.hex"));
+        $readmemh(case_file(name, number, "config.hex"), peek_words);
+    endtask
+
+    task automatic load_case(input string name, input int number);
+        case_name = name;
+        segment = number;
+        foreach (config_words[i])
+            config_words[i] = 'x;
+        foreach (blocks[i])
+            blocks[i] = 'x;
+        need_file(case_file(name, number, "config.hex"));
+        need_file(case_file(name, number, "coef.hex"));
+        need_file(case_file(name, number, "stim.hex"));
+        need_file(case_file(name, number, "blocks.hex"));
+        need_file(case_file(name, number, "expect.hex"));
+        $readmemh(case_file(name, number, "config.hex"), config_words);
+        $readmemh(case_file(name, number, "coef.hex"), coef_file);
+        $readmemh(case_file(name, number, "stim.hex"), stim);
+        $readmemh(case_file(name, number, "blocks.hex"), blocks);
+        $readmemh(case_file(name, number, "expect.hex"), expect_words);
+        if ($isunknown(config_words[8]))
+            finish_fail($sformatf("%s seg%0d: config.hex is short", name, number));
+        stim_length = config_words[0];
+        block_count = config_words[1];
+        config_shift = config_words[2][2:0];
+        config_mute = config_words[3][3:0];
+        config_restart = config_words[4][0];
+        config_overrun = config_words[5][0];
+        config_saturation = config_words[6][0];
+        config_filter = config_words[7][3:0];
+        config_fft = config_words[8][3:0];
+        if (stim_length > MAX_LINES || block_count > MAX_BLOCKS || block_count < 1)
+            finish_fail($sformatf("%s seg%0d: %0d lines and %0d blocks do not fit the bench", name, number, stim_length, block_count));
+        if ($isunknown(blocks[block_count - 1]))
+            finish_fail($sformatf("%s seg%0d: blocks.hex is short", name, number));
+        $display("case %s seg%0d: %0d cycles, %0d blocks, shift %0d, mute %b, restart %0d",
+                 name, number, stim_length, block_count, config_shift, config_mute, config_restart);
+    endtask
+
+    function automatic int block_line(input int index);
+        return int'(blocks[index][15:0]);
+    endfunction
+
+    function automatic int first_valid_line();
+        for (int i = 0; i < stim_length; i++)
+            if (stim[i][64])
+                return i;
+        return 0;
+    endfunction
+
+    // STIMULUS
+    int line_cycle [0:MAX_LINES-1];
+    bit play_on = 1'b0;
+    int play_first;
+    int play_end;
+    int play_start;
+    int play_line;
+    bit filler_on = 1'b0;
+    int filler_phase = 0;
+    int burst_left = 0;
+    int samples = 0;
+    logic [63:0] noise = 64'h9e37_79b9_7f4a_7c15;
+    int stall_count = 0;
+    int stall_from [0:31];
+    int stall_length [0:31];
+
+    function automatic bit stalled(input int at);
+        for (int s = 0; s < stall_count; s++)
+            if (at >= stall_from[s] && at < stall_from[s] + stall_length[s])
+                return 1'b1;
+        return 1'b0;
+    endfunction
+
+    task automatic next_noise();
+        noise = noise ^ (noise << 13);
+        noise = noise ^ (noise >> 7);
+        noise = noise ^ (noise << 17);
+    endtask
+
+    always @(posedge clk) begin
+        #(drive_ns);
+        out_ready = !stalled(cycle);
+        if (play_on && cycle >= play_start) begin
+            play_line = play_first + cycle - play_start;
+            in_valid = stim[play_line][64];
+            in_data = stim[play_line][63:0];
+            line_cycle[play_line] = cycle;
+            if (stim[play_line][64])
+                samples++;
+            if (play_line + 1 >= play_end)
+                play_on = 1'b0;
+        end else if (play_on) begin
+            in_valid = 1'b0;
+        end else if (burst_left > 0) begin
+            next_noise();
+            in_valid = 1'b1;
+            in_data = noise;
+            burst_left--;
+            samples++;
+        end else if (filler_on) begin
+            next_noise();
+            in_valid = (filler_phase + 1) * 27 / 32 > filler_phase * 27 / 32;
+            in_data = noise;
+            filler_phase = (filler_phase + 1) % 32;
+            if (in_valid)
+                samples++;
+        end else begin
+            in_valid = 1'b0;
+        end
+    end
+
+    // Line first of the stim goes out in cycle start. Lines before the current cycle are skipped, and must be idle.
+    task automatic play(input int first, input int last, input int start);
+        while (start <= cycle) begin
+            if (stim[first][64])
+                finish_fail($sformatf("bench: line %0d is due before cycle %0d", first, cycle + 1));
+            first++;
+            start++;
+        end
+        play_first = first;
+        play_end = last;
+        play_start = start;
+        play_on = 1'b1;
+    endtask
+
+    task automatic wait_cycles(input int count);
+        repeat (count) @(posedge clk);
+    endtask
+
+    // SCOREBOARD
+    int sb_mode = 0;                        // 0 off, 1 every block in order, 2 whole blocks may be missing
+    bit sb_mute_allowed = 1'b0;             // a lane may read all zero instead of its expected data
+    int sb_next;
+    int sb_word;
+    int sb_delivered;
+    int sb_missing;
+    int sb_offer_cycle;
+    int last_stall_cycle = -1000;
+    int sb_block_start;
+    logic [63:0] sb_words [0:63];
+    bit lane_exact [0:3];
+    bit lane_zero [0:3];
+    logic [3:0] block_mute [0:MAX_BLOCKS-1];
+    int latency_min = 1 << 30;
+    int latency_max = -1;
+    int first_word_cycle;
+    int last_word_cycle;
+    int quiet_cycles = 0;
+    int reset_low_cycles = 0;
+    bit held = 1'b0;
+    logic [63:0] held_data;
+    logic [5:0] held_channel;
+    logic held_first;
+
+    task automatic scoreboard_start(input int mode, input bit mute_allowed);
+        sb_mode = mode;
+        sb_mute_allowed = mute_allowed;
+        sb_next = 0;
+        sb_word = 0;
+        sb_delivered = 0;
+        sb_missing = 0;
+    endtask
+
+    function automatic string lanes_text(input logic [63:0] word);
+        return $sformatf("%h_%h_%h_%h", word[63:48], word[47:32], word[31:16], word[15:0]);
+    endfunction
+
+    task automatic finish_block();
+        int found;
+        int latency;
+        int offer;
+        logic [3:0] mute;
+        found = -1;
+        if (sb_mode == 1) begin
+            found = sb_next;
+        end else begin
+            for (int b = sb_next; b < block_count && found < 0; b++) begin
+                found = b;
+                for (int w = 0; w < 64; w++)
+                    if (sb_words[w] !== expect_words[b * 64 + w])
+                        found = -1;
+            end
+            if (found < 0) begin
+                fail($sformatf("%s seg%0d: a delivered block (channel 0 %s) matches no expected block from n = %0d on",
+                               case_name, segment, lanes_text(sb_words[0]), blocks[sb_next][31:16]));
+                return;
+            end
+            sb_missing += found - sb_next;
+        end
+        mute = '0;
+        if (sb_mute_allowed) begin
+            for (int lane = 0; lane < 4; lane++) begin
+                if (!lane_exact[lane] && lane_zero[lane])
+                    mute[lane] = 1'b1;
+                else if (!lane_exact[lane])
+                    fail($sformatf("%s seg%0d block n = %0d: lane %0d is neither its expected data nor muted",
+                                   case_name, segment, blocks[found][31:16], lane));
+            end
+        end
+        block_mute[found] = mute;
+        latency = cycle - line_cycle[block_line(found)];
+        offer = sb_offer_cycle - line_cycle[block_line(found)];
+        // A stall reaches a block through the read pipeline from three cycles before its first offer.
+        if (last_stall_cycle < line_cycle[block_line(found)] + FIRST_OFFER - 3) begin
+            if (offer != FIRST_OFFER)
+                fail($sformatf("%s seg%0d block n = %0d: channel 0 offered %0d cycles after the last sample, expected %0d",
+                               case_name, segment, blocks[found][31:16], offer, FIRST_OFFER));
+            if (latency != LATENCY)
+                fail($sformatf("%s seg%0d block n = %0d: latency %0d cycles, expected %0d",
+                               case_name, segment, blocks[found][31:16], latency, LATENCY));
+            latency_min = latency < latency_min ? latency : latency_min;
+            latency_max = latency > latency_max ? latency : latency_max;
+        end
+        if (sb_delivered == 0)
+            first_word_cycle = sb_block_start;
+        last_word_cycle = cycle;
+        sb_delivered++;
+        sb_next = found + 1;
+    endtask
+
+    task automatic take_word();
+        logic [63:0] want;
+        if (sb_mode == 0)
+            return;
+        if (sb_word == 0 && sb_next >= block_count) begin
+            fail($sformatf("%s seg%0d: word %s on channel %0d after the last expected block",
+                           case_name, segment, lanes_text(out_data), out_channel));
+            return;
+        end
+        if (out_first === 1'b1 && sb_word != 0) begin
+            fail($sformatf("%s seg%0d: block cut short after %0d words", case_name, segment, sb_word));
+            sb_word = 0;
+        end
+        if (out_channel !== 6'(sb_word) || out_first !== (sb_word == 0)) begin
+            fail($sformatf("%s seg%0d: channel %0d with out_first %b, expected channel %0d",
+                           case_name, segment, out_channel, out_first, sb_word));
+            if (out_first !== 1'b1 && sb_word == 0)
+                return;
+        end
+        if (sb_word == 0) begin
+            sb_block_start = cycle;
+            for (int lane = 0; lane < 4; lane++) begin
+                lane_exact[lane] = 1'b1;
+                lane_zero[lane] = 1'b1;
+            end
+        end
+        sb_words[sb_word] = out_data;
+        if (sb_mode == 1) begin
+            want = expect_words[sb_next * 64 + sb_word];
+            for (int lane = 0; lane < 4; lane++) begin
+                lane_exact[lane] &= out_data[16 * lane +: 16] === want[16 * lane +: 16];
+                lane_zero[lane] &= out_data[16 * lane +: 16] === 16'h0000;
+            end
+            if (!sb_mute_allowed && out_data !== want)
+                fail($sformatf("%s seg%0d block n = %0d channel %0d: out_data %s, expected %s",
+                               case_name, segment, blocks[sb_next][31:16], sb_word, lanes_text(out_data), lanes_text(want)));
+        end
+        sb_word++;
+        if (sb_word == 64) begin
+            finish_block();
+            sb_word = 0;
+        end
+    endtask
+
+    // MONITOR
+    always @(posedge clk)
+        reset_low_cycles <= rst_n === 1'b1 ? 0 : reset_low_cycles + 1;
+
+    always @(negedge clk) begin
+        if (rst_n !== 1'b1) begin
+            if (reset_low_cycles > 1 && out_valid !== 1'b0)
+                fail("out_valid is not low during the core reset");
+            held = 1'b0;
+            sb_word = 0;
+        end else if (out_valid === 1'b1) begin
+            quiet_cycles = 0;
+            if (held && (out_data !== held_data || out_channel !== held_channel || out_first !== held_first))
+                fail("the offered word changed while out_ready was low");
+            if (!held && out_first === 1'b1)
+                sb_offer_cycle = cycle;
+            if (out_ready !== 1'b1)
+                last_stall_cycle = cycle;
+            if (out_ready === 1'b1)
+                take_word();
+            held = out_ready !== 1'b1;
+            held_data = out_data;
+            held_channel = out_channel;
+            held_first = out_first;
+        end else begin
+            if (out_valid !== 1'b0 && reset_low_cycles == 0 && cycle > 4)
+                fail("out_valid is unknown");
+            if (held)
+                fail("out_valid fell before its word was taken");
+            held = 1'b0;
+            quiet_cycles++;
+        end
+    end
+
+    // REGISTER RING
+    logic [2:0] level_shift = 3'd4;
+    logic [3:0] level_mute = 4'd0;
+    int toggles = 0;                        // updates accepted since the last core reset
+    bit lanes_armed = 1'b0;                 // the ring holds a clear of the partitions' sticky bits
+    bit clear_pending = 1'b0;
+    bit ring_busy = 1'b0;                   // another process drives the ring
+    realtime update_not_before = 0;
+    realtime last_update_edge = 0;
+    logic [18:0] expect_fail = '0;
+    bit expect_done = 1'b0;
+    bit expect_rejected = 1'b0;
+    bit expect_discard = 1'b0;
+    bit expect_refused = 1'b0;
+
+    function automatic logic [91:0] control(input logic [5:0] address, input logic [47:0] word, input logic write,
+                                           input logic [2:0] shift, input logic bist, input logic clear,
+                                           input logic [3:0] mute, input logic [3:0] clear_lanes);
+        logic [91:0] ring;
+        ring = '0;
+        ring[91:86] = address;
+        ring[85:38] = word;
+        ring[37] = write;
+        ring[36:34] = shift;
+        ring[33] = bist;
+        ring[32] = clear;
+        for (int i = 0; i < 4; i++) begin
+            ring[25 - 8 * i] = mute[i];
+            ring[24 - 8 * i] = clear_lanes[i];
+        end
+        return ring;
+    endfunction
+
+    function automatic logic [91:0] idle_control();
+        return control(6'd0, 48'd0, 1'b0, level_shift, 1'b0, 1'b0, level_mute, 4'd0);
+    endfunction
+
+    function automatic logic [91:0] status_word(input logic [18:0] bist_fail, input logic bist_done, input logic bist_busy,
+                                               input logic refused, input logic rejected, input logic discard,
+                                               input logic saturation, input logic overrun, input logic overflow,
+                                               input logic [7:0] drops, input logic [3:0] lane_refused,
+                                               input logic [3:0] fft_sat, input logic [3:0] filter_sat);
+        logic [91:0] ring;
+        ring = '0;
+        ring[66:48] = bist_fail;
+        ring[47] = bist_done;
+        ring[46] = bist_busy;
+        ring[45] = refused;
+        ring[44] = rejected;
+        ring[43] = discard;
+        ring[42] = saturation;
+        ring[41] = overrun;
+        ring[40] = overflow;
+        ring[39:32] = drops;
+        for (int i = 0; i < 4; i++) begin
+            ring[26 - 8 * i] = lane_refused[i];
+            ring[25 - 8 * i] = fft_sat[i];
+            ring[24 - 8 * i] = filter_sat[i];
+        end
+        return ring;
+    endfunction
+
+    function automatic string status_fields(input logic [91:0] wrong);
+        string text;
+        text = "";
+        if (wrong[91:67] !== '0) text = {text, " top-unused"};
+        if (wrong[66:48] !== '0) text = {text, " bist_fail"};
+        if (wrong[47] !== 1'b0) text = {text, " bist_done"};
+        if (wrong[46] !== 1'b0) text = {text, " bist_busy"};
+        if (wrong[45] !== 1'b0) text = {text, " update_refused"};
+        if (wrong[44] !== 1'b0) text = {text, " cmd_rejected"};
+        if (wrong[43] !== 1'b0) text = {text, " bist_discard"};
+        if (wrong[42] !== 1'b0) text = {text, " saturation"};
+        if (wrong[41] !== 1'b0) text = {text, " overrun"};
+        if (wrong[40] !== 1'b0) text = {text, " overflow"};
+        if (wrong[39:32] !== '0) text = {text, " drop_count"};
+        for (int i = 0; i < 4; i++) begin
+            if (wrong[31 - 8 * i -: 5] !== '0) text = {text, $sformatf(" part%0d-unused", i)};
+            if (wrong[26 - 8 * i] !== 1'b0) text = {text, $sformatf(" part%0d.update_refused", i)};
+            if (wrong[25 - 8 * i] !== 1'b0) text = {text, $sformatf(" part%0d.fft_sat", i)};
+            if (wrong[24 - 8 * i] !== 1'b0) text = {text, $sformatf(" part%0d.filter_sat", i)};
+        end
+        return text;
+    endfunction
+
+    task automatic check_status(input logic [91:0] got, input logic [91:0] want, input logic [91:0] care, input string what);
+        logic [91:0] wrong;
+        wrong = (got ^ want) & care;
+        if (wrong !== '0)
+            fail($sformatf("%s: ring %h, expected %h under %h, wrong:%s", what, got, want, care, status_fields(wrong)));
+    endtask
+
+    task automatic ring_next();
+        @(posedge ring_clk);
+        #(RING_DRIVE);
+    endtask
+
+    // Returns in cycle target - 1, so that the next ring_next() drives in cycle target.
+    task automatic ring_wait_until(input int target);
+        while (ring_cycle < target - 1)
+            ring_next();
+    endtask
+
+    // In a run of shifts from cycle c, ring_so carries the old R[j] in cycle c + 1 + j.
+    task automatic ring_shift_word(input logic [91:0] data_in, output logic [91:0] data_out);
+        lanes_armed = 1'b0;
+        for (int j = 0; j < 92; j++) begin
+            ring_next();
+            ring_shift = 1'b1;
+            ring_si = data_in[j];
+            if (j > 0) begin
+                @(negedge ring_clk);
+                data_out[j - 1] = ring_so;
+            end
+        end
+        ring_next();
+        ring_shift = 1'b0;
+        ring_si = 1'b0;
+        @(negedge ring_clk);
+        data_out[91] = ring_so;
+    endtask
+
+    // One update in the next ring_clk cycle, or later if update_not_before asks. It acts at the edge ending the cycle after.
+    task automatic ring_pulse(input bit counted);
+        ring_next();
+        while ($realtime - RING_DRIVE + 2 * RING_PERIOD < update_not_before)
+            ring_next();
+        ring_update = 1'b1;
+        last_update_edge = $realtime - RING_DRIVE + 2 * RING_PERIOD;
+        ring_next();
+        ring_update = 1'b0;
+        if (counted)
+            toggles++;
+    endtask
+
+    task automatic ring_access(input logic [91:0] data_in, input bit update, output logic [91:0] data_out);
+        ring_shift_word(data_in, data_out);
+        if (update)
+            ring_pulse(1'b1);
+    endtask
+
+    // The snapshot that an update loads, shifted out behind it.
+    task automatic read_status(output logic [91:0] status);
+        logic [91:0] ignored;
+        ring_access(idle_control(), 1'b1, ignored);
+        ring_shift_word(idle_control(), status);
+    endtask
+
+    task automatic set_levels(input logic [2:0] shift, input logic [3:0] mute, input bit clear);
+        logic [91:0] ignored;
+        level_shift = shift;
+        level_mute = mute;
+        ring_access(control(6'd0, 48'd0, 1'b0, shift, 1'b0, clear, mute, {4{clear}}), 1'b1, ignored);
+        if (clear) begin
+            expect_rejected = 1'b0;
+            expect_discard = 1'b0;
+        end
+    endtask
+
+    task automatic load_coefficients();
+        logic [91:0] ignored;
+        for (int q = 0; q < 64; q++)
+            ring_access(control(6'(q), coef_file[q], 1'b1, level_shift, 1'b0, 1'b0, level_mute, 4'd0), 1'b1, ignored);
+        foreach (coef_loaded[q])
+            coef_loaded[q] = coef_file[q];
+        coef_known = 1'b1;
+    endtask
+
+    // RESETS
+    int core_release;
+    int ring_core_release;
+    int ring_release;
+
+    task automatic core_reset_done();
+        core_release = cycle;
+        ring_core_release = ring_cycle;
+        samples = 0;
+        toggles = 0;
+        level_shift = 3'd4;
+        level_mute = 4'd0;
+        expect_fail = '0;
+        expect_done = 1'b0;
+        expect_rejected = 1'b0;
+        expect_discard = 1'b0;
+    endtask
+
+    task automatic ring_reset_done();
+        ring_release = ring_cycle;
+        expect_refused = 1'b0;
+    endtask
+
+    task automatic core_reset(input real low_ns);
+        rst_n = 1'b0;
+        #(low_ns);
+        rst_n = 1'b1;
+        core_reset_done();
+    endtask
+
+    task automatic ring_reset(input real low_ns);
+        ring_rst_n = 1'b0;
+        #(low_ns);
+        ring_rst_n = 1'b1;
+        ring_reset_done();
+    endtask
+
+    task automatic both_resets(input real low_ns);
+        rst_n = 1'b0;
+        ring_rst_n = 1'b0;
+        #(low_ns);
+        rst_n = 1'b1;
+        ring_rst_n = 1'b1;
+        core_reset_done();
+        ring_reset_done();
+    endtask
+
+    task automatic power_up(input real low_ns);
+        both_resets(low_ns);
+        ring_wait_until(ring_release + START_WAIT);
+    endtask
+
+    // SEGMENTS
+    task automatic prepare_segment(input string name, input int number);
+        bit loading;
+        bit differs;
+        logic [91:0] status;
+        load_case(name, number);
+        if (expect_rejected)
+            set_levels(level_shift, level_mute, 1'b1);
+        differs = !coef_known;
+        foreach (coef_file[q])
+            differs |= coef_file[q] !== coef_loaded[q];
+        loading = differs;
+        if (loading)
+            load_coefficients();
+        set_levels(config_shift, config_mute, 1'b1);
+        ring_shift_word(control(6'd0, 48'd0, 1'b0, level_shift, 1'b0, 1'b0, level_mute, {4{config_restart}}), status);
+        lanes_armed = config_restart;
+        clear_pending = config_restart;
+        if (loading && status[44] !== 1'b0)
+            fail($sformatf("%s seg%0d: a coefficient write was rejected", name, number));
+    endtask
+
+    // The partitions' sticky bits also follow the suppressed blocks, so they are cleared once output has started.
+    // The clear is shifted in ahead of the stream where it can be, since a short segment is over before 92 shifts.
+    task automatic clear_lanes_after_first_block();
+        logic [91:0] ignored;
+        if (!lanes_armed)
+            ring_shift_word(control(6'd0, 48'd0, 1'b0, level_shift, 1'b0, 1'b0, level_mute, 4'hf), ignored);
+        while (sb_word == 0 && sb_delivered == 0 && (play_on || cycle < line_cycle[block_line(0)] + LATENCY + 100))
+            @(posedge clk);
+        ring_pulse(1'b1);
+        clear_pending = 1'b0;
+    endtask
+
+    function automatic int total_stall();
+        int total;
+        total = 0;
+        for (int s = 0; s < stall_count; s++)
+            total += stall_length[s];
+        return total;
+    endfunction
+
+    task automatic finish_segment(input int mode);
+        int deadline;
+        if (clear_pending)
+            clear_lanes_after_first_block();
+        while (play_on)
+            @(posedge clk);
+        deadline = line_cycle[block_line(block_count - 1)] + LATENCY + 20 + total_stall();
+        while (cycle < deadline && !(mode == 1 && sb_next >= block_count))
+            @(posedge clk);
+        while (quiet_cycles < 40)
+            @(posedge clk);
+        if (mode == 1 && sb_next < block_count)
+            fail($sformatf("%s seg%0d: %0d of %0d blocks delivered", case_name, segment, sb_next, block_count));
+        if (mode == 2)
+            sb_missing += block_count - sb_next;
+        $display("%s seg%0d: %0d blocks delivered, %0d missing, latency %0d to %0d",
+                 case_name, segment, sb_delivered, sb_missing, latency_min, latency_max);
+    endtask
+
+    // Sample 215 ends block 4, the last suppressed one. An idle after it lets the partitions' sticky bits be cleared
+    // between the suppressed and the output blocks, and changes nothing else where block 5 is computed.
+    function automatic int suppressed_end_line();
+        int count;
+        count = 0;
+        for (int i = 0; i < stim_length; i++) begin
+            count += stim[i][64];
+            if (count == 216)
+                return i;
+        end
+        return -1;
+    endfunction
+
+    task automatic clear_lanes_in_idle();
+        logic [91:0] ignored;
+        while (ring_busy)
+            @(posedge clk);
+        if (!lanes_armed)
+            ring_shift_word(control(6'd0, 48'd0, 1'b0, level_shift, 1'b0, 1'b0, level_mute, 4'hf), ignored);
+        ring_pulse(1'b1);
+        repeat (6) ring_next();
+        clear_pending = 1'b0;
+    endtask
+
+    task automatic play_segment(input int start, input bit shift_more, input logic [91:0] more);
+        int pause_line;
+        logic [91:0] ignored;
+        pause_line = suppressed_end_line();
+        if (!clear_pending || blocks[0][31:16] != 16'd5 || pause_line < 0) begin
+            play(0, stim_length, start);
+            return;
+        end
+        play(0, pause_line + 1, start);
+        while (play_on)
+            @(posedge clk);
+        wait_cycles(200);
+        clear_lanes_in_idle();
+        if (shift_more)
+            ring_shift_word(more, ignored);
+        play(pause_line + 1, stim_length, cycle + 2);
+    endtask
+
+    task automatic stream_segment(input int mode);
+        scoreboard_start(mode, 1'b0);
+        play_segment(cycle + 2, 1'b0, '0);
+        finish_segment(mode);
+    endtask
+
+    function automatic logic [91:0] segment_status();
+        return status_word(expect_fail, expect_done, 1'b0, expect_refused, expect_rejected, expect_discard,
+                           config_saturation, config_overrun, sb_missing > 0, 8'(sb_missing), {4{expect_refused}},
+                           config_fft, config_filter);
+    endfunction
+
+    task automatic check_segment_status(input logic [91:0] care);
+        logic [91:0] status;
+        read_status(status);
+        check_status(status, segment_status(), care, $sformatf("%s seg%0d end", case_name, segment));
+    endtask
+
+    function automatic logic [91:0] lane_flags();
+        logic [91:0] mask;
+        mask = '0;
+        for (int i = 0; i < 4; i++) begin
+            mask[25 - 8 * i] = 1'b1;
+            mask[24 - 8 * i] = 1'b1;
+        end
+        return mask;
+    endfunction
+
+    // Time of the first and last delivered word, for a power window over the stream
+    task automatic print_window();
+        $display("FIGURE stream_from_ns %0.1f", (first_word_cycle + 0.5) * clk_period);
+        $display("FIGURE stream_to_ns %0.1f", (last_word_cycle + 1.5) * clk_period);
+    endtask
+
+    task automatic print_latency_figures();
+        if (latency_max < 0)
+            fail("no block latency was measured");
+        $display("FIGURE block_latency_cycles %0d", latency_max);
+        $display("FIGURE latency_spread_cycles %0d", latency_max - latency_min);
+    endtask
+
+    // RUNS
+    task automatic test_workload();
+        real elapsed_ns;
+        power_up(200.0);
+        prepare_segment("workload", 0);
+        stream_segment(1);
+        print_window();
+        check_segment_status('1);
+        elapsed_ns = (last_word_cycle - first_word_cycle + 1) * clk_period;
+        $display("FIGURE channel_msps %0.3f", 64.0 * sb_delivered / elapsed_ns * 1000.0);
+        print_latency_figures();
+    endtask
+
+    task automatic test_idle();
+        power_up(200.0);
+        prepare_segment("idle", 0);
+        stream_segment(1);
+        print_window();
+        check_segment_status('1);
+        print_latency_figures();
+    endtask
+
+    task automatic test_pattern();
+        power_up(200.0);
+        prepare_segment("pattern", 0);
+        if (!config_overrun)
+            fail("the pattern case expects no overrun");
+        stream_segment(1);
+        check_segment_status('1);
+        print_latency_figures();
+    endtask
+
+    task automatic add_stall(input int block, input int offset, input int length, input int start);
+        if (block >= block_count)
+            return;
+        stall_from[stall_count] = start + block_line(block) + FIRST_OFFER + offset;
+        stall_length[stall_count] = length;
+        stall_count++;
+    endtask
+
+    task automatic test_backpressure();
+        int start;
+        power_up(200.0);
+        prepare_segment("backpressure", 0);
+        start = cycle + 2;
+        stall_count = 0;
+        add_stall(1, 0, 1, start);
+        add_stall(3, 20, 4, start);
+        add_stall(5, 63, 1, start);
+        add_stall(7, 35, 10, start);
+        add_stall(9, 62, 2, start);
+        add_stall(11, 20, 310, start);
+        add_stall(19, 5, 7, start);
+        add_stall(22, 40, 450, start);
+        add_stall(33, 50, 3, start);
+        add_stall(36, 0, 9, start);
+        add_stall(39, 30, 6, start);
+        add_stall(block_count - 1, 100, 50, start);
+        scoreboard_start(2, 1'b0);
+        play(0, stim_length, start);
+        finish_segment(2);
+        if (sb_missing == 0)
+            fail("no block was dropped, so the back-pressure run proves nothing");
+        check_segment_status('1);
+        stall_count = 0;
+    endtask
+
+    task automatic test_saturate();
+        power_up(200.0);
+        prepare_segment("saturate", 0);
+        if (!config_saturation || config_filter == 0 || config_fft == 0)
+            fail("saturate seg0 does not expect every flag");
+        stream_segment(1);
+        check_segment_status('1);
+        core_reset(RESET_NS);
+        ring_wait_until(ring_core_release + START_WAIT);
+        prepare_segment("saturate", 1);
+        stream_segment(1);
+        check_segment_status('1);
+    endtask
+
+    task automatic test_ring();
+        logic [91:0] first;
+        logic [91:0] second;
+        logic [91:0] ignored;
+        logic [91:0] status;
+        logic [91:0] probe;
+        int start;
+        int next_end;
+        int gap;
+        realtime event_time;
+
+        // Shifts, ring length and the status layout
+        power_up(200.0);
+        probe = {$urandom, $urandom, $urandom} | 92'd1;
+        ring_shift_word(probe, first);
+        check_status(first, '0, '1, "ring after its reset");
+        ring_shift_word(~probe, second);
+        check_status(second, probe, '1, "92-bit shift");
+        probe = control(6'h3f, '1, 1'b0, 3'd7, 1'b0, 1'b0, 4'hf, 4'd0);
+        for (int i = 0; i < 4; i++)
+            probe[31 - 8 * i -: 6] = '1;
+        ring_access(probe, 1'b1, ignored);
+        level_shift = 3'd7;
+        level_mute = 4'hf;
+        ring_shift_word(idle_control(), status);
+        check_status(status, '0, '1, "status after power-up");
+
+        // Set A, a coefficient write while streaming
+        prepare_segment("ring", 0);
+        scoreboard_start(1, 1'b0);
+        play_segment(cycle + 2, 1'b1, control(6'd5, ~coef_loaded[5], 1'b1, level_shift, 1'b0, 1'b0, level_mute, 4'd0));
+        while (sb_word == 0 && sb_delivered == 0)
+            @(posedge clk);
+        ring_pulse(1'b1);
+        finish_segment(1);
+        expect_rejected = 1'b1;
+        check_segment_status('1);
+
+        // Set B, new levels, a BIST start while streaming
+        set_levels(level_shift, level_mute, 1'b1);
+        prepare_segment("ring", 1);
+        if (config_restart)
+            fail("ring seg1 should continue seg0");
+        scoreboard_start(1, 1'b0);
+        play(0, stim_length, cycle + 2);
+        ring_shift_word(control(6'd0, 48'd0, 1'b0, level_shift, 1'b1, 1'b0, level_mute, 4'd0), ignored);
+        while (sb_delivered < 2)
+            @(posedge clk);
+        ring_pulse(1'b1);
+        finish_segment(1);
+        expect_rejected = 1'b1;
+        check_segment_status('1);
+
+        // Status age: an overrun at a known cycle, seen by an update 8 ring_clk cycles later
+        set_levels(level_shift, level_mute, 1'b1);
+        ring_shift_word(idle_control(), ignored);
+        ring_pulse(1'b1);
+        ring_shift_word(idle_control(), status);
+        check_status(status, '0, '1, "ring after clear_status");
+        sb_mode = 0;
+        next_end = (samples / 54 + 1) * 54 - 1;
+        gap = next_end - samples;
+        @(posedge clk);
+        #(drive_ns / 2.0);
+        start = cycle;
+        burst_left = gap + 55;
+        event_time = $realtime + (gap + 54) * clk_period;
+        update_not_before = event_time + 5 * clk_period + 8 * RING_PERIOD;
+        ring_pulse(1'b1);
+        update_not_before = 0;
+        $display("skipped block ends in cycle %0d, the update edge follows %0.1f ns later", start + gap + 54,
+                 last_update_edge - event_time);
+        ring_shift_word(idle_control(), status);
+        check_status(status, 92'd1 << 41, ~lane_flags() & ~(92'd1 << 42), "ring 8 ring_clk cycles after an overrun");
+
+        // An update too soon after another
+        wait_cycles(400);
+        ring_next();
+        ring_update = 1'b1;
+        ring_next();
+        ring_next();
+        ring_update = 1'b0;
+        toggles++;
+        repeat (10) ring_next();
+        expect_refused = 1'b1;
+        read_status(status);
+        probe = (92'd1 << 45) | (92'd1 << 26) | (92'd1 << 18) | (92'd1 << 10) | (92'd1 << 2);
+        check_status(status, probe, probe, "ring after an update too soon");
+        set_levels(level_shift, level_mute, 1'b1);
+        read_status(status);
+        if (status[45] !== 1'b1)
+            fail("clear_status cleared update_refused");
+    endtask
+
+    task automatic run_bist(input bit with_burst, input bit write_while_busy, output logic [91:0] status);
+        logic [91:0] ignored;
+        int polls;
+        ring_access(control(6'd0, 48'd0, 1'b0, level_shift, 1'b1, 1'b0, level_mute, 4'd0), 1'b1, ignored);
+        coef_known = 1'b0;
+        if (with_burst) begin
+            wait_cycles(200);
+            burst_left = 16;
+            expect_discard = 1'b1;
+        end
+        ring_access(control(6'd1, coef_loaded[1], write_while_busy, level_shift, 1'b0, 1'b0, level_mute, 4'd0), 1'b1, ignored);
+        ring_shift_word(idle_control(), status);
+        if (status[46] !== 1'b1 || status[47] !== 1'b0)
+            fail($sformatf("BIST: busy %b and done %b during the run", status[46], status[47]));
+        if (status[66:48] !== '0 && !sram_fault_pkg::armed)
+            fail($sformatf("BIST: fail bits %h during a run with no fault", status[66:48]));
+        if (status[43] !== expect_discard)
+            fail($sformatf("BIST: bist_discard %b during the run", status[43]));
+        polls = 0;
+        while (status[47] !== 1'b1 && polls < 8) begin
+            read_status(status);
+            polls++;
+        end
+        samples = 0;
+        expect_done = 1'b1;
+        if (write_while_busy)
+            expect_rejected = 1'b1;
+    endtask
+
+    task automatic test_bist();
+        logic [91:0] status;
+        logic [91:0] want;
+        string faults;
+        logic [18:0] fail_mask;
+        if (!$value$plusargs("sram_fault=%s", faults) || !$value$plusargs("bist_fail=%h", fail_mask))
+            finish_fail("the bist run needs +sram_fault=PATH:BIT,... and +bist_fail=MASK");
+        power_up(200.0);
+        prepare_segment("bist", 0);
+        stream_segment(1);
+        check_segment_status('1);
+
+        // After an idle, with faults, and samples arriving
+        wait_cycles(400);
+        sram_fault_pkg::armed = 1'b1;
+        run_bist(1'b1, 1'b0, status);
+        sram_fault_pkg::armed = 1'b0;
+        expect_fail = fail_mask;
+        want = status_word(fail_mask, 1'b1, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 8'd0, 4'd0, 4'd0, 4'd0);
+        check_status(status, want, ~lane_flags() & ~(92'd1 << 42), "BIST with faults");
+
+        // Without faults: the next start clears the result, and a coefficient write is rejected
+        set_levels(level_shift, level_mute, 1'b1);
+        run_bist(1'b0, 1'b1, status);
+        expect_fail = '0;
+        want = status_word('0, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 8'd0, 4'd0, 4'd0, 4'd0);
+        check_status(status, want, ~lane_flags() & ~(92'd1 << 42), "BIST without faults");
+
+        // Streaming again, with its suppressed blocks
+        prepare_segment("bist", 1);
+        if (!config_restart)
+            fail("bist seg1 should restart");
+        stream_segment(1);
+        check_segment_status('1);
+    endtask
+
+    // A reset keeps the coefficient store, so the cases after one use the loaded set.
+    task automatic same_coefficients();
+        foreach (coef_file[q])
+            if (coef_file[q] !== coef_loaded[q])
+                finish_fail($sformatf("%s seg%0d: other coefficients than the loaded ones", case_name, segment));
+    endtask
+
+    function automatic logic [2:0] other_shift(input logic [2:0] avoid);
+        for (int s = 1; s < 8; s++)
+            if (3'(s) != avoid && s != 4)
+                return 3'(s);
+        return 3'd1;
+    endfunction
+
+    task automatic test_reset_core();
+        logic [91:0] ignored;
+        logic [2:0] next_shift;
+        logic [3:0] next_mute;
+        logic [2:0] bad_shift;
+        bit defaults;
+
+        power_up(200.0);
+        prepare_segment("reset", 0);
+        stream_segment(1);
+        check_segment_status('1);
+        peek_config("reset", 1);
+        next_shift = peek_words[2][2:0];
+        next_mute = peek_words[3][3:0];
+        defaults = next_shift == 3'd4 && next_mute == 4'd0;
+        bad_shift = other_shift(next_shift);
+
+        // Odd count: the last command before rst_n is a coefficient write that would corrupt the store if replayed
+        sb_mode = 0;
+        filler_on = 1'b1;
+        wait_cycles(300);
+        if (toggles % 2 == 1)
+            ring_access(idle_control(), 1'b1, ignored);
+        ring_access(control(6'd9, ~coef_loaded[9], 1'b1, bad_shift, 1'b0, 1'b0, 4'b1001, 4'd0), 1'b1, ignored);
+        ring_shift_word(control(6'd0, 48'd0, 1'b0, next_shift, 1'b0, 1'b0, next_mute, 4'd0), ignored);
+        $display("rst_n after %0d updates, mid-traffic", toggles);
+        core_reset(RESET_NS);
+        filler_on = 1'b0;
+        load_case("reset", 1);
+        same_coefficients();
+        clear_pending = config_restart;
+        scoreboard_start(1, 1'b0);
+        ring_busy = 1'b1;
+        fork
+            play_segment(core_release + START_WAIT - first_valid_line(), 1'b0, '0);
+            begin
+                ring_wait_until(ring_core_release + START_WAIT);
+                ring_pulse(1'b1);
+                ring_busy = 1'b0;
+            end
+        join
+        level_shift = next_shift;
+        level_mute = next_mute;
+        finish_segment(1);
+        check_segment_status('1);
+
+        // Even count: a BIST start before rst_n, and two updates during it
+        sb_mode = 0;
+        filler_on = 1'b1;
+        wait_cycles(300);
+        if (toggles % 2 == 0)
+            ring_access(idle_control(), 1'b1, ignored);
+        ring_access(control(6'd0, 48'd0, 1'b0, bad_shift, 1'b1, 1'b0, 4'b0110, 4'd0), 1'b1, ignored);
+        ring_shift_word(control(6'd9, ~coef_loaded[9], 1'b1, bad_shift, 1'b0, 1'b0, 4'b0110, 4'd0), ignored);
+        $display("rst_n after %0d updates, mid-traffic, with updates during it", toggles);
+        rst_n = 1'b0;
+        repeat (2) ring_next();
+        ring_pulse(1'b0);
+        repeat (8) ring_next();
+        ring_pulse(1'b0);
+        repeat (3) ring_next();
+        rst_n = 1'b1;
+        core_reset_done();
+        filler_on = 1'b0;
+        expect_refused = 1'b1;
+        scoreboard_start(1, 1'b0);
+        if (defaults) begin
+            // No update until the stream is out, since any update would carry the levels that the reset must restore.
+            clear_pending = 1'b0;
+            play_segment(core_release + START_WAIT - first_valid_line(), 1'b0, '0);
+        end else begin
+            $display("reset seg1 has other levels than the reset values, so an update precedes it");
+            ring_wait_until(ring_core_release + START_WAIT);
+            set_levels(next_shift, next_mute, 1'b0);
+            clear_pending = 1'b0;
+            play_segment(cycle + 2, 1'b0, '0);
+        end
+        finish_segment(1);
+        check_segment_status(~lane_flags());
+    endtask
+
+    task automatic test_reset_both();
+        logic [91:0] probe;
+        logic [91:0] first;
+        logic [91:0] second;
+        logic [91:0] ignored;
+        bit defaults;
+
+        power_up(RESET_NS);
+        prepare_segment("reset", 0);
+        stream_segment(1);
+        check_segment_status('1);
+        sb_mode = 0;
+        filler_on = 1'b1;
+        wait_cycles(300);
+        both_resets(RESET_NS);
+        filler_on = 1'b0;
+        load_case("reset", 2);
+        same_coefficients();
+        clear_pending = config_restart;
+        defaults = config_shift == 3'd4 && config_mute == 4'd0;
+        scoreboard_start(1, 1'b0);
+        ring_busy = 1'b1;
+        fork
+            if (defaults)
+                play_segment(core_release + START_WAIT - first_valid_line(), 1'b0, '0);
+            begin
+                ring_wait_until(ring_release + START_WAIT);
+                probe = {$urandom, $urandom, $urandom} | 92'd1;
+                ring_shift_word(probe, first);
+                check_status(first, '0, '1, "ring after both resets");
+                ring_shift_word(control(6'd0, 48'd0, 1'b0, config_shift, 1'b0, 1'b0, config_mute, 4'd0), second);
+                check_status(second, probe, '1, "ring shift at the minimum wait");
+                ring_pulse(1'b1);
+                level_shift = config_shift;
+                level_mute = config_mute;
+                ring_busy = 1'b0;
+            end
+        join
+        if (!defaults)
+            play_segment(cycle + 2, 1'b0, '0);
+        finish_segment(1);
+        check_segment_status('1);
+    endtask
+
+    task automatic play_until_block(input int index, input int from_line, output int next_line);
+        next_line = block_line(index) + 1;
+        play(from_line, next_line, cycle + 2);
+        while (play_on)
+            @(posedge clk);
+        while (sb_next <= index && cycle < line_cycle[block_line(index)] + LATENCY + 40)
+            @(posedge clk);
+        if (sb_next <= index)
+            fail($sformatf("block n = %0d was not delivered", blocks[index][31:16]));
+    endtask
+
+    task automatic test_reset_ring();
+        logic [91:0] probe;
+        logic [91:0] first;
+        logic [91:0] second;
+        logic [2:0] shift_of [0:1];
+        logic [3:0] mute_of [0:1];
+        logic [3:0] seen;
+        int state;
+        int target;
+        int offset;
+        int line;
+        int block;
+
+        power_up(200.0);
+        prepare_segment("workload", 0);
+        if (block_count < 24)
+            finish_fail("the reset_ring run needs 24 blocks of the workload case");
+
+        // ring_rst_n alone while blocks stream
+        scoreboard_start(1, 1'b1);
+        clear_pending = 1'b0;
+        play(0, block_line(9) + 1, cycle + 2);
+        while (sb_delivered < 2)
+            @(posedge clk);
+        #(3.3);
+        ring_reset(RESET_NS);
+        ring_wait_until(ring_release + START_WAIT);
+        probe = {$urandom, $urandom, $urandom} | 92'd1;
+        ring_shift_word(probe, first);
+        check_status(first, '0, '1, "ring after ring_rst_n");
+        ring_shift_word(idle_control(), second);
+        check_status(second, probe, '1, "ring shift at the minimum wait");
+        ring_pulse(1'b1);
+        while ((play_on || sb_next < 10) && cycle < line_cycle[block_line(0)] + 14 * 64 + LATENCY)
+            @(posedge clk);
+        for (int b = 0; b < 10; b++)
+            if (block_mute[b] !== 4'd0)
+                fail($sformatf("block n = %0d has lanes %b muted", blocks[b][31:16], block_mute[b]));
+
+        // ring_rst_n starting in each ring_clk cycle of an update handshake, twice, so that a taken update is seen
+        // in both directions. All bits of requant_shift change, and all lanes muted hide its new value.
+        shift_of[0] = level_shift;
+        mute_of[0] = 4'b0000;
+        shift_of[1] = ~level_shift;
+        mute_of[1] = 4'b1111;
+        state = 0;
+        line = block_line(9) + 1;
+        block = 10;
+        for (int i = 0; i < 12; i++) begin
+            offset = i / 2;
+            target = 1 - state;
+            ring_shift_word(control(6'd0, 48'd0, 1'b0, shift_of[target], 1'b0, 1'b0, mute_of[target], 4'd0), first);
+            if (i > 0)
+                check_status(first, probe, '1, "ring shift at the minimum wait");
+            ring_next();
+            ring_update = 1'b1;
+            fork
+                begin
+                    ring_next();
+                    ring_update = 1'b0;
+                end
+                begin
+                    repeat (offset) @(posedge ring_clk);
+                    #(offset > 0 ? RING_DRIVE + 5.0 : 5.0);
+                    ring_reset(RESET_NS);
+                end
+            join
+            ring_wait_until(ring_release + START_WAIT);
+            probe = {$urandom, $urandom, $urandom} | 92'd1;
+            ring_shift_word(probe, first);
+            check_status(first, '0, '1, "ring after ring_rst_n");
+            play_until_block(block, line, line);
+            seen = block_mute[block];
+            if (seen === mute_of[0])
+                state = 0;
+            else if (seen === mute_of[1])
+                state = 1;
+            else
+                fail($sformatf("ring_rst_n %0d ring_clk cycles after the update cycle: lanes muted %b", offset, seen));
+            $display("ring_rst_n %0d ring_clk cycles after the update cycle: the core %s", offset,
+                     state == target ? "took the update" : "kept the old value");
+            level_shift = shift_of[state];
+            level_mute = mute_of[state];
+            block++;
+        end
+        play(line, stim_length, cycle + 2);
+        finish_segment(1);
+        for (int b = block; b < block_count; b++)
+            if (block_mute[b] !== mute_of[state])
+                fail($sformatf("block n = %0d has lanes %b muted, expected %b", blocks[b][31:16], block_mute[b], mute_of[state]));
+        check_segment_status(~lane_flags() & ~(92'd1 << 42));
+    endtask
+
+    // MAIN
+    // Both resets fall just after the start, so that they act from any start state.
+    initial begin
+        rst_n = 1'b1;
+        ring_rst_n = 1'b1;
+        #0.5;
+        rst_n = 1'b0;
+        ring_rst_n = 1'b0;
+        if ($value$plusargs("max_errors=%d", max_errors))
+            $display("pfb_tb: stops after %0d errors", max_errors);
+        if (!$value$plusargs("test=%s", test_name))
+            test_name = "workload";
+        $display("pfb_tb: run %s, clk period %0.3f ns", test_name, clk_period);
+        if (test_name == "workload")
+            test_workload();
+        else if (test_name == "idle")
+            test_idle();
+        else if (test_name == "backpressure")
+            test_backpressure();
+        else if (test_name == "pattern")
+            test_pattern();
+        else if (test_name == "ring")
+            test_ring();
+        else if (test_name == "bist")
+            test_bist();
+        else if (test_name == "reset_core")
+            test_reset_core();
+        else if (test_name == "reset_ring")
+            test_reset_ring();
+        else if (test_name == "reset_both")
+            test_reset_both();
+        else if (test_name == "saturate")
+            test_saturate();
+        else
+            finish_fail({"unknown run ", test_name});
+        wait_cycles(10);
+        if (errors > 0)
+            finish_fail($sformatf("%0d errors", errors));
+        $display("BENCH PASS");
+        $finish;
+    end
+
+endmodule
