@@ -1,0 +1,59 @@
+SYNTH_TOOL = gatesyn
+LAYOUT_TOOL = laypnr -exit -no_splash -threads $(THREADS)
+EQUIVALENCE_TOOL = eqcheck
+
+# $(call synthesize,TOP,SDC,FILES,LIBS,LEFS,NETLIST)
+define synthesize
+	@mkdir -p $(dir $(6))/logs
+	SYNTH_TOP=$(1) SYNTH_SDC=$(2) SYNTH_FILES="$(3)" SYNTH_LIBS="$(4)" SYNTH_TECH_LEF=$(TECH_LEF) \
+	SYNTH_LEFS="$(5)" SYNTH_NETLIST=$(6) SYNTH_STAGES=$(dir $(6))stages SYNTH_REPORTS=$(dir $(6))reports \
+	SYNTH_THREADS=$(THREADS) $(SYNTH_TOOL) tools/synth.tcl > $(dir $(6))logs/1_synth.log 2>&1 \
+	  || { tail -20 $(dir $(6))logs/1_synth.log; exit 1; }
+	@grep -h "FLOW-040" $(dir $(6))logs/1_synth.log
+endef
+
+# $(call layout,SCRIPT,BUILD_DIR,STAGE[,SETTINGS])
+# A constraint that names nothing only warns in the layout tool, so its messages fail the stage here.
+UNMATCHED = STA-036[3-8]|STA-0471
+define layout
+	@mkdir -p $(2)/logs
+	$(4) BUILD_DIR=$(2) THREADS=$(THREADS) $(LAYOUT_TOOL) $(1) > $(2)/logs/$(3).log 2>&1 \
+	  || { tail -30 $(2)/logs/$(3).log; exit 1; }
+	@! grep -E "$(UNMATCHED)" $(2)/logs/$(3).log
+	@grep -h "^STAGE" $(2)/logs/$(3).log || true
+endef
+
+# $(call reference,TOP,FILES,LIBS,OUTPUT,REMOVED_PORTS)
+define reference
+	@mkdir -p $(dir $(4))
+	$(SYNTH_TOOL) ref --top $(1) $(foreach lib,$(3),--lib $(lib)) $(foreach port,$(5),--remove-port $(port)) \
+	  -o $(4) $(2) > $(4).log 2>&1 || { tail -20 $(4).log; exit 1; }
+endef
+
+# $(call equivalence,WORK_DIR,TOP,LIBS,HINTS,CLOCKS,CONSTANTS)
+# The checker refuses inputs in its own folder and paths through links, so it runs in the real folder and
+# reads its inputs from in/ below it.
+define equivalence
+	cd -P $(1) && { \
+	  echo "input_paths:"; \
+	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
+	  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
+	  echo "verilog_design1_top: '$(2)'"; \
+	  echo "verilog_design2_top: '$(2)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(3))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(subst $(space),$(comma) ,$(5))]"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {$(6)}"; \
+	  echo "hints: ['$(4)']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 1800"; \
+	  echo "report_json: report.json"; \
+	} > job.yaml && $(EQUIVALENCE_TOOL) --config job.yaml > eqcheck.log 2>&1; \
+	status=$$?; tail -5 eqcheck.log; exit $$status
+endef
+
+comma := ,
+space := $(empty) $(empty)
