@@ -1,0 +1,21 @@
+source flow/pfb_part/setup.tcl
+
+# VIEWS FOR THE TOP
+# Each corner's timing view is written in a session of its own with that corner alone, since with several
+# loaded every view takes the slow clock-to-output and hides hold misses at the top. The SDC's boundary drivers
+# are dropped here, because the model would count the clock port's driver into every arc.
+set corner $::env(VIEW_CORNER)
+set views_dir $build_dir/views
+file mkdir $views_dir
+
+read_views_lef $macros $blocks
+read_corners $macros $blocks [list $corner]
+read_db [stage_file $::env(VIEW_STAGE) odb]
+proc set_driving_cell {args} {}
+read_constraints
+estimate_parasitics -placement
+
+write_timing_model -corner $corner -library_name pfb_part_$corner $views_dir/pfb_part_$corner.lib
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $views_dir/pfb_part.lef
+}

@@ -1,0 +1,8 @@
+run,block,stage,outline_um,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,utilization_pct,cells,commit,record
+1,pfb_part,place,2340 x 460,1.179,0.000,-0.054,0,-,328677,52.27,17845,8acdb41 + working tree,pfb_part_width.rst
+2,pfb_part,place,2275 x 460,0.772,0.000,-0.064,0,-,327764,53.69,17842,8acdb41 + working tree,pfb_part_width.rst
+3,pfb_part,place,2275 x 460,0.385,0.000,-0.053,0,-,328038,53.71,17858,8acdb41 + working tree,pfb_part_density.rst
+4,pfb_top,place,2785 x 2040,0.411,0.000,-0.267,0,-,160407,80.97,7621,8acdb41 + working tree,pfb_top_first_placement.rst
+5,pfb_top,place,2785 x 2040,-0.469,-1.760,-0.267,0,-,162017,81.00,7774,8acdb41 + working tree,pfb_top_scan_controls.rst
+6,pfb_part,place,2275 x 460,1.264,0.000,-0.056,0,-,327320,53.64,17790,8acdb41 + working tree,pfb_top_scan_controls.rst
+7,pfb_top,place,2785 x 2040,0.729,0.000,-0.271,0,-,161552,80.99,7671,8acdb41 + working tree,pfb_top_scan_controls.rst
