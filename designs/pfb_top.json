@@ -59,7 +59,8 @@
   "macros": [
     "RM_IHPSG13_2P_256x16_c2_bm_bist",
     "RM_IHPSG13_1P_64x64_c2_bm_bist",
-    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "pfb_part"
   ],
   "platform": "ihp-sg13g2",
   "goal": {

@@ -1,0 +1,61 @@
+// Reset synchronizers and the reset stages that release every node on one edge.
+module top_reset (
+    input  wire       clk,
+    input  wire       ring_clk,
+    input  wire       rst_n,
+    input  wire       ring_rst_n,
+    output reg        core_rst_n,       // top core logic
+    output reg  [3:0] part_rst_n,
+    output reg        ring_node_rst_n,  // top ring segment
+    output reg  [3:0] part_ring_rst_n,
+    output wire       core_rst_ring_n   // rst_n released on ring_clk
+);
+
+    // SYNCHRONIZERS
+
+    wire core_sync_n;
+    wire ring_sync_n;
+
+    reset_sync u_core_sync (
+        .clk       (clk),
+        .rst_in_n  (rst_n),
+        .rst_out_n (core_sync_n)
+    );
+
+    reset_sync u_ring_sync (
+        .clk       (ring_clk),
+        .rst_in_n  (ring_rst_n),
+        .rst_out_n (ring_sync_n)
+    );
+
+    reset_sync u_core_ring_sync (
+        .clk       (ring_clk),
+        .rst_in_n  (rst_n),
+        .rst_out_n (core_rst_ring_n)
+    );
+
+    // DISTRIBUTION STAGES
+
+    // One register per destination, so the top and all four partitions leave reset on the same edge
+    // without one register driving the reset trees of five blocks.
+    always @(posedge clk or negedge core_sync_n) begin
+        if (!core_sync_n) begin
+            core_rst_n <= 1'b0;
+            part_rst_n <= 4'b0000;
+        end else begin
+            core_rst_n <= 1'b1;
+            part_rst_n <= 4'b1111;
+        end
+    end
+
+    always @(posedge ring_clk or negedge ring_sync_n) begin
+        if (!ring_sync_n) begin
+            ring_node_rst_n <= 1'b0;
+            part_ring_rst_n <= 4'b0000;
+        end else begin
+            ring_node_rst_n <= 1'b1;
+            part_ring_rst_n <= 4'b1111;
+        end
+    end
+
+endmodule
