@@ -143,7 +143,8 @@ Partition ports (``pfb_part``)
 
 Every partition port except clocks, resets, scan and the ring wires is
 registered next to its pin on both sides of the boundary. ``FFT_WIDTH`` is
-written W below.
+written W below. It is 14, chosen from the first synthesis (see the plan,
+Fixed-point formats).
 
 .. list-table::
    :header-rows: 1
@@ -333,7 +334,7 @@ Each I and Q value y of channel m is requantized to 8 bits with the shift
    out = sat_8(y) when sh = 0, else sat_8((y + 2^(sh-1)) >> sh)
 
 A clamp in a block that is not suppressed sets ``saturation``. The reset value of
-``requant_shift`` is 4.
+``requant_shift`` is W - 8 (6 at the chosen W of 14).
 
 Output
 ~~~~~~
@@ -465,7 +466,7 @@ Top segment, control (written by an update)
      - command: write ``coef_word`` at ``coef_addr``
    * - 4:2
      - ``requant_shift``
-     - 4
+     - W - 8
      - level: requantization shift
    * - 1
      - ``bist_start``

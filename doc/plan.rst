@@ -181,7 +181,7 @@ are per I and per Q, with W = ``FFT_WIDTH``.
 
    * - Step
      - Width
-     - W = 12
+     - W = 14
    * - input sample, coefficient
      - 8, 12
      - 8, 12
@@ -193,24 +193,24 @@ are per I and per Q, with W = ``FFT_WIDTH``.
      - 22
    * - FFT input after rounding by S = 19 - W and saturation
      - W
-     - 12 (S = 7)
+     - 14 (S = 5)
    * - butterfly sum before the rounded half
      - W + 1
-     - 13
+     - 15
    * - twiddle product, sum of two products
      - W + 12, W + 13
-     - 24, 25
+     - 26, 27
    * - twiddle output after rounding by 10 and saturation
      - W
-     - 12
+     - 14
    * - FFT output (``fft_data``, I and Q)
      - 2W
-     - 24
+     - 28
    * - requantized output
      - 8
      - 8
 
-W is planned at 12 and accepted from 11 to 14 (S from 8 down to 5). The filter
+W was planned at 12 and is accepted from 11 to 14 (S from 8 down to 5). The filter
 is the same for every W, only its final shift changes. In the FFT every stored
 value is W bits wide, so each bit of W adds 126 flops to the delay lines (63
 complex words), one bit to every butterfly adder and to the data operand of
@@ -219,6 +219,12 @@ top's four capture registers. The delay lines hold 1,386 flops at W = 11,
 1,512 at 12 and 1,764 at 14. At 69 um² per scan flop, they alone add about
 8,700 um² per bit, which widens the partition by about 36 um through the width
 formula under Floorplan. Throughput does not depend on W.
+
+We set W from the first synthesis of the partition, to come nearest the
+requirements' 17,000 cells. The counts were 14,978 cells at W = 11, 15,801 at
+12, 16,588 at 13 and 17,384 at 14 (run ``fft_width`` in runs/), so W is 14.
+The reset value of ``requant_shift`` follows it as W - 8, which keeps the
+same output scale as 4 did at W = 12.
 
 Latency budget
 --------------

@@ -120,7 +120,9 @@ class Case:
         self.history = None
         shutil.rmtree(self.folder, ignore_errors=True)
 
-    def segment(self, stream, samples, coefs, requant_shift=4, lane_mute=0, restart=True, gap_seed=0):
+    def segment(self, stream, samples, coefs, requant_shift=None, lane_mute=0, restart=True, gap_seed=0):
+        if requant_shift is None:
+            requant_shift = self.width - 8
         first_sample = 0 if restart else len(self.history)
         history = samples if restart else np.concatenate([self.history, samples])
         assert stream.sample_count == len(samples)
@@ -223,7 +225,7 @@ def pattern(root, width):
 def ring(root, width):
     rng = np.random.default_rng(501)
     case = Case("ring", root, width)
-    for segment, coefs, requant_shift, lane_mute in ((0, PROTOTYPE_A, 4, 0), (1, PROTOTYPE_B, 2, 0b0100)):
+    for segment, coefs, requant_shift, lane_mute in ((0, PROTOTYPE_A, width - 8, 0), (1, PROTOTYPE_B, width - 10, 0b0100)):
         stream = Stream()
         stream.paced(blocks_of(12))
         stream.idle(TAIL_CYCLES)

@@ -9,7 +9,7 @@ ADVANCE = 54
 LANES = 4
 SUPPRESSED_BLOCKS = 4
 SWEEP_CYCLES = 64
-FFT_WIDTH = 12
+FFT_WIDTH = 14
 COEF_BITS = 12
 OUTPUT_BITS = 8
 TWIDDLE_ONE = 1024
@@ -297,7 +297,7 @@ class SegmentResult:
         return mask
 
 
-def run_segment(valid, samples, first_sample, coefs, requant_shift=4, lane_mute=0, width=FFT_WIDTH):
+def run_segment(valid, samples, first_sample, coefs, requant_shift=FFT_WIDTH - 8, lane_mute=0, width=FFT_WIDTH):
     """Output blocks of one stream segment.
 
     samples holds every sample since the last restart, this segment's

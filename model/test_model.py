@@ -113,9 +113,9 @@ def test_output_words_track_float_channelizer():
     samples = rng.integers(-128, 128, size=(700, model.LANES, 2))
     coefs = rng.integers(-300, 300, size=model.WINDOW)
     for number in (5, 12):
-        block = model.output_block(samples, coefs, number, 0, requant_shift=4, lane_mute=0b0010)
+        block = model.output_block(samples, coefs, number, 0, requant_shift=model.FFT_WIDTH - 8, lane_mute=0b0010)
         for lane in range(model.LANES):
-            expected = phase_referenced_channels(samples[:, lane, :], coefs, number) / 2 ** 7 / model.POINTS / 2 ** 4
+            expected = phase_referenced_channels(samples[:, lane, :], coefs, number) / 2 ** 11 / model.POINTS
             if lane == 1:
                 expected[:] = 0
             for channel, word in enumerate(block.words):

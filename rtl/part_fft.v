@@ -1,6 +1,6 @@
 // 64-point radix-2^2 single-path delay feedback FFT.
 module part_fft #(
-    parameter FFT_WIDTH = 12
+    parameter FFT_WIDTH = 14
 ) (
     input  wire                   clk,
     input  wire                   rst_n,

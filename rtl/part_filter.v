@@ -1,6 +1,6 @@
 // Polyphase filter: four taps per position, I and Q, rounded to the FFT width.
 module part_filter #(
-    parameter FFT_WIDTH = 12
+    parameter FFT_WIDTH = 14
 ) (
     input  wire                   clk,
     input  wire                   rst_n,

@@ -1,6 +1,6 @@
 // Channel partition: sample history, polyphase filter and 64-point FFT of one lane.
 module pfb_part #(
-    parameter FFT_WIDTH = 12
+    parameter FFT_WIDTH = 14
 ) (
     input  wire                   clk,
     input  wire                   ring_clk,

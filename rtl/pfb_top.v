@@ -1,6 +1,6 @@
 // Four-input polyphase channelizer: four channel partitions and the shared top logic.
 module pfb_top #(
-    parameter FFT_WIDTH = 12
+    parameter FFT_WIDTH = 14
 ) (
     input  wire        clk,
     input  wire        rst_n,
@@ -421,7 +421,9 @@ module pfb_top #(
 
     // RING
 
-    top_ring u_ring (
+    top_ring #(
+        .FFT_WIDTH (W)
+    ) u_ring (
         .ring_clk        (ring_clk),
         .ring_rst_n      (ring_node_rst_n),
         .core_rst_ring_n (core_rst_ring_n),

@@ -1,6 +1,6 @@
 // FFT output capture and requantization to 8-bit I/Q.
 module top_requant #(
-    parameter FFT_WIDTH = 12
+    parameter FFT_WIDTH = 14
 ) (
     input  wire                     clk,
     input  wire                     gclk,           // reorder group

@@ -1,5 +1,7 @@
 // Top ring segment, its transfers to clk and the command decode.
-module top_ring (
+module top_ring #(
+    parameter FFT_WIDTH = 14
+) (
     input  wire        ring_clk,
     input  wire        ring_rst_n,       // top ring node
     input  wire        core_rst_ring_n,
@@ -27,7 +29,7 @@ module top_ring (
     output reg         cmd_rejected
 );
 
-    localparam REQUANT_RESET = 3'd4;
+    localparam REQUANT_RESET = FFT_WIDTH - 8;
 
     // RING INPUT REGISTERS
 

@@ -446,7 +446,8 @@ module pfb_tb;
     end
 
     // REGISTER RING
-    logic [2:0] level_shift = 3'd4;
+    localparam logic [2:0] SHIFT_RESET = 3'd6;  // FFT_WIDTH - 8
+    logic [2:0] level_shift = SHIFT_RESET;
     logic [3:0] level_mute = 4'd0;
     int toggles = 0;                        // updates accepted since the last core reset
     bit lanes_armed = 1'b0;                 // the ring holds a clear of the partitions' sticky bits
@@ -623,7 +624,7 @@ module pfb_tb;
         ring_core_release = ring_cycle;
         samples = 0;
         toggles = 0;
-        level_shift = 3'd4;
+        level_shift = SHIFT_RESET;
         level_mute = 4'd0;
         expect_fail = '0;
         expect_done = 1'b0;
@@ -1077,7 +1078,7 @@ module pfb_tb;
         peek_config("reset", 1);
         next_shift = peek_words[2][2:0];
         next_mute = peek_words[3][3:0];
-        defaults = next_shift == 3'd4 && next_mute == 4'd0;
+        defaults = next_shift == SHIFT_RESET && next_mute == 4'd0;
         bad_shift = other_shift(next_shift);
 
         // Odd count: the last command before rst_n is a coefficient write that would corrupt the store if replayed
@@ -1163,7 +1164,7 @@ module pfb_tb;
         load_case("reset", 2);
         same_coefficients();
         clear_pending = config_restart;
-        defaults = config_shift == 3'd4 && config_mute == 4'd0;
+        defaults = config_shift == SHIFT_RESET && config_mute == 4'd0;
         scoreboard_start(1, 1'b0);
         ring_busy = 1'b1;
         fork
