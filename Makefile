@@ -54,7 +54,7 @@ $(PART)/pdn.sum: $(PART)/2_floorplan.odb $(FLOW_LIB) flow/pfb_part/pdn.tcl $(PAR
 $(PART)/3_pdn.odb: $(PART)/pdn.sum
 	$(call layout,flow/pfb_part/pdn.tcl,$(PART),3_pdn)
 
-$(PART)/place.sum: $(PART)/3_pdn.odb $(FLOW_LIB) flow/pfb_part/place.tcl $(PART_SDC) FORCE
+$(PART)/place.sum: $(PART)/3_pdn.odb $(FLOW_LIB) flow/pfb_part/place.tcl flow/scan_stitch.tcl $(PART_SDC) FORCE
 	$(stamp)
 $(PART)/4_place.odb: $(PART)/place.sum
 	$(call layout,flow/pfb_part/place.tcl,$(PART),4_place)
@@ -102,7 +102,7 @@ $(TOP)/pdn.sum: $(TOP)/2_floorplan.odb $(TOP_FLOW) flow/pfb_top/pdn.tcl $(TOP_SD
 $(TOP)/3_pdn.odb: $(TOP)/pdn.sum
 	$(call layout,flow/pfb_top/pdn.tcl,$(TOP),3_pdn,$(TOP_SETTINGS))
 
-$(TOP)/place.sum: $(TOP)/3_pdn.odb $(TOP_FLOW) flow/pfb_top/place.tcl $(TOP_SDC) FORCE
+$(TOP)/place.sum: $(TOP)/3_pdn.odb $(TOP_FLOW) flow/pfb_top/place.tcl flow/scan_stitch.tcl $(PART)/scan_chains.txt $(TOP_SDC) FORCE
 	$(stamp)
 $(TOP)/4_place.odb: $(TOP)/place.sum
 	$(call layout,flow/pfb_top/place.tcl,$(TOP),4_place,$(TOP_SETTINGS))
@@ -135,3 +135,5 @@ clean:
 	rm -rf $(PART) $(TOP)
 
 FORCE:
+
+include tests/test.mk
