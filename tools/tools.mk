@@ -12,12 +12,15 @@ define synthesize
 	@grep -h "FLOW-040" $(dir $(6))logs/1_synth.log
 endef
 
+# The tree builder spends skew on timing unless its own skew bound is given, so the clock stages pass it on.
+TREE_OPTIONS = -max_skew 0.15
+
 # $(call layout,SCRIPT,BUILD_DIR,STAGE[,SETTINGS])
 # A constraint that names nothing only warns in the layout tool, so its messages fail the stage here.
 UNMATCHED = STA-036[3-8]|STA-0471
 define layout
 	@mkdir -p $(2)/logs
-	$(4) BUILD_DIR=$(2) THREADS=$(THREADS) $(LAYOUT_TOOL) $(1) > $(2)/logs/$(3).log 2>&1 \
+	$(4) BUILD_DIR=$(2) THREADS=$(THREADS) TREE_OPTIONS="$(TREE_OPTIONS)" $(LAYOUT_TOOL) $(1) > $(2)/logs/$(3).log 2>&1 \
 	  || { tail -30 $(2)/logs/$(3).log; exit 1; }
 	@! grep -E "$(UNMATCHED)" $(2)/logs/$(3).log
 	@grep -h "^STAGE" $(2)/logs/$(3).log || true
