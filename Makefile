@@ -11,11 +11,14 @@ TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 CELL_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 SLOW_CELLS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 BANK = RM_IHPSG13_2P_256x16_c2_bm_bist
+CELL_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+LAYER_MAP = $(PLATFORM_DIR)/sg13g2.map
 
 include tools/tools.mk
 
-.PHONY: all synth-part floorplan-part pdn-part place-part views-part synth-top floorplan-top pdn-top place-top images check-floorplan equiv-part clean FORCE
-all: place-part check-floorplan images
+.PHONY: all part top signoff synth-part floorplan-part pdn-part place-part cts-part route-part views-part synth-top \
+	floorplan-top pdn-top place-top cts-top route-top images check-floorplan equiv-part clean FORCE
+all: part top check-floorplan images
 
 # CONTENT STAMPS
 # A stage is redone when the content of its inputs changes, not their dates: each stage depends on a stamp
@@ -24,6 +27,14 @@ define stamp
 	@mkdir -p $(@D)
 	@md5sum $(filter-out FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# GDS
+# $(call merge_gds,DEF,LEFS,CELL_GDS,OUTPUT): the routed DEF with the layouts of its cells and blocks, by KLayout.
+define merge_gds
+	klayout -zz -r flow/merge_gds.py -rd def_file=$(1) -rd lef_files="$(2)" -rd cell_files="$(3)" \
+	  -rd map_file=$(LAYER_MAP) -rd out_file=$(4) > $(dir $(4))logs/merge_gds.log 2>&1 || { tail -5 $(dir $(4))logs/merge_gds.log; exit 1; }
+	@tail -1 $(dir $(4))logs/merge_gds.log
 endef
 
 # PARTITION
@@ -38,6 +49,9 @@ synth-part: $(PART)/1_synth.v
 floorplan-part: $(PART)/2_floorplan.odb
 pdn-part: $(PART)/3_pdn.odb
 place-part: $(PART)/4_place.odb
+cts-part: $(PART)/5_cts.odb
+route-part: $(PART)/6_route.odb
+part: $(PART)/final.gds views-part
 
 $(PART)/synth.sum: $(PART_RTL) $(PART_SDC) tools/synth.tcl FORCE
 	$(stamp)
@@ -58,10 +72,26 @@ $(PART)/place.sum: $(PART)/3_pdn.odb $(FLOW_LIB) flow/pfb_part/place.tcl flow/sc
 	$(stamp)
 $(PART)/4_place.odb: $(PART)/place.sum
 	$(call layout,flow/pfb_part/place.tcl,$(PART),4_place)
+$(PART)/scan_chains.txt: $(PART)/4_place.odb ;
+
+$(PART)/cts.sum: $(PART)/4_place.odb $(FLOW_LIB) flow/pfb_part/cts.tcl $(PART_SDC) FORCE
+	$(stamp)
+$(PART)/5_cts.odb: $(PART)/cts.sum
+	$(call layout,flow/pfb_part/cts.tcl,$(PART),5_cts)
+
+$(PART)/route.sum: $(PART)/5_cts.odb $(FLOW_LIB) flow/pfb_part/route.tcl $(PART_SDC) FORCE
+	$(stamp)
+$(PART)/6_route.odb: $(PART)/route.sum
+	$(call layout,flow/pfb_part/route.tcl,$(PART),6_route)
+$(PART)/final.def: $(PART)/6_route.odb ;
+
+$(PART)/final.gds: $(PART)/final.def flow/merge_gds.py
+	$(call merge_gds,$<,$(TECH_LEF) $(PART_LEFS),$(CELL_GDS) $(SRAM_DIR)/gds/$(BANK).gds,$@)
 
 # VIEWS
-# The top reads the partition by its abstract and one timing view per corner, taken from its latest stage.
-PART_VIEW_STAGE = 4_place
+# The top reads the partition by its abstract and one timing view per corner, taken from the routed partition
+# with its extracted parasitics.
+PART_VIEW_STAGE = 6_route
 PART_VIEWS = $(PART)/views/pfb_part.lef $(foreach corner,slow typ fast,$(PART)/views/pfb_part_$(corner).lib)
 views-part: $(PART_VIEWS)
 $(PART)/views.sum: $(PART)/$(PART_VIEW_STAGE).odb flow/pfb_part/views.tcl $(FLOW_LIB) $(PART_SDC) FORCE
@@ -86,6 +116,9 @@ synth-top: $(TOP)/1_synth.v
 floorplan-top: $(TOP)/2_floorplan.odb
 pdn-top: $(TOP)/3_pdn.odb
 place-top: $(TOP)/4_place.odb
+cts-top: $(TOP)/5_cts.odb
+route-top: $(TOP)/6_route.odb
+top: $(TOP)/final.gds
 
 $(TOP)/synth.sum: $(TOP_RTL) $(TOP_SDC) $(PART_VIEWS) tools/synth.tcl FORCE
 	$(stamp)
@@ -107,21 +140,40 @@ $(TOP)/place.sum: $(TOP)/3_pdn.odb $(TOP_FLOW) flow/pfb_top/place.tcl flow/scan_
 $(TOP)/4_place.odb: $(TOP)/place.sum
 	$(call layout,flow/pfb_top/place.tcl,$(TOP),4_place,$(TOP_SETTINGS))
 
+$(TOP)/cts.sum: $(TOP)/4_place.odb $(PART_VIEWS) $(TOP_FLOW) flow/pfb_top/cts.tcl $(TOP_SDC) FORCE
+	$(stamp)
+$(TOP)/5_cts.odb: $(TOP)/cts.sum
+	$(call layout,flow/pfb_top/cts.tcl,$(TOP),5_cts,$(TOP_SETTINGS))
+
+$(TOP)/route.sum: $(TOP)/5_cts.odb $(PART_VIEWS) $(TOP_FLOW) flow/pfb_top/route.tcl $(TOP_SDC) FORCE
+	$(stamp)
+$(TOP)/6_route.odb: $(TOP)/route.sum
+	$(call layout,flow/pfb_top/route.tcl,$(TOP),6_route,$(TOP_SETTINGS))
+$(TOP)/final.def: $(TOP)/6_route.odb ;
+
+$(TOP)/final.gds: $(TOP)/final.def $(PART)/final.gds flow/merge_gds.py
+	$(call merge_gds,$<,$(TECH_LEF) $(TOP_LEFS),$(CELL_GDS) $(foreach macro,$(TOP_MACROS),$(SRAM_DIR)/gds/$(macro).gds) $(PART)/final.gds,$@)
+
 # FLOORPLAN RULES
 check-floorplan: $(PART)/4_place.odb
 	LEF_FILES="$(TECH_LEF) $(CELL_LEF) $(SRAM_DIR)/lef/$(BANK).lef" DEF_FILE=$(PART)/4_place.def \
 	  openroad -exit -no_splash -no_init flow/check_floorplan.tcl
 
 # PICTURES
-images: doc/images/pfb_part_placed.png
-doc/images/pfb_part_placed.png: $(PART)/4_place.odb flow/image.tcl
+# One picture of each routed level, small enough for the documents.
+images: doc/images/pfb_part.png doc/images/pfb_top.png
+doc/images/pfb_part.png: $(PART)/final.def flow/image.tcl
 	@mkdir -p $(@D)
-	LEF_FILES="$(TECH_LEF) $(CELL_LEF) $(SRAM_DIR)/lef/$(BANK).lef" DEF_FILE=$(PART)/4_place.def PICTURE=$@ RESOLUTION=2.5 \
+	LEF_FILES="$(TECH_LEF) $(PART_LEFS)" DEF_FILE=$< PICTURE=$@ RESOLUTION=3 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init flow/image.tcl > $(PART)/logs/image.log 2>&1
+doc/images/pfb_top.png: $(TOP)/final.def $(PART_VIEWS) flow/image.tcl
+	@mkdir -p $(@D)
+	LEF_FILES="$(TECH_LEF) $(TOP_LEFS)" DEF_FILE=$< PICTURE=$@ RESOLUTION=4 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init flow/image.tcl > $(TOP)/logs/image.log 2>&1
 
 # EQUIVALENCE
-# The placed netlist is proved against the RTL with scan_en held low. The scan outputs are still tied low
-# until the chains are stitched, so they are taken off both sides.
+# The placed netlist is proved against the RTL with scan_en held low. The scan outputs carry the chains in the
+# netlist but are tied low in the RTL, so they are taken off both sides.
 PART_EQ = $(PART)/equiv
 equiv-part: $(PART)/4_place.odb
 	rm -rf $(PART_EQ) && mkdir -p $(PART_EQ)/in
@@ -130,6 +182,15 @@ equiv-part: $(PART)/4_place.odb
 	  $(PART)/4_place.v > $(PART_EQ)/in/netlist.v
 	cp -r $(PART)/stages $(PART_EQ)/in/stages
 	$(call equivalence,$(PART_EQ),pfb_part,$(PART_LIBS),in/stages,clk ring_clk,scan_en: 0)
+
+# SIGN-OFF
+# Both levels are built again from nothing and judged whole, the partition first, since the top's check of its
+# levels reads the partition's report.
+signoff:
+	rm -rf $(PART) $(TOP)
+	$(MAKE) part top
+	signoff run signoff/pfb_part.toml -j $(THREADS)
+	signoff run signoff/pfb_top.toml -j $(THREADS)
 
 clean:
 	rm -rf $(PART) $(TOP)

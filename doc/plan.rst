@@ -365,7 +365,7 @@ up to 0.3 ns is kept as reserve. The coefficient store and the banks have 0.10 a
 Floorplan
 ---------
 
-This is a first cut, sized again from the first synthesis. The partitions are
+The outline is sized from the synthesis at ``FFT_WIDTH`` = 14. The partitions are
 stacked south to north, ``u_part0`` to ``u_part3``, all unmirrored, so each
 copy has the same pins and one budget set serves all four placed contexts.
 
@@ -375,12 +375,17 @@ Partition:
   tall, with a central channel of about 150 um between the rows for read
   capture and the filter. This gives 423.94 um, and about 18 um above and
   below for halos and pin access make 460 um.
-- Width. We estimate 330,000 um² of cells (about 2,900 scan flops at 69 um²,
-  1,512 of them in the FFT delay lines) and 4 x 419.95 x 136.97 = 230,082 um²
-  of banks. At 52% utilization on the 460 um height,
-  W = (cell area + 230,082) / (0.52 x 460) = 2,341 um, so the first cut is
-  2,340 x 460 um (1.08 mm²). W is set again from the first synthesis with the
-  same formula.
+- Width. The four banks take 4 x 419.95 x 136.97 = 230,082 um². At 52%
+  utilization on the 460 um height, W = (cell area + 230,082) / (0.52 x 460).
+  The first cut took 330,000 um² of cells from an estimate and gave
+  2,340 um. Synthesis at ``FFT_WIDTH`` = 14 gives 17,384 cells, which hold
+  347,349 um² once the flops are swapped for scan flops, so
+  W = (347,349 + 230,082) / (0.52 x 460) = 2,414.0 um and the partition is
+  2,415 x 460 um (1.11 mm²).
+- Rows. The core starts one row (3.78 um) above the south edge and ends at
+  least one row below the north edge. A rail on the die edge would reach past
+  the die, and the partition's abstract would then block the approach to its
+  south pins.
 - Utilization is (standard cells + macros) / core area on the routed
   partition, fill excluded, and must be at least 52%.
 - The bank block is 839.9 um wide. The FFT runs east from it along the
@@ -396,8 +401,8 @@ Top:
 
 - Die height is 4 x 460 um of partitions, 3 x 40 um of channels and 40 um
   margins in the south (ring pins, top ring segment) and the north (scan
-  pins), which gives 2,040 um. Die width is 220 um (west column) + 2,340 um +
-  290 um (east column) = 2,850 um, an aspect ratio of 1.40.
+  pins), which gives 2,040 um. Die width is 220 um (west column) + 2,415 um +
+  290 um (east column) = 2,925 um, an aspect ratio of 1.43.
 - West column. The ``in_*`` pins are grouped by lane beside their partition,
   with the input registers, the schedule and the coefficient store at
   mid-height (64.36 um wide when turned). The capture, rotation and one port

@@ -6,3 +6,10 @@ run,block,stage,outline_um,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,ce
 5,pfb_top,place,2785 x 2040,-0.469,-1.760,-0.267,0,-,162017,81.00,7774,8acdb41 + working tree,pfb_top_scan_controls.rst
 6,pfb_part,place,2275 x 460,1.264,0.000,-0.056,0,-,327320,53.64,17790,8acdb41 + working tree,pfb_top_scan_controls.rst
 7,pfb_top,place,2785 x 2040,0.729,0.000,-0.271,0,-,161552,80.99,7671,8acdb41 + working tree,pfb_top_scan_controls.rst
+8,pfb_part,place,2415 x 460,1.197,0.000,-0.060,0,-,362619,53.73,19387,f7486f2 + working tree,pfb_part_width_14.rst
+9,pfb_part,route,2415 x 460,0.946,0.000,0.072,0,0,373696,54.73,20124,f7486f2 + working tree,first_route.rst
+10,pfb_top,route,2925 x 2040,0.436,0.000,0.086,7,32,179361,81.74,8922,f7486f2 + working tree,first_route.rst
+11,pfb_part,place,2415 x 460,0.833,0.000,-0.059,0,-,362336,54.60,19533,f7486f2 + working tree,first_route.rst
+12,pfb_part,route,2415 x 460,0.912,0.000,0.083,0,0,375363,55.80,20423,f7486f2 + working tree,first_route.rst
+13,pfb_top,place,2925 x 2040,1.047,0.000,-0.265,0,-,163076,81.47,7815,f7486f2 + working tree,first_route.rst
+14,pfb_top,route,2925 x 2040,0.862,0.000,0.052,0,0,179099,81.74,8972,f7486f2 + working tree,first_route.rst

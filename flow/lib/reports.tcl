@@ -53,9 +53,8 @@ proc report_stage {stage {timing 1} {more {}}} {
 
 # CONSTRAINT GAPS
 # An endpoint that no constraint times, a clock pin with no clock or a port without a delay stops the flow.
-# Ports that only the scan stitch drives (unstitched_ports) are let pass until the chains exist.
 proc check_constraints {stage} {
-    global reports_dir unstitched_ports
+    global reports_dir
     file mkdir $reports_dir
     set report $reports_dir/$stage.check_setup
     check_setup -verbose > $report
@@ -64,18 +63,24 @@ proc check_constraints {stage} {
     foreach line [split [read $in] "\n"] {
         set name [string trim $line]
         if {$name eq "" || [string match "Warning:*" $name]} continue
-        set allowed 0
-        foreach pattern $unstitched_ports {
-            if {[string match $pattern $name]} {
-                set allowed 1
-            }
-        }
-        if {!$allowed} {
-            lappend gaps $name
-        }
+        lappend gaps $name
     }
     close $in
     if {[llength $gaps]} {
         error "constraints leave gaps at [llength $gaps] objects, such as [lindex $gaps 0]; see $report"
     }
+}
+
+# CLOCK TREE
+# Latency at every register and macro clock pin, the partitions' own trees included, and skew, by corner.
+proc report_clock_tree {stage} {
+    global reports_dir
+    set out [open $reports_dir/$stage.clock w]
+    foreach corner {slow fast} {
+        with_output_to_variable latency {report_clock_latency -include_internal_latency -corner $corner}
+        with_output_to_variable skew {report_clock_skew -include_internal_latency -corner $corner}
+        puts $out "$corner corner\n$latency\n$skew"
+        puts "CLOCK $stage $corner\n$latency"
+    }
+    close $out
 }

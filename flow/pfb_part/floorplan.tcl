@@ -9,16 +9,18 @@ read_constraints
 
 # OUTLINE
 # The height holds two bank rows and the channel between them. The width is derived from synthesis as
-# W = (cell area + 230,081) / (0.52 x 460), with the cell area counted after the scan swap: 313,958 um2 from
-# the first synthesis of the full RTL gives 2,274.4 um, so 2,275 um.
-set die_width 2275.0
+# W = (cell area + 230,082) / (0.52 x 460), with the cell area counted after the scan swap: 347,349 um2 from
+# the synthesis at FFT_WIDTH = 14 gives 2,414.0 um, so 2,415 um.
+set die_width 2415.0
 set die_height 460.0
 set row_height 3.78
 set site_width 0.48
-# Rows start on multiples of their height from the die's origin, so the core starts at the south edge.
+# Rows start on multiples of their height from the die's origin. The core starts one row above the south
+# edge, because the rail of a row at the edge would reach past the die, and the abstract then blocks the
+# approach to every south pin.
 set core_left [expr {3 * $site_width}]
-set core_bottom 0.0
-set core_rows [expr {int($die_height / $row_height)}]
+set core_bottom $row_height
+set core_rows [expr {int($die_height / $row_height) - 2}]
 set core_sites [expr {int(($die_width - 2 * $core_left) / $site_width)}]
 set core_right [expr {$core_left + $core_sites * $site_width}]
 set core_top [expr {$core_bottom + $core_rows * $row_height}]

@@ -6,6 +6,10 @@ set_partition_layers
 # A target density of 0.68 keeps each unit together. Spreading the cells evenly at 0.60 cost 0.3 ns on the
 # twiddle multipliers and gained no routing room that was needed.
 global_placement -timing_driven -density 0.68
+
+# SCAN CHAINS
+source flow/scan_stitch.tcl
+
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
 

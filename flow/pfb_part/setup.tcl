@@ -22,9 +22,6 @@ proc flow_constraints {} {
     set_false_path -hold -from [get_ports {scan_en scan_mode}]
 }
 
-# The scan outputs are tied low until the chains are stitched, so they have no path yet.
-set unstitched_ports {scan_out*}
-
 # ROUTING LAYERS
 # Signals stay on Metal2 to Metal5, and the grid owns TopMetal1.
 proc set_partition_layers {} {

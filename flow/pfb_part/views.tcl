@@ -5,15 +5,17 @@ source flow/pfb_part/setup.tcl
 # loaded every view takes the slow clock-to-output and hides hold misses at the top. The SDC's boundary drivers
 # are dropped here, because the model would count the clock port's driver into every arc.
 set corner $::env(VIEW_CORNER)
+set stage $::env(VIEW_STAGE)
 set views_dir $build_dir/views
 file mkdir $views_dir
 
 read_views_lef $macros $blocks
 read_corners $macros $blocks [list $corner]
-read_db [stage_file $::env(VIEW_STAGE) odb]
+read_db [stage_file $stage odb]
 proc set_driving_cell {args} {}
+set ::clock_tree_built 1
 read_constraints
-estimate_parasitics -placement
+read_spef [stage_file $stage spef]
 
 write_timing_model -corner $corner -library_name pfb_part_$corner $views_dir/pfb_part_$corner.lib
 if {$corner eq "slow"} {

@@ -4,6 +4,10 @@ set_top_layers
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density 0.68
+
+# SCAN CHAINS
+source flow/scan_stitch.tcl
+
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
 

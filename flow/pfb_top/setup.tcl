@@ -22,9 +22,6 @@ proc flow_constraints {} {
     set_false_path -hold -from [get_ports {scan_en scan_mode}]
 }
 
-# The scan outputs are tied low until the chains are stitched, so they have no path yet.
-set unstitched_ports {scan_out*}
-
 # ROUTING LAYERS
 # The top routes signals up to TopMetal1 and keeps TopMetal2 for its grid.
 proc set_top_layers {} {

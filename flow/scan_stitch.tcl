@@ -1,0 +1,261 @@
+# SCAN CHAINS
+# Stitched by location after global placement. Each chain holds the scan flops of one clock, in strips of
+# strip_width um walked up and down in turn, so that every hop is short. The order of every chain is written
+# to scan_chains.txt in the build folder for the scan shift simulation.
+set block [ord::get_db_block]
+set strip_width 40.0
+set scan_masters {sg13g2_sdf*}
+
+proc scan_flops {clock} {
+    global block scan_masters
+    set flops {}
+    foreach cell [all_registers -clock [get_clocks $clock] -edge_triggered -cells] {
+        set inst [$block findInst [get_full_name $cell]]
+        if {$inst ne "NULL" && [string match $scan_masters [[$inst getMaster] getName]]} {
+            lappend flops $inst
+        }
+    }
+    return $flops
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Strips run north to south, visited from the west or the east end. The first strip is walked southwards.
+proc snake {insts direction} {
+    global strip_width
+    if {![llength $insts]} {
+        return {}
+    }
+    set strips {}
+    foreach inst $insts {
+        lassign [centre $inst] x y
+        dict lappend strips [expr {int(floor($x / $strip_width))}] [list $y $inst]
+    }
+    set order [expr {$direction eq "west" ? "-decreasing" : "-increasing"}]
+    set southwards 1
+    set walk {}
+    foreach strip [lsort -integer $order [dict keys $strips]] {
+        set sense [expr {$southwards ? "-decreasing" : "-increasing"}]
+        foreach entry [lsort -real $sense -index 0 [dict get $strips $strip]] {
+            lappend walk [lindex $entry 1]
+        }
+        set southwards [expr {!$southwards}]
+    }
+    return $walk
+}
+
+# Out along the northern half and back along the southern half, so that a chain ends where it starts.
+proc loop {insts outwards} {
+    set ys [lsort -real [lmap inst $insts {lindex [centre $inst] 1}]]
+    set middle [lindex $ys [expr {[llength $ys] / 2}]]
+    set north {}
+    set south {}
+    foreach inst $insts {
+        if {[lindex [centre $inst] 1] >= $middle} {
+            lappend north $inst
+        } else {
+            lappend south $inst
+        }
+    }
+    set back [expr {$outwards eq "west" ? "east" : "west"}]
+    return [concat [snake $north $outwards] [snake $south $back]]
+}
+
+# A synchronizer's first stage is moved to just ahead of its second stage, so its Q reaches no other flop and
+# no chain ends on it.
+proc keep_synchronizers {walk} {
+    set names [lmap inst $walk {$inst getName}]
+    foreach inst $walk {
+        set name [$inst getName]
+        if {![regexp {^(.*)\.stage1(\$.*)$} $name -> prefix suffix]} continue
+        set second [lsearch -exact $names "$prefix.stage2$suffix"]
+        if {$second < 0} {
+            error "scan stitch: $name has no second stage in its chain"
+        }
+        set first [lsearch -exact $names $name]
+        set names [lreplace $names $first $first]
+        set walk [lreplace $walk $first $first]
+        set second [lsearch -exact $names "$prefix.stage2$suffix"]
+        set names [linsert $names $second $name]
+        set walk [linsert $walk $second $inst]
+    }
+    return $walk
+}
+
+# Each SCD takes the Q of the flop before it, the first takes the chain's input. Returns the last Q.
+proc stitch {walk input} {
+    set previous $input
+    foreach inst $walk {
+        set scan_data [$inst findITerm SCD]
+        $scan_data disconnect
+        $scan_data connect $previous
+        set previous [[$inst findITerm Q] getNet]
+    }
+    return $previous
+}
+
+# The RTL drives each scan output through a buffer from a tie cell. Both go once nothing else reads the tie.
+proc free_output {bterm} {
+    set old [$bterm getNet]
+    $bterm disconnect
+    foreach iterm [$old getITerms] {
+        if {[$iterm getIoType] ne "OUTPUT"} continue
+        set driver [$iterm getInst]
+        set tie [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        if {$tie ne "NULL" && [llength [$tie getITerms]] == 1} {
+            odb::dbInst_destroy [[lindex [$tie getITerms] 0] getInst]
+            odb::dbNet_destroy $tie
+        }
+    }
+    if {![llength [$old getITerms]] && ![llength [$old getBTerms]]} {
+        odb::dbNet_destroy $old
+    }
+}
+
+proc port_net {name} {
+    global block
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        error "scan stitch: no net on port $name"
+    }
+    return [$bterm getNet]
+}
+
+# The port that drives a net, through the buffers and inverter pairs that placement put in.
+proc driving_port {net} {
+    set inverted 0
+    while {![llength [$net getBTerms]]} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] eq "OUTPUT"} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_inv* $master]} {
+            set inverted [expr {!$inverted}]
+        } elseif {![string match sg13g2_buf* $master]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return [expr {$inverted ? "" : [[lindex [$net getBTerms] 0] getName]}]
+}
+
+set chain_file [open $build_dir/scan_chains.txt w]
+proc record {chain clock input output walk {tail {}}} {
+    global chain_file
+    puts $chain_file "chain $chain $clock $input $output [expr {[llength $walk] + [llength $tail]}]"
+    foreach inst $walk {
+        puts $chain_file [$inst getName]
+    }
+    foreach name $tail {
+        puts $chain_file $name
+    }
+}
+
+set stitched 0
+switch $design {
+    pfb_part {
+        # PARTITION
+        # Chains 0 and 1 split the clk flops at the median x, west and east, each leaving from the scan pins
+        # at the middle of the north edge and coming back to them. Chain 2 holds the ring_clk flops.
+        set core_flops [lsort -real -index 0 [lmap inst [scan_flops clk] {list [lindex [centre $inst] 0] $inst}]]
+        set half [expr {[llength $core_flops] / 2}]
+        set west [lmap entry [lrange $core_flops 0 [expr {$half - 1}]] {lindex $entry 1}]
+        set east [lmap entry [lrange $core_flops $half end] {lindex $entry 1}]
+        set chains [list 0 clk [loop $west west] 1 clk [loop $east east] 2 ring_clk [snake [scan_flops ring_clk] east]]
+        foreach {chain clock walk} $chains {
+            set walk [keep_synchronizers $walk]
+            set output [$block findBTerm "scan_out\[$chain\]"]
+            free_output $output
+            $output connect [stitch $walk [port_net "scan_in\[$chain\]"]]
+            record $chain $clock "scan_in\[$chain\]" "scan_out\[$chain\]" $walk
+            incr stitched [llength $walk]
+        }
+    }
+    pfb_top {
+        # TOP
+        # Chain c (0 to 7) is a top segment on clk ahead of chain c mod 2 of u_part(c/2), and chain 8 the top's
+        # ring_clk segment ahead of chain 2 of every partition in turn. Each clk flop joins the segment of the
+        # partition nearest in height, the even chain west of the middle of the die and the odd one east of it.
+        # The segments end at the partition's scan input, which the netlist already links to the top's.
+        set die_middle [ord::dbu_to_microns [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]]
+        set heights {}
+        foreach index {0 1 2 3} {
+            lappend heights [lindex [centre [$block findInst u_part$index]] 1]
+        }
+        set segments [dict create]
+        foreach inst [scan_flops clk] {
+            lassign [centre $inst] x y
+            set distances [lmap height $heights {expr {abs($y - $height)}}]
+            set nearest [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]
+            dict lappend segments [expr {2 * $nearest + ($x < $die_middle ? 0 : 1)}] $inst
+        }
+
+        set part_chains {}
+        set in [open [file dirname $::env(PART_VIEWS)]/scan_chains.txt]
+        foreach line [split [read $in] "\n"] {
+            if {[regexp {^chain (\d+)} $line -> chain]} continue
+            if {$line ne ""} {
+                dict lappend part_chains $chain $line
+            }
+        }
+        close $in
+
+        for {set chain 0} {$chain < 9} {incr chain} {
+            if {$chain < 8} {
+                set clock clk
+                set parts [list [expr {$chain / 2}]]
+                set inner [expr {$chain % 2}]
+                set walk [snake [expr {[dict exists $segments $chain] ? [dict get $segments $chain] : {}}] \
+                    [expr {$chain % 2 ? "west" : "east"}]]
+            } else {
+                set clock ring_clk
+                set parts {0 1 2 3}
+                set inner 2
+                set walk [snake [scan_flops ring_clk] east]
+            }
+            set walk [keep_synchronizers $walk]
+            set entry [[$block findInst u_part[lindex $parts 0]] findITerm "scan_in\[$inner\]"]
+            set input [$entry getNet]
+            if {[driving_port $input] ne "scan_in\[$chain\]"} {
+                error "scan stitch: u_part[lindex $parts 0]/scan_in\[$inner\] is not fed by scan_in\[$chain\]"
+            }
+            if {[llength $walk]} {
+                set last [stitch $walk $input]
+                $entry disconnect
+                $entry connect $last
+            }
+            set tail {}
+            foreach part $parts {
+                foreach name [dict get $part_chains $inner] {
+                    lappend tail u_part$part/$name
+                }
+            }
+            record $chain $clock "scan_in\[$chain\]" "scan_out\[$chain\]" $walk $tail
+            incr stitched [llength $walk]
+        }
+    }
+}
+close $chain_file
+
+# Every scan flop must sit in exactly one chain.
+set flops 0
+foreach inst [$block getInsts] {
+    if {[string match $scan_masters [[$inst getMaster] getName]]} {
+        incr flops
+    }
+}
+if {$flops != $stitched} {
+    error "scan stitch: $stitched of $flops scan flops are in a chain"
+}
+puts "scan stitch: $stitched flops"
