@@ -198,3 +198,4 @@ clean:
 FORCE:
 
 include tests/test.mk
+include scripts/signoff_checks.mk

@@ -1,0 +1,56 @@
+include tools/layout_checks.mk
+
+LAYOUT_CHECKS_DIR = $(BUILD)/checks
+RC_DIR = $(LAYOUT_CHECKS_DIR)/parasitics
+FLAT_DIR = $(LAYOUT_CHECKS_DIR)/flat_timing
+IR_DIR = $(LAYOUT_CHECKS_DIR)/ir_drop
+FLAT_RUNS = func_slow func_fast shift_slow shift_fast
+FLAT_SUMMARIES = $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run)/summary.txt)
+
+.PHONY: signoff-checks parasitic-corners flat-timing clock-insertion ir-drop \
+	floorplan-routed floorplan-routed-part floorplan-routed-top
+signoff-checks: flat-timing clock-insertion ir-drop floorplan-routed
+
+# These checks read the routed levels as they stand and never rebuild them, so each one runs in full every
+# time and fails on a missing input.
+
+# RC CORNERS
+# The flow extracts one nominal set. Each level gets a max and a min RC file beside it.
+parasitic-corners: $(RC_DIR)/pfb_part_max.spef $(RC_DIR)/pfb_top_max.spef
+$(RC_DIR)/%_max.spef $(RC_DIR)/%_min.spef $(RC_DIR)/%_nominal.spef: FORCE
+	$(call layout_check,scripts/extract_corners.tcl,$(RC_DIR)/$*.log,LEVEL=$* DATABASE=$(BUILD)/$*/6_route.odb OUT_DIR=$(RC_DIR))
+
+# FLAT TIMING
+# Both levels linked flat, one session for each mode and corner: slow with max RC, fast with min RC.
+flat-timing: $(FLAT_SUMMARIES)
+	tclsh scripts/flat_timing_report.tcl $(FLAT_SUMMARIES)
+$(FLAT_DIR)/%/summary.txt: parasitic-corners
+	$(call layout_check,scripts/flat_timing.tcl,$(FLAT_DIR)/$*.log,MODE=$(firstword $(subst _, ,$*)) \
+	  CORNER=$(lastword $(subst _, ,$*)) OUT_DIR=$(FLAT_DIR)/$* RC_DIR=$(RC_DIR) \
+	  PART_NETLIST=$(PART)/final.v TOP_NETLIST=$(TOP)/final.v)
+
+# CLOCK INSERTION
+# Every register and SRAM clock pin of both levels, from the flat sessions.
+clock-insertion: $(FLAT_SUMMARIES)
+	tclsh scripts/clock_insertion.tcl $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run)/clock_sinks.tsv)
+
+# IR DROP
+# The partition first, since the top draws its power at each copy.
+ir-drop: $(IR_DIR)/pfb_top/power.txt
+	tclsh scripts/ir_drop_report.tcl $(IR_DIR)/pfb_part $(IR_DIR)/pfb_top
+$(IR_DIR)/pfb_part/power.txt: $(RC_DIR)/pfb_part_nominal.spef
+	$(call layout_check,scripts/ir_drop.tcl,$(IR_DIR)/pfb_part.log,LEVEL=pfb_part \
+	  DATABASE=$(PART)/6_route.odb SPEF=$< OUT_DIR=$(IR_DIR)/pfb_part)
+$(IR_DIR)/pfb_top/power.txt: $(RC_DIR)/pfb_top_nominal.spef $(IR_DIR)/pfb_part/power.txt
+	$(call layout_check,scripts/ir_drop.tcl,$(IR_DIR)/pfb_top.log,LEVEL=pfb_top \
+	  DATABASE=$(TOP)/6_route.odb SPEF=$< OUT_DIR=$(IR_DIR)/pfb_top PART_VIEWS=$(PART)/views \
+	  PART_POWER=$(IR_DIR)/pfb_part/power.txt)
+
+# ROUTED FLOORPLAN RULES
+floorplan-routed: floorplan-routed-part floorplan-routed-top
+floorplan-routed-part:
+	LEVEL=pfb_part LEF_FILES="$(TECH_LEF) $(PART_LEFS)" DEF_FILE=$(PART)/final.def \
+	  timeout $(CHECK_TIME_LIMIT) openroad -exit -no_splash -no_init flow/check_floorplan.tcl
+floorplan-routed-top:
+	LEVEL=pfb_top LEF_FILES="$(TECH_LEF) $(TOP_LEFS)" DEF_FILE=$(TOP)/final.def \
+	  timeout $(CHECK_TIME_LIMIT) openroad -exit -no_splash -no_init flow/check_floorplan.tcl
