@@ -164,11 +164,11 @@ module pfb_part #(
 
     // A read at the pins is in the operand registers three edges later, so
     // coef_data must follow rd_base by two cycles at the pins.
-    assert property (@(posedge gclk) sample_valid !== 1'b1 || $past(rd_valid, 3));
+    assert property (@(posedge gclk) !rst_n || (sample_valid !== 1'b1 || $past(rd_valid, 3)));
 
     // fft_first comes exactly 83 cycles after rd_first. Verilator takes $past
     // only up to ten cycles deep, so the delay is nested as 8 x 10 + 3.
     assert property (@(posedge clk)
-        fft_first !== 1'b1 || $past($past($past($past($past($past($past($past($past(rd_first, 3), 10), 10), 10), 10), 10), 10), 10), 10));
+        !rst_n || (fft_first !== 1'b1 || $past($past($past($past($past($past($past($past($past(rd_first, 3), 10), 10), 10), 10), 10), 10), 10), 10)));
 
 endmodule

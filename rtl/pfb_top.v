@@ -452,6 +452,6 @@ module pfb_top #(
 
     // The four partitions run in lock step, and u_part0 stands for all of them.
     assert property (@(posedge clk)
-        fft_valid == {4{fft_valid[0]}} && fft_first == {4{fft_first[0]}});
+        !core_rst_n || (fft_valid == {4{fft_valid[0]}} && fft_first == {4{fft_first[0]}}));
 
 endmodule

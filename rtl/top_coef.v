@@ -141,11 +141,11 @@ module top_coef (
     // ASSERTIONS
 
     assert property (@(posedge clk)
-        !(sweep_next_read && write_go) && !(sweep_next_read && bist_access) && !(write_go && bist_access));
+        !rst_n || (!(sweep_next_read && write_go) && !(sweep_next_read && bist_access) && !(write_go && bist_access)));
 
     // The bank select travels beside the word and tags it. A word that reaches the port register was
     // read by the address register three cycles earlier, with that cycle's select.
     assert property (@(posedge clk)
-        !(capture_read && !capture_bist) || ($past(read_sweep, 2) && capture_bank == $past(sweep_bank, 2)));
+        !rst_n || (!(capture_read && !capture_bist) || ($past(read_sweep, 2) && capture_bank == $past(sweep_bank, 2))));
 
 endmodule

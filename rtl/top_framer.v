@@ -128,11 +128,11 @@ module top_framer (
 
     // ASSERTIONS
 
-    assert property (@(posedge clk) next_state[2:0] <= DEPTH);
+    assert property (@(posedge clk) !rst_n || (next_state[2:0] <= DEPTH));
 
     // A word offered and not taken stays as it is. Only a reset can withdraw it.
     assert property (@(posedge clk)
-        !($past(out_valid && !out_ready) && out_valid)
-        || ({out_first, out_channel, out_data} == $past({out_first, out_channel, out_data})));
+        !rst_n || (!($past(out_valid && !out_ready) && out_valid)
+        || ({out_first, out_channel, out_data} == $past({out_first, out_channel, out_data}))));
 
 endmodule

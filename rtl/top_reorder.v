@@ -327,22 +327,22 @@ module top_reorder (
 
     // ASSERTIONS
 
-    assert property (@(posedge clk) !tag_pop || tag_count != 2'd0);
+    assert property (@(posedge clk) !rst_n || (!tag_pop || tag_count != 2'd0));
 
-    assert property (@(posedge clk) !(tag_push && !tag_pop) || tag_count != 2'd2);
+    assert property (@(posedge clk) !rst_n || (!(tag_push && !tag_pop) || tag_count != 2'd2));
 
-    assert property (@(posedge clk) !block_begin || slot_used != 4'hf);
+    assert property (@(posedge clk) !rst_n || (!block_begin || slot_used != 4'hf));
 
-    assert property (@(posedge clk) outstanding <= CAPACITY);
+    assert property (@(posedge clk) !rst_n || (outstanding <= CAPACITY));
 
-    assert property (@(posedge clk) !late || (read_active && !read_start));
+    assert property (@(posedge clk) !rst_n || (!late || (read_active && !read_start)));
 
     // A read in the cycle that writes the same slot must find its channel already written:
     // bit-reversed position rev(m) before the position being written now.
     assert property (@(posedge clk)
-        !(address_valid && write_enable && read_address[7:6] == write_address[7:6])
-        || reverse(read_address[5:0]) < reverse(write_address[5:0]));
+        !rst_n || (!(address_valid && write_enable && read_address[7:6] == write_address[7:6])
+        || reverse(read_address[5:0]) < reverse(write_address[5:0])));
 
-    assert property (@(posedge clk) !bist_busy || (!run && !word_write));
+    assert property (@(posedge clk) !rst_n || (!bist_busy || (!run && !word_write)));
 
 endmodule

@@ -37,24 +37,25 @@ module top_reset (
     // DISTRIBUTION STAGES
 
     // One register per destination, so the top and all four partitions leave reset on the same edge
-    // without one register driving the reset trees of five blocks.
-    always @(posedge clk or negedge core_sync_n) begin
-        if (!core_sync_n) begin
+    // without one register driving the reset trees of five blocks. The pin clears them too, so every
+    // destination is in reset from the pin's fall, whatever state the synchronizer started in.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             core_rst_n <= 1'b0;
             part_rst_n <= 4'b0000;
         end else begin
-            core_rst_n <= 1'b1;
-            part_rst_n <= 4'b1111;
+            core_rst_n <= core_sync_n;
+            part_rst_n <= {4{core_sync_n}};
         end
     end
 
-    always @(posedge ring_clk or negedge ring_sync_n) begin
-        if (!ring_sync_n) begin
+    always @(posedge ring_clk or negedge ring_rst_n) begin
+        if (!ring_rst_n) begin
             ring_node_rst_n <= 1'b0;
             part_ring_rst_n <= 4'b0000;
         end else begin
-            ring_node_rst_n <= 1'b1;
-            part_ring_rst_n <= 4'b1111;
+            ring_node_rst_n <= ring_sync_n;
+            part_ring_rst_n <= {4{ring_sync_n}};
         end
     end
 

@@ -177,8 +177,8 @@ module top_schedule (
     // ASSERTIONS
 
     // Position p of a sweep reads rd_base with p in its low six bits.
-    assert property (@(posedge clk) !start || window_base[5:0] == 6'd0);
+    assert property (@(posedge clk) !rst_n || (!start || window_base[5:0] == 6'd0));
 
-    assert property (@(posedge clk) !bist_busy || (!sample_valid && !sweep_valid));
+    assert property (@(posedge clk) !rst_n || (!bist_busy || (!sample_valid && !sweep_valid)));
 
 endmodule
