@@ -37,3 +37,28 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the layout; the RTL ties the scan outputs low"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_link.ctl_ack", "u_ring.u_link.ctl_req", "u_ring.u_link.stat_ack", "u_ring.u_link.stat_req"]
+reason = "request and acknowledge toggles of the ring node's two handshakes, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_ring.u_core_reset.stage1", "u_ring.u_core_reset.stage2"]
+modes = ["func"]
+reason = "the core reset reaches ring_clk through its own reset synchronizer, which holds the ring side of both handshakes idle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_link.stat_hold"]
+to = ["u_ring.u_link.stat_snap"]
+reason = "status held in clk and loaded into ring_clk only once its request toggle has passed the synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_link.ctl_hold"]
+to = ["u_ring.clear_status", "u_ring.lane_mute"]
+reason = "control held in ring_clk and loaded into clk only once its request toggle has passed the synchronizer"
