@@ -62,3 +62,10 @@ scheme = "qualified"
 from = ["u_ring.u_link.ctl_hold"]
 to = ["u_ring.clear_status", "u_ring.lane_mute"]
 reason = "control held in ring_clk and loaded into clk only once its request toggle has passed the synchronizer"
+
+# POWER
+# The workload run loads the coefficients for most of its time, so power is taken over its streaming window.
+[power]
+workload = "test=workload"
+from_ns = "stream_from_ns"
+to_ns = "stream_to_ns"
