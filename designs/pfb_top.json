@@ -91,7 +91,7 @@
       "+test=backpressure",
       "+test=pattern",
       "+test=ring",
-      "+test=bist +sram_fault=u_part2.u_history.u_bank1.:5,u_coef.u_store.:17 +bist_fail=1001",
+      "+test=bist +sram_fault=u_coef*u_store.:17,u_reorder*u_buffer1.:30:1:254:255,u_part0.*u_history.u_bank0.:15:0,u_part1.*u_history.u_bank3.:2:1:254:255,u_part2.*u_history.u_bank1.:5,u_part3.*u_history.u_bank2.:9:0 +bist_fail=2140d",
       "+test=reset_core",
       "+test=reset_ring",
       "+test=reset_both",

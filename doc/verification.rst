@@ -54,11 +54,15 @@ tied off.
 
 A fault is given as ``+sram_fault=PATH:BIT[:VALUE],...``. It makes data bit
 BIT of every read stuck at VALUE (1 by default) in each macro whose instance
-path contains PATH. It acts only while the bench arms it, which the ``bist``
-run does for its first BIST run alone, so the stream afterwards is clean. The
-expected fail bits are given as ``+bist_fail=MASK`` in hex. A model of the
-kit's clock-gate cell (``sg13g2_slgcp_1``) is there for simulators that have no
-cell library.
+path contains PATH. An entry ``PATH:BIT:VALUE:AGGRESSOR:VICTIM`` is an
+idempotent coupling fault instead: a write that takes bit BIT of row AGGRESSOR
+to the opposite of VALUE sets that bit of row VICTIM to VALUE. With aggressor
+254, victim 255 and VALUE 1, March C- reads the wrong bit only in its very last
+read, so the fault also checks that the result waits for the last compare.
+Faults act only while the bench arms them, which the ``bist`` run does for its
+first and third BIST runs, so the streams stay clean. The expected fail bits
+are given as ``+bist_fail=MASK`` in hex. A model of the kit's clock-gate cell
+(``sg13g2_slgcp_1``) is there for simulators that have no cell library.
 
 Runs
 ----
@@ -88,8 +92,10 @@ Runs
        keeps latency 205.
      - R5, S1
    * - ``+test=pattern``
-     - Case pattern, which breaks the 27-in-32 pattern. Bit-exact on every
-       computed block, latency 205, ``overrun`` set.
+     - Case pattern, which breaks the 27-in-32 pattern. Two blocks end 85
+       cycles apart, so that the later sweep starts (cycle 2) as the top
+       captures the earlier block's first FFT output (cycle 87). Bit-exact on
+       every computed block, latency 205, ``overrun`` set.
      - R1
    * - ``+test=ring``
      - Ring cleared by its reset, exactly 92 places long, status layout after
@@ -101,22 +107,34 @@ Runs
        with ``update_refused`` in every node, which ``clear_status`` keeps.
      - R4, S3
    * - ``+test=bist``
-     - BIST after an idle with faults in bank 1 of partition 2 and in the
-       coefficient store: exactly those fail bits, ``bist_done``, and
-       ``bist_discard`` from samples sent during the run. A second run without
-       faults clears the result at its start and rejects a coefficient write.
-       Case bist seg1 after reloading the coefficients, bit-exact with its
-       suppressed blocks.
+     - BIST after an idle with a fault in one bank of every partition, in the
+       coefficient store and in the reorder buffer of lanes 2-3: exactly those
+       fail bits, ``bist_done``, and ``bist_discard`` from 120 samples sent
+       during the run. A second run without faults clears the result at its
+       start and rejects a coefficient write. The filler runs from its middle
+       on, and the first block after it gives the cycle of the first sample
+       taken. A third run with the faults, after the passing one, starts a
+       whole number of common clock periods later, and sample 0 of bist seg1
+       comes in that same cycle after it. The sample must be taken and must
+       not set ``bist_discard``. Case bist seg1 then goes on after reloading
+       the coefficients, bit-exact with its suppressed blocks.
      - R4, S3
    * - ``+test=reset_core``
-     - ``rst_n`` alone in mid-traffic, first at its minimum length after an
-       odd number of updates, then after an even number. The last update
-       before each carries a command and levels that a replay would expose.
-       Two updates during the second reset are refused with
-       ``update_refused``. After each reset ``in_valid`` starts in the first
-       allowed cycle. The first reset is followed by an update at the minimum
-       wait, and the second by no update at all, so that its stream runs on
-       the reset values of the levels. Case reset seg1, bit-exact, each time.
+     - ``rst_n`` alone in mid-traffic, at its minimum length after an odd
+       number of updates, then after an even number, then after an odd number
+       again. The last update before each carries a command and levels that a
+       replay would expose, every lane muted before the third. Two updates
+       during the second reset are refused with ``update_refused``, and the
+       status that the second one loads, more than 8 ``ring_clk`` cycles into
+       the reset, shows every core bit cleared although ``cmd_rejected`` was
+       set before. After each reset ``in_valid`` starts in the first allowed
+       cycle. The first reset is followed by an update at the minimum wait,
+       whose status must be cleared too. The second and third are followed by
+       no update at all, so that their streams run on the reset values of the
+       levels. Counted from power-up, the second and third resets follow an
+       odd and an even number of updates, so a request toggle that kept its
+       state through a reset would replay before one of them. Case reset
+       seg1, bit-exact, each time.
      - R2
    * - ``+test=reset_ring``
      - ``ring_rst_n`` alone in mid-traffic, with the stream bit-exact and a
@@ -134,11 +152,17 @@ Runs
    * - ``+test=saturate``
      - Case saturate: seg0 sets ``saturation``, ``filter_sat`` and ``fft_sat``
        in every partition, and seg1, after ``rst_n`` and with
-       ``requant_shift`` 7, sets none.
+       ``requant_shift`` 7, sets none. Between sweeps the filter and the FFT
+       go on computing the last position (p = 63). In seg2 every lane clamps
+       the filter at position 17 alone, and in seg3 at position 63 alone, at
+       I = 8191 and Q = -8192. Both must set ``filter_sat`` in every partition
+       and ``fft_sat`` in none. They run between seg0 and seg1, since they use
+       seg0's coefficients.
      - Status layout
 
 The ``bist`` run takes ``+test=bist
-+sram_fault=u_part2.u_history.u_bank1.:5,u_coef.u_store.:17 +bist_fail=1001``.
++sram_fault=u_coef.u_store.:17,u_reorder.u_buffer1.:30:1:254:255,u_part0.u_history.u_bank0.:15:0,u_part1.u_history.u_bank3.:2:1:254:255,u_part2.u_history.u_bank1.:5,u_part3.u_history.u_bank2.:9:0
++bist_fail=2140d``.
 
 Figures
 -------
@@ -158,3 +182,8 @@ Limits
 - ``ring_rst_n`` is started 5 ns into each cycle. Other phases within a cycle
   are not tried.
 - The scan chains are not exercised here, since they exist only in the layout.
+- The third BIST run needs the two clocks to return to the same phase. At
+  7.14 ns, 357 ``ring_clk`` cycles are exactly 2500 ``clk`` cycles. A ``clk``
+  period with no common period within 5000 ``ring_clk`` cycles fails the run.
+- Whether a partition's clock stops at its root is not seen at the ports. The
+  idle-power measurement covers it.

@@ -212,14 +212,19 @@ def pattern(root, width):
     stream.spread(blocks_of(1), 63)
     stream.spread(blocks_of(1), 64)
 
-    # blocks 15 to 17 at one valid in three cycles, 18 to 23 random, 24 to 27 paced
+    # block 15 ends 85 cycles after block 14, so that its sweep starts (cycle 2) in the cycle in which
+    # the top captures the first FFT output of block 14 (cycle 87)
+    stream.spread(blocks_of(1), 85)
+
+    # blocks 16 to 18 at one valid in three cycles, 19 to 24 random, 25 to 28 paced
     stream.spread(blocks_of(3), 3 * blocks_of(3))
     stream.random(blocks_of(6), 0.88, rng)
     stream.paced(blocks_of(4))
     stream.idle(TAIL_CYCLES)
 
-    result = Case("pattern", root, width).segment(stream, random_samples(rng, blocks_of(27)), PROTOTYPE_A, gap_seed=402)
+    result = Case("pattern", root, width).segment(stream, random_samples(rng, blocks_of(28)), PROTOTYPE_A, gap_seed=402)
     assert result.overrun and 13 in result.skipped and 12 not in result.skipped and 14 not in result.skipped
+    assert 15 not in result.skipped
 
 
 def ring(root, width):
@@ -271,6 +276,22 @@ def saturate(root, width):
     stream.idle(TAIL_CYCLES)
     result = case.segment(stream, random_samples(rng, blocks_of(10), -64, 63), PROTOTYPE_A, requant_shift=7, gap_seed=702)
     assert not (result.saturation or result.filter_sat or result.fft_sat)
+
+    # Between sweeps the filter and the FFT keep running on the values of the last position (p = 63),
+    # and no flag may follow them. Seg2 clamps the filter of every lane at one position other than 63,
+    # and seg3 at position 63 alone, with I at the top and Q at the bottom of the range.
+    index = np.arange(blocks_of(10))
+    for segment, position, seed in ((2, 17, 703), (3, 63, 705)):
+        rng = np.random.default_rng(seed)
+        samples = random_samples(rng, blocks_of(10), -16, 15)
+        samples[index % model.POINTS == position, :, 0] = 127
+        if position == 63:
+            samples[index % model.POINTS == position, :, 1] = -128
+        stream = Stream()
+        stream.paced(blocks_of(10))
+        stream.idle(TAIL_CYCLES)
+        result = case.segment(stream, samples, EXTREME, gap_seed=seed + 1)
+        assert result.filter_sat == 0xF and not result.fft_sat, f"saturate seg{segment}"
 
 
 def main():

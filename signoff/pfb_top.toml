@@ -48,3 +48,14 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the layout; the RTL ties the scan outputs low"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "top_bist"
+text = ["default: ;"]
+reason = "the BIST group clock runs only while BIST is starting or busy, and IDLE is entered on the edge that ends it, so the sequence register is clocked in IDLE only through the gate's test enable, which scan_en and scan_mode hold low in function"
+
+[[coverage.exclude]]
+module = "top_reorder"
+text = ["if (tag_count == 2'd1) begin"]
+reason = "a sweep's tag is held from its start (cycle 2) to the capture of its block's first FFT output (cycle 87), 85 cycles, and computed sweeps start at least 64 cycles apart, so when one tag leaves as another arrives no third is held"

@@ -210,6 +210,8 @@ module pfb_tb;
     int samples = 0;
     logic [63:0] noise = 64'h9e37_79b9_7f4a_7c15;
     int stall_count = 0;
+    bit record_samples = 1'b0;
+    int sample_cycles [$];                  // cycles of the filler's samples while recorded
     int stall_from [0:31];
     int stall_length [0:31];
 
@@ -253,6 +255,8 @@ module pfb_tb;
             filler_phase = (filler_phase + 1) % 32;
             if (in_valid)
                 samples++;
+            if (in_valid && record_samples)
+                sample_cycles.push_back(cycle);
         end else begin
             in_valid = 1'b0;
         end
@@ -284,6 +288,7 @@ module pfb_tb;
     int sb_delivered;
     int sb_missing;
     int sb_offer_cycle;
+    int first_offer_cycle = -1;             // first channel 0 offered since the bench cleared it
     int last_stall_cycle = -1000;
     int sb_block_start;
     logic [63:0] sb_words [0:63];
@@ -425,8 +430,11 @@ module pfb_tb;
             quiet_cycles = 0;
             if (held && (out_data !== held_data || out_channel !== held_channel || out_first !== held_first))
                 fail("the offered word changed while out_ready was low");
-            if (!held && out_first === 1'b1)
+            if (!held && out_first === 1'b1) begin
                 sb_offer_cycle = cycle;
+                if (first_offer_cycle < 0)
+                    first_offer_cycle = cycle;
+            end
             if (out_ready !== 1'b1)
                 last_stall_cycle = cycle;
             if (out_ready === 1'b1)
@@ -455,6 +463,7 @@ module pfb_tb;
     bit ring_busy = 1'b0;                   // another process drives the ring
     realtime update_not_before = 0;
     realtime last_update_edge = 0;
+    int last_update_ring;                   // ring_clk cycle in which the last ring_update was driven
     logic [18:0] expect_fail = '0;
     bit expect_done = 1'b0;
     bit expect_rejected = 1'b0;
@@ -575,6 +584,7 @@ module pfb_tb;
             ring_next();
         ring_update = 1'b1;
         last_update_edge = $realtime - RING_DRIVE + 2 * RING_PERIOD;
+        last_update_ring = ring_cycle;
         ring_next();
         ring_update = 1'b0;
         if (counted)
@@ -751,15 +761,15 @@ module pfb_tb;
         clear_pending = 1'b0;
     endtask
 
-    task automatic play_segment(input int start, input bit shift_more, input logic [91:0] more);
+    task automatic play_segment(input int start, input bit shift_more, input logic [91:0] more, input int from = 0);
         int pause_line;
         logic [91:0] ignored;
         pause_line = suppressed_end_line();
-        if (!clear_pending || blocks[0][31:16] != 16'd5 || pause_line < 0) begin
-            play(0, stim_length, start);
+        if (!clear_pending || blocks[0][31:16] != 16'd5 || pause_line < from) begin
+            play(from, stim_length, start);
             return;
         end
-        play(0, pause_line + 1, start);
+        play(from, pause_line + 1, start);
         while (play_on)
             @(posedge clk);
         wait_cycles(200);
@@ -877,18 +887,22 @@ module pfb_tb;
         stall_count = 0;
     endtask
 
+    // Seg2 and seg3 clamp the filter away from and at the last position of a sweep, whose values the
+    // datapath keeps computing between sweeps. They share seg0's coefficients, so they run before seg1.
     task automatic test_saturate();
+        int order [4] = '{0, 2, 3, 1};
         power_up(200.0);
-        prepare_segment("saturate", 0);
-        if (!config_saturation || config_filter == 0 || config_fft == 0)
-            fail("saturate seg0 does not expect every flag");
-        stream_segment(1);
-        check_segment_status('1);
-        core_reset(RESET_NS);
-        ring_wait_until(ring_core_release + START_WAIT);
-        prepare_segment("saturate", 1);
-        stream_segment(1);
-        check_segment_status('1);
+        foreach (order[i]) begin
+            if (i > 0) begin
+                core_reset(RESET_NS);
+                ring_wait_until(ring_core_release + START_WAIT);
+            end
+            prepare_segment("saturate", order[i]);
+            if (order[i] == 0 && (!config_saturation || config_filter == 0 || config_fft == 0))
+                fail("saturate seg0 does not expect every flag");
+            stream_segment(1);
+            check_segment_status('1);
+        end
     endtask
 
     task automatic test_ring();
@@ -985,15 +999,40 @@ module pfb_tb;
             fail("clear_status cleared update_refused");
     endtask
 
-    task automatic run_bist(input bit with_burst, input bit write_while_busy, output logic [91:0] status);
+    // Traffic during a BIST run
+    localparam int BIST_QUIET = 0;
+    localparam int BIST_BURST = 1;          // more samples than a block holds, so that a block would end if they counted
+    localparam int BIST_FILLER = 2;         // the paced filler, running on past the end of the run
+
+    int bist_start_ring;
+
+    // The start is driven in ring_clk cycle at_ring if it is positive. Line first_valid_line() of the loaded case
+    // goes out in cycle first_sample if that is not negative.
+    task automatic run_bist(input int traffic, input bit write_while_busy, input int at_ring, input int first_sample,
+                            output logic [91:0] status);
         logic [91:0] ignored;
         int polls;
-        ring_access(control(6'd0, 48'd0, 1'b0, level_shift, 1'b1, 1'b0, level_mute, 4'd0), 1'b1, ignored);
+        ring_shift_word(control(6'd0, 48'd0, 1'b0, level_shift, 1'b1, 1'b0, level_mute, 4'd0), ignored);
+        if (at_ring > 0)
+            ring_wait_until(at_ring);
+        ring_pulse(1'b1);
+        bist_start_ring = last_update_ring;
+        if (at_ring > 0 && bist_start_ring != at_ring)
+            finish_fail($sformatf("bench: BIST start due in ring_clk cycle %0d, driven in %0d", at_ring, bist_start_ring));
         coef_known = 1'b0;
-        if (with_burst) begin
+        first_offer_cycle = -1;
+        if (first_sample >= 0)
+            play(0, first_valid_line() + 1, first_sample - first_valid_line());
+        if (traffic != BIST_QUIET) begin
             wait_cycles(200);
-            burst_left = 16;
             expect_discard = 1'b1;
+            if (traffic == BIST_BURST) begin
+                burst_left = 2 * 54 + 12;
+            end else begin
+                sample_cycles.delete();
+                record_samples = 1'b1;
+                filler_on = 1'b1;
+            end
         end
         ring_access(control(6'd1, coef_loaded[1], write_while_busy, level_shift, 1'b0, 1'b0, level_mute, 4'd0), 1'b1, ignored);
         ring_shift_word(idle_control(), status);
@@ -1014,11 +1053,53 @@ module pfb_tb;
             expect_rejected = 1'b1;
     endtask
 
+    // Block 5 after BIST ends with sample 269, and its channel 0 is offered FIRST_OFFER cycles after that sample.
+    // This gives the cycle of sample 0 in a filler stream that started during the run.
+    task automatic first_sample_after_bist(output int first);
+        int deadline;
+        int index;
+        deadline = cycle + 4000;
+        while (first_offer_cycle < 0 && cycle < deadline)
+            @(posedge clk);
+        filler_on = 1'b0;
+        record_samples = 1'b0;
+        if (first_offer_cycle < 0)
+            finish_fail("no block was offered after the BIST run with the filler");
+        index = -1;
+        foreach (sample_cycles[i])
+            if (sample_cycles[i] == first_offer_cycle - FIRST_OFFER)
+                index = i;
+        if (index < 270)
+            finish_fail($sformatf("the first block after BIST, offered in cycle %0d, ends on no filler sample after a discarded one",
+                                  first_offer_cycle));
+        first = sample_cycles[index - 269];
+        $display("BIST: the first sample after the run was taken in cycle %0d", first);
+    endtask
+
+    // The ring_clk cycles after which both clocks return to the same phase, and the clk cycles in them
+    function automatic int phase_period(output int clk_cycles);
+        longint clk_ps;
+        longint ring_ps;
+        clk_ps = 2 * longint'($rtoi(clk_period * 500.0 + 0.5));
+        ring_ps = longint'($rtoi(RING_PERIOD * 1000.0 + 0.5));
+        for (int n = 1; n <= 5000; n++)
+            if (n * ring_ps % clk_ps == 0) begin
+                clk_cycles = int'(n * ring_ps / clk_ps);
+                return n;
+            end
+        return 0;
+    endfunction
+
     task automatic test_bist();
         logic [91:0] status;
         logic [91:0] want;
         string faults;
         logic [18:0] fail_mask;
+        int started;
+        int first_taken;
+        int period_ring;
+        int period_clk;
+        int steps;
         if (!$value$plusargs("sram_fault=%s", faults) || !$value$plusargs("bist_fail=%h", fail_mask))
             finish_fail("the bist run needs +sram_fault=PATH:BIT,... and +bist_fail=MASK");
         power_up(200.0);
@@ -1029,24 +1110,48 @@ module pfb_tb;
         // After an idle, with faults, and samples arriving
         wait_cycles(400);
         sram_fault_pkg::armed = 1'b1;
-        run_bist(1'b1, 1'b0, status);
+        run_bist(BIST_BURST, 1'b0, 0, -1, status);
         sram_fault_pkg::armed = 1'b0;
         expect_fail = fail_mask;
         want = status_word(fail_mask, 1'b1, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 8'd0, 4'd0, 4'd0, 4'd0);
         check_status(status, want, ~lane_flags() & ~(92'd1 << 42), "BIST with faults");
 
-        // Without faults: the next start clears the result, and a coefficient write is rejected
+        // Without faults: the next start clears the result, and a coefficient write is rejected. The filler runs
+        // from mid-run on, and the first block after the run tells the cycle of its first sample.
         set_levels(level_shift, level_mute, 1'b1);
-        run_bist(1'b0, 1'b1, status);
+        sb_mode = 0;
+        run_bist(BIST_FILLER, 1'b1, 0, -1, status);
+        started = bist_start_ring;
+        first_sample_after_bist(first_taken);
         expect_fail = '0;
-        want = status_word('0, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 8'd0, 4'd0, 4'd0, 4'd0);
+        want = status_word('0, 1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 8'd0, 4'd0, 4'd0, 4'd0);
         check_status(status, want, ~lane_flags() & ~(92'd1 << 42), "BIST without faults");
+        wait_cycles(600);
 
-        // Streaming again, with its suppressed blocks
+        // The same faults after a passing run. It starts a whole number of common clock periods after the run before,
+        // so it ends on the same cycle relative to its start. Sample 0 of bist seg1 comes in the first cycle that
+        // took a sample then, and must be neither discarded nor lost.
+        set_levels(level_shift, level_mute, 1'b1);
+        period_ring = phase_period(period_clk);
+        if (period_ring == 0)
+            finish_fail($sformatf("clk at %0.3f ns never returns to the phase of ring_clk", clk_period));
+        steps = (ring_cycle + 100 - started) / period_ring + 1;
+        load_case("bist", 1);
+        sram_fault_pkg::armed = 1'b1;
+        run_bist(BIST_QUIET, 1'b0, started + steps * period_ring, first_taken + steps * period_clk, status);
+        sram_fault_pkg::armed = 1'b0;
+        read_status(status);
+        expect_fail = fail_mask;
+        want = status_word(fail_mask, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 8'd0, 4'd0, 4'd0, 4'd0);
+        check_status(status, want, ~lane_flags() & ~(92'd1 << 42), "BIST with faults after a passing run");
+
+        // The rest of bist seg1 after the coefficients are loaded again, with its suppressed blocks
         prepare_segment("bist", 1);
         if (!config_restart)
             fail("bist seg1 should restart");
-        stream_segment(1);
+        scoreboard_start(1, 1'b0);
+        play_segment(cycle + 2, 1'b0, '0, first_valid_line() + 1);
+        finish_segment(1);
         check_segment_status('1);
     endtask
 
@@ -1064,8 +1169,15 @@ module pfb_tb;
         return 3'd1;
     endfunction
 
+    // The status that an update loads while the core is in reset or has just left it: every core bit cleared.
+    function automatic logic [91:0] reset_status();
+        return status_word('0, 1'b0, 1'b0, expect_refused, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 8'd0, {4{expect_refused}}, 4'd0, 4'd0);
+    endfunction
+
     task automatic test_reset_core();
         logic [91:0] ignored;
+        logic [91:0] status;
+        logic [91:0] held;
         logic [2:0] next_shift;
         logic [3:0] next_mute;
         logic [2:0] bad_shift;
@@ -1081,7 +1193,8 @@ module pfb_tb;
         defaults = next_shift == SHIFT_RESET && next_mute == 4'd0;
         bad_shift = other_shift(next_shift);
 
-        // Odd count: the last command before rst_n is a coefficient write that would corrupt the store if replayed
+        // Odd count: the last command before rst_n is a coefficient write that would corrupt the store if replayed.
+        // It is rejected while the filler streams, so cmd_rejected is set until the reset.
         sb_mode = 0;
         filler_on = 1'b1;
         wait_cycles(300);
@@ -1102,6 +1215,8 @@ module pfb_tb;
             begin
                 ring_wait_until(ring_core_release + START_WAIT);
                 ring_pulse(1'b1);
+                ring_shift_word(control(6'd0, 48'd0, 1'b0, next_shift, 1'b0, 1'b0, next_mute, 4'd0), status);
+                check_status(status, reset_status(), '1, "update at the minimum wait after rst_n");
                 ring_busy = 1'b0;
             end
         join
@@ -1110,25 +1225,29 @@ module pfb_tb;
         finish_segment(1);
         check_segment_status('1);
 
-        // Even count: a BIST start before rst_n, and two updates during it
+        // Even count: a BIST start before rst_n, and two updates during it. The second comes more than 8 ring_clk
+        // cycles into the reset, so the status it loads is that of the core in reset.
         sb_mode = 0;
         filler_on = 1'b1;
         wait_cycles(300);
         if (toggles % 2 == 0)
             ring_access(idle_control(), 1'b1, ignored);
         ring_access(control(6'd0, 48'd0, 1'b0, bad_shift, 1'b1, 1'b0, 4'b0110, 4'd0), 1'b1, ignored);
-        ring_shift_word(control(6'd9, ~coef_loaded[9], 1'b1, bad_shift, 1'b0, 1'b0, 4'b0110, 4'd0), ignored);
+        held = control(6'd9, ~coef_loaded[9], 1'b1, bad_shift, 1'b0, 1'b0, 4'b0110, 4'd0);
+        ring_shift_word(held, ignored);
         $display("rst_n after %0d updates, mid-traffic, with updates during it", toggles);
         rst_n = 1'b0;
         repeat (2) ring_next();
         ring_pulse(1'b0);
         repeat (8) ring_next();
         ring_pulse(1'b0);
+        expect_refused = 1'b1;
+        ring_shift_word(held, status);
+        check_status(status, reset_status(), '1, "update during rst_n");
         repeat (3) ring_next();
         rst_n = 1'b1;
         core_reset_done();
         filler_on = 1'b0;
-        expect_refused = 1'b1;
         scoreboard_start(1, 1'b0);
         if (defaults) begin
             // No update until the stream is out, since any update would carry the levels that the reset must restore.
@@ -1141,6 +1260,27 @@ module pfb_tb;
             clear_pending = 1'b0;
             play_segment(cycle + 2, 1'b0, '0);
         end
+        finish_segment(1);
+        check_segment_status(~lane_flags());
+
+        // Odd count again, with every lane muted by the last update and no update after rst_n, so that a replay
+        // stays in place for the whole stream. Counted from power-up, this reset and the second one follow an even
+        // and an odd number of updates, so a request toggle that kept its state through a reset replays before one.
+        if (!defaults)
+            finish_fail("reset seg1 must use the reset levels for a stream with no update after rst_n");
+        sb_mode = 0;
+        filler_on = 1'b1;
+        wait_cycles(300);
+        if (toggles % 2 == 1)
+            ring_access(idle_control(), 1'b1, ignored);
+        ring_access(control(6'd9, ~coef_loaded[9], 1'b1, bad_shift, 1'b0, 1'b0, 4'b1111, 4'd0), 1'b1, ignored);
+        repeat (8) ring_next();
+        $display("rst_n after %0d updates, mid-traffic, with no update after it", toggles);
+        core_reset(RESET_NS);
+        filler_on = 1'b0;
+        scoreboard_start(1, 1'b0);
+        clear_pending = 1'b0;
+        play_segment(core_release + START_WAIT - first_valid_line(), 1'b0, '0);
         finish_segment(1);
         check_segment_status(~lane_flags());
     endtask

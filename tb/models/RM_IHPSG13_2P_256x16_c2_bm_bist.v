@@ -38,9 +38,13 @@ module RM_IHPSG13_2P_256x16_c2_bm_bist (
     reg [15:0] memory [0:255];
     logic [63:0] fault_mask;
     logic [63:0] fault_value;
+    int coupled_bit;
+    logic coupled_value;
+    int aggressor;
+    int victim;
 
     initial begin
-        sram_fault_pkg::lookup($sformatf("%m"), 16, fault_mask, fault_value);
+        sram_fault_pkg::lookup($sformatf("%m"), 16, fault_mask, fault_value, coupled_bit, coupled_value, aggressor, victim);
         for (int i = 0; i < 256; i++)
             memory[i] = 16'($urandom);
     end
@@ -49,11 +53,19 @@ module RM_IHPSG13_2P_256x16_c2_bm_bist (
         stuck = sram_fault_pkg::armed ? (word & ~fault_mask[15:0]) | (fault_value[15:0] & fault_mask[15:0]) : word;
     endfunction
 
+    function automatic bit coupled(input int row, input [15:0] old_word, input [15:0] new_word);
+        coupled = sram_fault_pkg::armed && coupled_bit >= 0 && row == aggressor
+                  && old_word[coupled_bit] != new_word[coupled_bit] && new_word[coupled_bit] != coupled_value;
+    endfunction
+
     // PORT A
     always @(posedge A_CLK) begin
         if (A_MEN && !A_BIST_EN) begin
-            if (A_WEN)
+            if (A_WEN) begin
                 memory[A_ADDR] <= (memory[A_ADDR] & ~A_BM) | (A_DIN & A_BM);
+                if (coupled(A_ADDR, memory[A_ADDR], (memory[A_ADDR] & ~A_BM) | (A_DIN & A_BM)))
+                    memory[victim][coupled_bit] <= coupled_value;
+            end
             if (A_REN && A_WEN)
                 A_DOUT <= A_DIN;
             else if (A_REN)
@@ -64,8 +76,11 @@ module RM_IHPSG13_2P_256x16_c2_bm_bist (
     // PORT B
     always @(posedge B_CLK) begin
         if (B_MEN && !B_BIST_EN) begin
-            if (B_WEN)
+            if (B_WEN) begin
                 memory[B_ADDR] <= (memory[B_ADDR] & ~B_BM) | (B_DIN & B_BM);
+                if (coupled(B_ADDR, memory[B_ADDR], (memory[B_ADDR] & ~B_BM) | (B_DIN & B_BM)))
+                    memory[victim][coupled_bit] <= coupled_value;
+            end
             if (B_REN && B_WEN)
                 B_DOUT <= B_DIN;
             else if (B_REN) begin

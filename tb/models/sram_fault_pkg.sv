@@ -17,27 +17,52 @@ package sram_fault_pkg;
         return result;
     endfunction
 
+    // PATH may hold * for any text, since synthesis and flattening can put a prefix on an inner instance name
+    // (u_history becomes u_u_history in a flattened partition netlist).
     function automatic bit contains(input string text, input string part);
         string whole;
         string piece;
+        string word;
+        int at;
+        int found;
         whole = plain(text);
-        piece = plain(part);
-        for (int i = 0; i + piece.len() <= whole.len(); i++)
-            if (whole.substr(i, i + piece.len() - 1) == piece)
-                return 1'b1;
-        return 1'b0;
+        piece = {plain(part), "*"};
+        at = 0;
+        word = "";
+        for (int k = 0; k < piece.len(); k++) begin
+            if (piece[k] != "*") begin
+                word = {word, piece.substr(k, k)};
+                continue;
+            end
+            found = -1;
+            for (int i = at; i + word.len() <= whole.len() && found < 0; i++)
+                if (word.len() == 0 || whole.substr(i, i + word.len() - 1) == word)
+                    found = i;
+            if (found < 0)
+                return 1'b0;
+            at = found + word.len();
+            word = "";
+        end
+        return 1'b1;
     endfunction
 
     // +sram_fault=PATH:BIT[:VALUE],... makes data bit BIT of every read stuck at VALUE (1 by default)
-    // in each macro whose instance path contains PATH.
-    function automatic void lookup(input string path, input int width, output logic [63:0] mask, output logic [63:0] value);
+    // in each macro whose instance path contains PATH (* matches any text). An entry PATH:BIT:VALUE:AGGRESSOR:VICTIM is a
+    // coupling fault instead: a write that takes bit BIT of row AGGRESSOR to the opposite of VALUE
+    // sets that bit of row VICTIM to VALUE. A macro takes one coupling fault at most.
+    function automatic void lookup(input string path, input int width, output logic [63:0] mask, output logic [63:0] value,
+                                   output int coupled_bit, output logic coupled_value, output int aggressor, output int victim);
         string list;
         string entry;
-        string fields [3];
+        string fields [5];
         int count;
         int start;
         mask = '0;
         value = '0;
+        coupled_bit = -1;
+        coupled_value = 1'b0;
+        aggressor = -1;
+        victim = -1;
         if (!$value$plusargs("sram_fault=%s", list))
             return;
         start = 0;
@@ -46,21 +71,32 @@ package sram_fault_pkg;
                 entry = list.substr(start, i - 1);
                 start = i + 1;
                 count = 0;
-                fields[0] = "";
-                fields[1] = "";
+                foreach (fields[f])
+                    fields[f] = "";
                 fields[2] = "1";
                 for (int j = 0, from = 0; j <= entry.len(); j++) begin
                     if (j == entry.len() || entry.substr(j, j) == ":") begin
-                        if (count < 3)
+                        if (count < 5)
                             fields[count] = entry.substr(from, j - 1);
                         count++;
                         from = j + 1;
                     end
                 end
+                if (count < 2 || count == 4 || count > 5)
+                    $error("+sram_fault entry '%s' has %0d fields, not 2, 3 or 5", entry, count);
                 if (count >= 2 && fields[0].len() > 0 && contains(path, fields[0]) && fields[1].atoi() < width) begin
-                    mask[fields[1].atoi()] = 1'b1;
-                    value[fields[1].atoi()] = fields[2].atoi() != 0;
-                    $display("SRAM fault: %s bit %0d stuck at %0d", path, fields[1].atoi(), fields[2].atoi() != 0);
+                    if (count == 5) begin
+                        coupled_bit = fields[1].atoi();
+                        coupled_value = fields[2].atoi() != 0;
+                        aggressor = fields[3].atoi();
+                        victim = fields[4].atoi();
+                        $display("SRAM fault: %s bit %0d of row %0d set to %0d when row %0d changes it the other way",
+                                 path, coupled_bit, victim, coupled_value, aggressor);
+                    end else begin
+                        mask[fields[1].atoi()] = 1'b1;
+                        value[fields[1].atoi()] = fields[2].atoi() != 0;
+                        $display("SRAM fault: %s bit %0d stuck at %0d", path, fields[1].atoi(), fields[2].atoi() != 0);
+                    end
                 end
             end
         end
