@@ -9,13 +9,14 @@ module part_clock (
 );
 
     // RUN REGISTER
-    // Clocked ahead of the gate, so a raised ctl_run opens it on the next edge.
+    // Clocked ahead of the gate, so a raised ctl_run opens it on the next edge. The gate stays open during
+    // reset, so the registers behind it are clocked while their reset is held whatever their start state.
 
     reg run;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
-            run <= 1'b0;
+            run <= 1'b1;
         else
             run <= ctl_run;
     end

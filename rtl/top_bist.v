@@ -38,12 +38,13 @@ module top_bist (
     localparam LAST_ELEMENT  = 3'd5;
 
     // CLOCK GATE
+    // Open during reset too, so the sequence register is clocked while its reset is held.
 
     wire gclk;
 
     cell_clock_gate u_bist_gate (
         .clk         (clk),
-        .enable      (busy | start),
+        .enable      (busy | start | !rst_n),
         .test_enable (test_enable),
         .gclk        (gclk)
     );

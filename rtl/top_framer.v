@@ -103,12 +103,13 @@ module top_framer (
     // OUTPUT REGISTER
 
     // out_ready reaches the output register through its clock gate alone, which keeps the pin
-    // off the 71 data enables.
+    // off the 71 data enables. The gate is open during reset, so out_valid is clocked while its
+    // reset is held.
     wire output_clk;
 
     cell_clock_gate u_output_gate (
         .clk         (clk),
-        .enable      (load),
+        .enable      (load | !rst_n),
         .test_enable (test_enable),
         .gclk        (output_clk)
     );
