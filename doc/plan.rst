@@ -450,6 +450,11 @@ array supply pins join VDD.
   instead. TopMetal2 straps run east-west over the whole die, land on the
   partitions' TopMetal1 pins and the top's TopMetal1 straps, and carry nothing
   but power.
+- The top's TopMetal1 straps in the channels and margins stop 3.28 um short of
+  each partition, and a rail nearer than that gets no via. The top's rows
+  therefore end 3.3 um clear of every macro above and below them, which
+  leaves 7 rows in the channel above ``u_part0``, 8 in the other two and 9 in
+  each margin.
 - Static IR drop is limited to 3% per rail. The drop in the top and the drop
   in a partition add, so each level gets 1.5% (18 mV). The partition's share
   counts from its TopMetal1 pins, and the top's from its TopMetal2 straps to

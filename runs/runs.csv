@@ -13,3 +13,4 @@ run,block,stage,outline_um,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,ce
 12,pfb_part,route,2415 x 460,0.912,0.000,0.083,0,0,375363,55.80,20423,f7486f2 + working tree,first_route.rst
 13,pfb_top,place,2925 x 2040,1.047,0.000,-0.265,0,-,163076,81.47,7815,f7486f2 + working tree,first_route.rst
 14,pfb_top,route,2925 x 2040,0.862,0.000,0.052,0,0,179099,81.74,8972,f7486f2 + working tree,first_route.rst
+15,pfb_top,route,2925 x 2040,0.979,0.000,0.061,0,0,178045,81.72,8846,ec6b605 + working tree,pfb_top_channel_grid.rst

@@ -86,7 +86,12 @@ foreach buffer $buffers y $buffer_ys {
     [$block findInst $buffer] setPlacementStatus FIRM
     keepout [expr {$buffer_x - $macro_halo}] [expr {$y - $macro_halo}] $core_right [expr {$y + $buffer_long + $macro_halo}]
 }
-cut_rows
+
+# ROWS
+# The grid's TopMetal1 straps stop 3.28 um short of a partition's outline, so a rail nearer to it gets no via
+# and is fed only from the columns, 2.4 mm away. Rows therefore end 3.3 um clear of every macro above and below.
+set row_clearance 3.3
+cut_rows -halo_width_y $row_clearance
 
 # PINS
 # Each lane's samples enter beside its own partition, with in_valid, clk and rst_n at mid-height on the west
