@@ -37,7 +37,7 @@ plan gives those derivations.
        operand register, the bit-exact runs (``+test=workload``,
        ``+test=pattern``), and placed top timing of the
        capture-to-port-register wire at the first top placement.
-     - open
+     - closed
    * - R2. One-sided resets break the ring-to-core handshake
      - ``rst_n`` alone after an odd number of updates replays the last
        command, and after an even number restores nothing. Two updates during
@@ -54,7 +54,7 @@ plan gives those derivations.
        updates during ``rst_n`` refused), ``+test=reset_ring`` (``ring_rst_n``
        in each cycle of a handshake), both with a ring access at exactly the
        specified minimum wait.
-     - open
+     - closed
    * - R3. First sample after an idle lost
      - ``ctl_run`` taken from the input register opens the partition's gate one
        cycle after sample 0 reaches the partition input register. Sample 0 is
@@ -67,7 +67,7 @@ plan gives those derivations.
        sample 0. The ``in_valid`` register is never gated.
      - ``+test=idle``, bit-exact, including a resume whose first sample ends a
        block.
-     - open
+     - closed
    * - R4. BIST with stopped partition clocks, and march data in the history
      - BIST is accepted only when idle, when every partition gate is closed,
        so 16 of the 19 SRAMs report good untested. Once BIST reaches the
@@ -83,7 +83,7 @@ plan gives those derivations.
      - ``+test=bist`` (faults injected in a partition bank and in a top SRAM,
        BIST after an idle, streaming after BIST with the suppressed blocks,
        ``in_valid`` during BIST).
-     - open
+     - closed
    * - R5. A stall over 19 cycles breaks the latency bound for good
      - The output link is busy in every cycle while streaming. A 20-cycle
        ``out_ready`` low makes every later block leave at cycle 225, and the
@@ -95,7 +95,7 @@ plan gives those derivations.
        and keep the fixed latency.
      - ``+test=backpressure`` (short and long stalls, whole-block drops, fixed
        latency of delivered blocks, drop count).
-     - open
+     - closed
    * - R6. Partition outline below 52% utilization
      - (300,000 + 230,082) / (2,290 x 450) = 51.4%, and the cell area was
        undercounted, since about 2,900 scan flops give 330,000 to 340,000 um².
@@ -103,7 +103,7 @@ plan gives those derivations.
      - First cut 2,340 x 460 um. The width is derived again from the first
        synthesis as W = (cell area + 230,082) / (0.52 x height).
      - The project's floorplan check on the placed and routed partition.
-     - open
+     - closed
    * - R7. Output delay against insertion delay
      - Counted from the ``clk`` port, the 3.6 ns output delay leaves at most
        2.7 ns for insertion, against an aim of 3.5 to 4.5 ns. The aim's 1.0 ns
@@ -126,7 +126,7 @@ plan gives those derivations.
        being sent. A dropped block frees its slot at its scheduled start, so
        four slots suffice.
      - ``+test=backpressure`` with a stall of more than 300 cycles.
-     - open
+     - closed
    * - S2. A ring reset during an update loses it or loads a mixed value
      - ``requant_shift`` goes from 3 to 4 while the core's load strobe is high
        as ``ring_rst_n`` falls. The update is lost, or 011 to 100 loads as 111
@@ -139,7 +139,7 @@ plan gives those derivations.
        the held data and the request toggle, so an update within one
        ``ring_clk`` cycle of a reset's start is taken whole or refused whole.
      - ``+test=reset_ring`` (``ring_rst_n`` in each cycle of a handshake).
-     - open
+     - closed
    * - S3. Stale status hides a failed BIST
      - While status came back by the same handshake as the control, the
        snapshot that ``ring_update`` loaded dated from the previous update. A
@@ -150,6 +150,10 @@ plan gives those derivations.
        ``bist_fail`` are cleared when a BIST start is accepted.
      - ``+test=ring`` (status age), ``+test=bist`` (a second run after a
        passing one, with a fault).
-     - open
+     - closed
 
-A row stays open until the run that covers it has passed on the design.
+A row stays open until the run that covers it has passed on the design. The
+closed rows rest on the bench runs at commit c3dcf2b and later, on the
+project's floorplan check of the routed partition (55.6% utilization) and on
+the flat timing of both routed levels. R7 stays open until sign-off's timing
+checks have passed on the top level too; they pass on ``pfb_part``.

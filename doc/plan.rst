@@ -429,11 +429,11 @@ Routing layers:
      - Power
    * - ``pfb_part``
      - Metal1 to Metal5
-     - Metal1 rails, Metal5 and TopMetal1 straps, supply pins on TopMetal1
+     - Metal1 rails, TopMetal1 straps (the supply pins), Metal5 straps over the banks
    * - ``pfb_top``
      - Metal1 to TopMetal1, in its columns, margins and channels
-     - Metal1 rails, Metal5 and TopMetal1 straps in the columns, TopMetal2
-       straps over the whole die
+     - Metal1 rails and TopMetal1 straps in the columns, margins and channels,
+       TopMetal2 straps over the whole die
 
 Power grid
 ----------
@@ -441,11 +441,13 @@ Power grid
 The block has one supply pair, VDD and VSS, at 1.2 V nominal. The SRAMs'
 array supply pins join VDD.
 
-- Partition. Metal5 straps run east-west and TopMetal1 straps north-south,
-  and the TopMetal1 straps are the partition's supply pins. The banks'
-  supply pins are north-south Metal4 stripes, so the Metal5 straps cross them
-  and connect them.
-- Top. The columns and margins get the same grid. The top's SRAMs are turned,
+- Partition. TopMetal1 straps run north-south over the Metal1 rails and are
+  the partition's supply pins. The banks' supply pins are north-south Metal4
+  stripes, so Metal5 straps in a macro grid cross them and join them to the
+  TopMetal1 straps. Metal5 straps over the cells were tried first and left the
+  via stacks from the rails to TopMetal1 incomplete, so the core grid has none.
+- Top. The columns, margins and channels get Metal1 rails and TopMetal1
+  straps. The top's SRAMs are turned,
   so their Metal4 stripes run east-west, and TopMetal1 straps cross them
   instead. TopMetal2 straps run east-west over the whole die, land on the
   partitions' TopMetal1 pins and the top's TopMetal1 straps, and carry nothing

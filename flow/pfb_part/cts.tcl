@@ -10,7 +10,16 @@ set clock_pin [lindex [[$block findBTerm clk] getBPins] 0]
 set clock_x [ord::dbu_to_microns [expr {([[$clock_pin getBBox] xMin] + [[$clock_pin getBBox] xMax]) / 2}]]
 set gate_y [expr {[ord::dbu_to_microns [[$block getCoreArea] yMin]] + 2 * 3.78}]    ;# third row, unmirrored like the first
 set root_gate u_clock.u_gate.u_gate
-set run_register {u_clock.run$_DFF_PN0_}
+# The run register is found by its RTL name, since synthesis names it after its reset value.
+set run_register ""
+foreach inst [$block getInsts] {
+    if {[string match {u_clock.run$*} [$inst getName]]} {
+        set run_register [$inst getName]
+    }
+}
+if {$run_register eq ""} {
+    error "no run register u_clock.run in the design"
+}
 place_inst -name $root_gate -location [list [snap $clock_x 0.48] $gate_y] -status FIRM
 place_inst -name $run_register -location [list [snap [expr {$clock_x - 12.0}] 0.48] $gate_y]
 detailed_placement
