@@ -199,3 +199,4 @@ FORCE:
 
 include tests/test.mk
 include scripts/signoff_checks.mk
+include scripts/checks.mk
