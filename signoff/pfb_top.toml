@@ -45,9 +45,9 @@ to_ns = "stream_to_ns"
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_part*/scan_in*"]
 stage = "layout"
-reason = "scan chains are stitched in the layout; the RTL ties the scan outputs low"
+reason = "scan chains are stitched in the layout; the RTL ties the scan outputs low, and the top's segments are inserted ahead of each partition's scan inputs"
 
 # COVERAGE
 [[coverage.exclude]]
@@ -59,3 +59,41 @@ reason = "the BIST group clock runs only while BIST is starting or busy, and IDL
 module = "top_reorder"
 text = ["if (tag_count == 2'd1) begin"]
 reason = "a sweep's tag is held from its start (cycle 2) to the capture of its block's first FFT output (cycle 87), 85 cycles, and computed sweeps start at least 64 cycles apart, so when one tag leaves as another arrives no third is held"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_link.ctl_ack", "u_ring.u_link.ctl_req", "u_ring.u_link.stat_ack", "u_ring.u_link.stat_req"]
+reason = "request and acknowledge toggles of the top ring node's two handshakes, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.core_rst_n", "u_reset.part_rst_n", "u_reset.u_core_ring_sync.stage1", "u_reset.u_core_ring_sync.stage2", "u_reset.u_core_sync.stage1", "u_reset.u_core_sync.stage2"]
+modes = ["func"]
+reason = "the core reset pin is released through a two-stage synchronizer on clk and one on ring_clk, and the clk one feeds one distribution register per destination, all cleared by the pin"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_reset.part_ring_rst_n", "u_reset.ring_node_rst_n", "u_reset.u_ring_sync.stage1", "u_reset.u_ring_sync.stage2"]
+modes = ["func"]
+reason = "the ring reset pin is released through a two-stage synchronizer on ring_clk that feeds one distribution register per ring node, all cleared by the pin"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_link.stat_hold"]
+to = ["u_ring.u_link.stat_snap"]
+reason = "status held in clk and loaded into ring_clk only once its request toggle has passed the synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_link.ctl_hold"]
+reason = "control held in ring_clk and taken into clk (control copies and one-cycle commands) only once its request toggle has passed the synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["u_reset.part_rst_n"]
+to = ["u_part*.rst_n"]
+modes = ["func"]
+reason = "each partition's reset pin takes the top's synchronized core reset from its own distribution register on clk; inside the partition it is timed by recovery and removal on clk, and the partition's own run checks its crossing into ring_clk"

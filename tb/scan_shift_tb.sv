@@ -142,6 +142,11 @@ module scan_shift_tb;
             wrong[chain] = 0;
         end
 
+        // Test set-up. The reset synchronizers stay out of the chains and start unknown, so both clocks run
+        // for four ring_clk cycles with the reset pins high before the first shift.
+        repeat (4)
+            @(posedge ring_clk);
+
         for (int chain = 0; chain < CHAINS; chain++)
             fork
                 automatic int number = chain;
