@@ -156,13 +156,70 @@ Runs
        go on computing the last position (p = 63). In seg2 every lane clamps
        the filter at position 17 alone, and in seg3 at position 63 alone, at
        I = 8191 and Q = -8192. Both must set ``filter_sat`` in every partition
-       and ``fft_sat`` in none. They run between seg0 and seg1, since they use
-       seg0's coefficients.
+       and ``fft_sat`` in none. Seg4 and seg5 clamp the FFT exactly once per
+       block in every lane (see FFT clamps), and ``fft_sat`` must be set in
+       every partition. Seg2 to seg5 run between seg0 and seg1, since they use
+       seg0's coefficients. Every ``rst_n`` between segments comes with two
+       refused updates, and the status loaded by the second one, more than 8
+       ``ring_clk`` cycles into the reset, must show the flags of the segment
+       before it cleared.
      - Status layout
 
 The ``bist`` run takes ``+test=bist
 +sram_fault=u_coef.u_store.:17,u_reorder.u_buffer1.:30:1:254:255,u_part0.u_history.u_bank0.:15:0,u_part1.u_history.u_bank3.:2:1:254:255,u_part2.u_history.u_bank1.:5,u_part3.u_history.u_bank2.:9:0
 +bist_fail=2140d``.
+
+FFT clamps
+----------
+
+Saturate seg4 and seg5 use coefficients that are all 2047, so FFT input p
+is made from the samples with s = p mod 64 alone, and a level put on those
+samples reaches position p of every block. The other samples are noise from
+-8 to 7. The generator checks with the model that every output block has
+exactly the one clamp below in each lane and no other. An overflowing
+butterfly sum occurs in seg4 alone, and every other case is kept clear of
+it. The clamped filter outputs of seg4 also set ``filter_sat``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 46 36
+
+   * - Segment
+     - Lane
+     - Samples
+     - Clamp
+   * - seg4
+     - 0
+     - I = 127 at p = 0 and 32, I = -128 at p = 16 and 48
+     - second butterfly of stage pair 0, an I difference of 2^W - 1
+   * - seg4
+     - 1
+     - the same levels on Q
+     - the same, on Q
+   * - seg4
+     - 2
+     - I = 127 at p = 0, I = -128 at p = 32
+     - first butterfly of stage pair 0, an I difference of 2^W - 1
+   * - seg4
+     - 3
+     - the same levels on Q
+     - the same, on Q
+   * - seg5
+     - 0
+     - I = Q = 23 at p = 1 mod 8, I = Q = -23 at p = 5 mod 8
+     - twiddle of stage pair 1 on a[5] (exponent 2 in W_16), on I
+   * - seg5
+     - 1
+     - (I, Q) = (-23, 23) at p = 1 mod 8, (23, -23) at p = 5 mod 8
+     - the same, on Q
+   * - seg5
+     - 2
+     - I = Q = 23 at p = 4 and 36, I = Q = -23 at p = 20 and 52
+     - twiddle of stage pair 0 on a[20] (exponent 8 in W_64), on I
+   * - seg5
+     - 3
+     - (I, Q) = (-23, 23) at p = 4 and 36, (23, -23) at p = 20 and 52
+     - the same, on Q
 
 Figures
 -------
@@ -187,3 +244,22 @@ Limits
   period with no common period within 5000 ``ring_clk`` cycles fails the run.
 - Whether a partition's clock stops at its root is not seen at the ports. The
   idle-power measurement covers it.
+
+Mutants
+-------
+
+Sign-off draws mutants over all the RTL at the top level and over the
+partition's RTL alone, and runs this bench on each. We judge the following
+survivors of the partition's draw not to be seen at the ports:
+
+- The partition's root gate held open (its run register stuck at 1). The
+  clock then never stops, which changes power alone.
+- The second stage of the partition's core reset synchronizer on
+  ``ring_clk`` without its reset. The ring side then sees ``rst_n`` at the
+  first ``ring_clk`` edge of the reset instead of at its start. Only an update
+  at that edge behaves differently, and the specification lets an update
+  within one ``ring_clk`` cycle of the start of a reset be taken or refused.
+- The history's ``rd_valid`` pin register without its reset. The partition's
+  clock runs during the reset, and the top's ``rd_valid`` register, which
+  drives it, is held at 0 by the same reset. The register is therefore cleared
+  in the first cycle of every reset.

@@ -120,14 +120,15 @@ class Case:
         self.history = None
         shutil.rmtree(self.folder, ignore_errors=True)
 
-    def segment(self, stream, samples, coefs, requant_shift=None, lane_mute=0, restart=True, gap_seed=0):
+    def segment(self, stream, samples, coefs, requant_shift=None, lane_mute=0, restart=True, gap_seed=0,
+                butterfly_clamp=False):
         if requant_shift is None:
             requant_shift = self.width - 8
         first_sample = 0 if restart else len(self.history)
         history = samples if restart else np.concatenate([self.history, samples])
         assert stream.sample_count == len(samples)
         result = model.run_segment(stream.valid, history, first_sample, coefs, requant_shift, lane_mute, self.width)
-        self.check(result, restart)
+        self.check(result, restart, butterfly_clamp)
         self.history = history
 
         folder = self.folder / f"seg{self.segments}"
@@ -153,10 +154,12 @@ class Case:
         return result
 
     @staticmethod
-    def check(result, restart):
-        # Cases stay clear of what the data path leaves open: a butterfly sum
-        # that overflows, a clamp in a muted lane and a skipped suppressed block.
-        assert not any(block.butterfly_clamped for block in result.blocks), "a butterfly sum overflows"
+    def check(result, restart, butterfly_clamp):
+        # Cases stay clear of a clamp in a muted lane and a skipped suppressed
+        # block. An overflowing butterfly sum is kept to the one segment that
+        # asks for it, since it hides whatever else the lane computes.
+        if not butterfly_clamp:
+            assert not any(block.butterfly_clamped for block in result.blocks), "a butterfly sum overflows"
         assert not any(block.mute_clamped for block in result.blocks), "a muted lane clamps"
         if restart:
             assert all(number > model.SUPPRESSED_BLOCKS for number in result.skipped), "a suppressed block is skipped"
@@ -165,6 +168,50 @@ class Case:
 
 def blocks_of(count):
     return model.ADVANCE * count
+
+
+# FFT CLAMPS BY STAGE
+
+class ClampRecord(model.FixedArithmetic):
+    """Fixed-point FFT that lists its clamps as (kind, stage).
+
+    Butterflies are stages 0 to 5, and a twiddle is named after the stage
+    that feeds it (1 for the 64-point twiddle, 3 for the 16-point one).
+    """
+
+    def __init__(self, width):
+        super().__init__(width)
+        self.calls = 0
+        self.clamps = []
+
+    def half(self, value):
+        result = super().half(value)
+        if result != (value + 1) >> 1:
+            pair = self.calls // model.POINTS
+            length = model.POINTS >> (2 * pair)
+            self.clamps.append(("butterfly", 2 * pair + self.calls % length // (length // 2)))
+        return result
+
+    def butterfly(self, upper, lower):
+        result = super().butterfly(upper, lower)
+        self.calls += 1
+        return result
+
+    def rotate(self, value, exponent, length):
+        before = self.saturated
+        self.saturated = False
+        result = super().rotate(value, exponent, length)
+        if self.saturated:
+            self.clamps.append(("twiddle", 1 if length == model.POINTS else 3))
+        self.saturated |= before
+        return result
+
+
+def fft_clamps(samples, coefs, number, width):
+    values, _ = model.round_filter(model.fold(samples, coefs, number), width)
+    arithmetic = ClampRecord(width)
+    model.fft(values, arithmetic)
+    return arithmetic.clamps
 
 
 # CASES
@@ -292,6 +339,37 @@ def saturate(root, width):
         stream.idle(TAIL_CYCLES)
         result = case.segment(stream, samples, EXTREME, gap_seed=seed + 1)
         assert result.filter_sat == 0xF and not result.fft_sat, f"saturate seg{segment}"
+
+    # Seg4 and seg5 give every lane exactly one FFT clamp in every block, over small noise. With equal
+    # coefficients, filter output p takes the samples s = p mod 64 alone. Seg4 overflows a butterfly sum
+    # with clamped filter outputs: the second butterfly in lanes 0 (I) and 1 (Q), the first in lanes 2 (I)
+    # and 3 (Q). Seg5 turns values at 45 degrees onto an axis: the 16-point twiddle on a[5] in lanes 0 (I)
+    # and 1 (Q), the 64-point twiddle on a[20] in lanes 2 (I) and 3 (Q).
+    second = {0: 127, 16: -128, 32: 127, 48: -128}
+    first = {0: 127, 32: -128}
+    tone = {p: 23 if p % 8 == 1 else -23 for p in range(1, model.POINTS, 4)}
+    corner = {4: 23, 20: -23, 36: 23, 52: -23}
+    for segment, seed, kind, stages, levels in (
+            (4, 707, "butterfly", (1, 1, 0, 0), (second, second, first, first)),
+            (5, 709, "twiddle", (3, 3, 1, 1), (tone, tone, corner, corner))):
+        rng = np.random.default_rng(seed)
+        samples = random_samples(rng, blocks_of(10), -8, 7)
+        for lane in range(model.LANES):
+            for position, level in levels[lane].items():
+                chosen = index % model.POINTS == position
+                if kind == "butterfly":
+                    samples[chosen, lane, lane % 2] = level
+                else:
+                    samples[chosen, lane] = (level, level) if lane % 2 == 0 else (-level, level)
+        stream = Stream()
+        stream.paced(blocks_of(10))
+        stream.idle(TAIL_CYCLES)
+        result = case.segment(stream, samples, EXTREME, gap_seed=seed + 1, butterfly_clamp=kind == "butterfly")
+        assert result.fft_sat == 0xF, f"saturate seg{segment}"
+        for block in result.blocks:
+            for lane, stage in enumerate(stages):
+                clamps = fft_clamps(samples[:, lane, :], EXTREME, block.number, width)
+                assert clamps == [(kind, stage)], f"saturate seg{segment} block {block.number} lane {lane}: {clamps}"
 
 
 def main():

@@ -124,7 +124,7 @@ class FixedArithmetic:
     def half(self, value):
         rounded = (value + 1) >> 1
         # A sum of 2^W - 1 rounds to 2^(W-1), one past the W-bit range. It is
-        # clamped and counts as an FFT saturation. Cases avoid it all the same.
+        # clamped and counts as an FFT saturation.
         result, clamped = clamp(rounded, self.width)
         self.saturated |= clamped
         self.butterfly_clamped |= clamped

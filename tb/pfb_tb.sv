@@ -888,18 +888,22 @@ module pfb_tb;
     endtask
 
     // Seg2 and seg3 clamp the filter away from and at the last position of a sweep, whose values the
-    // datapath keeps computing between sweeps. They share seg0's coefficients, so they run before seg1.
+    // datapath keeps computing between sweeps. Seg4 and seg5 clamp the FFT in one place of every lane.
+    // They share seg0's coefficients, so they run before seg1. Each segment leaves flags set, which the
+    // updates during the next rst_n must read cleared.
     task automatic test_saturate();
-        int order [4] = '{0, 2, 3, 1};
+        int order [6] = '{0, 2, 3, 4, 5, 1};
         power_up(200.0);
         foreach (order[i]) begin
             if (i > 0) begin
-                core_reset(RESET_NS);
+                core_reset_with_updates(idle_control(), $sformatf("update during rst_n after saturate seg%0d", order[i - 1]));
                 ring_wait_until(ring_core_release + START_WAIT);
             end
             prepare_segment("saturate", order[i]);
             if (order[i] == 0 && (!config_saturation || config_filter == 0 || config_fft == 0))
                 fail("saturate seg0 does not expect every flag");
+            if (order[i] >= 4 && config_fft != 4'hf)
+                fail($sformatf("saturate seg%0d does not expect fft_sat in every partition", order[i]));
             stream_segment(1);
             check_segment_status('1);
         end
@@ -1174,6 +1178,23 @@ module pfb_tb;
         return status_word('0, 1'b0, 1'b0, expect_refused, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 8'd0, {4{expect_refused}}, 4'd0, 4'd0);
     endfunction
 
+    // Two updates during rst_n, both refused. The second comes more than 8 ring_clk cycles into the reset, so
+    // the status that it loads is that of the core in reset, and the ring is left holding held.
+    task automatic core_reset_with_updates(input logic [91:0] held, input string what);
+        logic [91:0] status;
+        rst_n = 1'b0;
+        repeat (2) ring_next();
+        ring_pulse(1'b0);
+        repeat (8) ring_next();
+        ring_pulse(1'b0);
+        expect_refused = 1'b1;
+        ring_shift_word(held, status);
+        check_status(status, reset_status(), '1, what);
+        repeat (3) ring_next();
+        rst_n = 1'b1;
+        core_reset_done();
+    endtask
+
     task automatic test_reset_core();
         logic [91:0] ignored;
         logic [91:0] status;
@@ -1225,8 +1246,7 @@ module pfb_tb;
         finish_segment(1);
         check_segment_status('1);
 
-        // Even count: a BIST start before rst_n, and two updates during it. The second comes more than 8 ring_clk
-        // cycles into the reset, so the status it loads is that of the core in reset.
+        // Even count: a BIST start before rst_n, and two updates during it
         sb_mode = 0;
         filler_on = 1'b1;
         wait_cycles(300);
@@ -1236,17 +1256,7 @@ module pfb_tb;
         held = control(6'd9, ~coef_loaded[9], 1'b1, bad_shift, 1'b0, 1'b0, 4'b0110, 4'd0);
         ring_shift_word(held, ignored);
         $display("rst_n after %0d updates, mid-traffic, with updates during it", toggles);
-        rst_n = 1'b0;
-        repeat (2) ring_next();
-        ring_pulse(1'b0);
-        repeat (8) ring_next();
-        ring_pulse(1'b0);
-        expect_refused = 1'b1;
-        ring_shift_word(held, status);
-        check_status(status, reset_status(), '1, "update during rst_n");
-        repeat (3) ring_next();
-        rst_n = 1'b1;
-        core_reset_done();
+        core_reset_with_updates(held, "update during rst_n");
         filler_on = 1'b0;
         scoreboard_start(1, 1'b0);
         if (defaults) begin
