@@ -315,15 +315,24 @@ if {![regexp {set_routing_layers -signal (\S+)-(\S+) -clock (\S+)-(\S+)} $settin
 }
 
 # SCAN FLOPS
+# Every flop is a scan flop but the reset sources, which stay plain (flow/lib/scan.tcl).
+source flow/lib/scan.tcl
+set reset_sources [reset_source_flops [ord::get_db_block]]
 set scan 0
 foreach cell $cells {
     set master [[$cell getMaster] getName]
+    set source [dict exists $reset_sources [$cell getName]]
     if {[string match sg13g2_sdf* $master]} {
         incr scan
-    } elseif {[string match sg13g2_df* $master]} {
+        if {$source} {
+            miss "[$cell getName] makes a reset but is a scan flop ($master)"
+        }
+    } elseif {[string match sg13g2_df* $master] && !$source} {
         miss "[$cell getName] is a plain flop ($master)"
     }
 }
+puts "reset source flops [dict size $reset_sources]"
+
 puts "scan flops $scan"
 if {!$scan} {
     miss "no scan flops"

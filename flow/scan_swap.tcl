@@ -14,83 +14,9 @@ if {$scan_enable eq "NULL"} {
 }
 
 # RESET SOURCES
-# A flop that makes an asynchronous reset stays a plain flop, out of every chain, and so do the flops that
-# feed it: shifting data through them would reset the registers behind them in the middle of a shift. With
-# rst_n and ring_rst_n held high in test they hold their released value. They are found by tracing each
-# flop's output through gates to a RESET_B pin or a partition's reset pin, and then each such flop's D back
-# to the flops behind it.
-proc clocked {inst} {
-    return [expr {[$inst findITerm CLK] ne "NULL"}]
-}
-
-proc reaches_reset {net depth} {
-    if {$net eq "NULL" || $depth > 6} {
-        return 0
-    }
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        set pin [[$iterm getMTerm] getName]
-        if {$pin eq "RESET_B" || ([[$inst getMaster] isBlock] && [string match *rst_n $pin])} {
-            return 1
-        }
-        if {[clocked $inst]} continue
-        foreach out [$inst getITerms] {
-            if {[$out isOutputSignal] && [reaches_reset [$out getNet] [expr {$depth + 1}]]} {
-                return 1
-            }
-        }
-    }
-    return 0
-}
-
-proc feeding_flops {inst depth} {
-    set found {}
-    set d [$inst findITerm D]
-    if {$d eq "NULL" || [$d getNet] eq "NULL" || $depth > 6} {
-        return $found
-    }
-    foreach iterm [[$d getNet] getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set driver [$iterm getInst]
-        if {[clocked $driver]} {
-            lappend found $driver
-        } else {
-            foreach in [$driver getITerms] {
-                if {[$in isInputSignal]} {
-                    set d_net [$in getNet]
-                    if {$d_net eq "NULL"} continue
-                    foreach source [$d_net getITerms] {
-                        if {[$source isOutputSignal] && [clocked [$source getInst]]} {
-                            lappend found [$source getInst]
-                        }
-                    }
-                }
-            }
-        }
-    }
-    return $found
-}
-
-set reset_sources {}
-foreach inst [$block getInsts] {
-    if {[clocked $inst] && [$inst findITerm Q] ne "NULL" && [reaches_reset [[$inst findITerm Q] getNet] 0]} {
-        dict set reset_sources [$inst getName] 1
-    }
-}
-set pending [dict keys $reset_sources]
-while {[llength $pending]} {
-    set next {}
-    foreach name $pending {
-        foreach source [feeding_flops [$block findInst $name] 0] {
-            if {![dict exists $reset_sources [$source getName]]} {
-                dict set reset_sources [$source getName] 1
-                lappend next [$source getName]
-            }
-        }
-    }
-    set pending $next
-}
+# Flops that make an asynchronous reset, and those that feed them, stay plain flops (flow/lib/scan.tcl).
+source flow/lib/scan.tcl
+set reset_sources [reset_source_flops $block]
 puts "scan swap: [dict size $reset_sources] reset source flops stay out of the chains: [lsort [dict keys $reset_sources]]"
 
 # Each flop is replaced by its twin under the same name, so that the registers still pair with the RTL.
