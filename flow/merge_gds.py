@@ -51,5 +51,8 @@ if missing:
 used = set(top.called_cells()) | {top.cell_index()}
 layout.delete_cells([cell.cell_index() for cell in layout.each_cell() if cell.cell_index() not in used])
 
-layout.write(out_file)
+# No time stamps, so that the same layout gives the same file and sign-off's check of levels can pair them.
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(out_file, save)
 print(f"merge: wrote {out_file} with {len(placed)} cells placed")

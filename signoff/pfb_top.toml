@@ -44,10 +44,10 @@ to_ns = "stream_to_ns"
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*", "u_part*/scan_in*"]
+hold = { scan_en = 0, scan_mode = 0, "u_part*/scan_in" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched in the layout; the RTL ties the scan outputs low, and the top's segments are inserted ahead of each partition's scan inputs"
+reason = "scan chains are stitched in the layout; the RTL ties the scan outputs low, and the top's segments are inserted ahead of each partition's scan inputs, which only shift (scan_en high) reads"
 
 # COVERAGE
 [[coverage.exclude]]

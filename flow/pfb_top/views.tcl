@@ -1,0 +1,22 @@
+source flow/pfb_top/setup.tcl
+
+# HAND-OFF VIEWS
+# The chip reads the block by its abstract and one timing view per corner. As for the partition, each corner is
+# written in a session of its own and the SDC's boundary drivers are dropped, so that no view takes another
+# corner's delays and no arc counts the clock port's driver.
+set corner $::env(VIEW_CORNER)
+set views_dir $build_dir/views
+file mkdir $views_dir
+
+read_views_lef $macros $blocks
+read_corners $macros $blocks [list $corner]
+read_db [stage_file 6_route odb]
+proc set_driving_cell {args} {}
+set ::clock_tree_built 1
+read_constraints
+read_spef [stage_file 6_route spef]
+
+write_timing_model -corner $corner -library_name pfb_top_$corner $views_dir/pfb_top_$corner.lib
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $views_dir/pfb_top.lef
+}
