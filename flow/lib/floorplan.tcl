@@ -65,3 +65,30 @@ proc keepout {left bottom right top} {
     odb::dbBlockage_create [ord::get_db_block] [ord::microns_to_dbu $left] [ord::microns_to_dbu $bottom] \
         [ord::microns_to_dbu $right] [ord::microns_to_dbu $top]
 }
+
+# PORT BUFFERS
+# Repair can split a port's net so that cells hang on the pin again. Each input port other than a clock whose
+# net reaches anything but a buffer, a delay cell or an antenna diode gets a buffer at the pin, which then
+# drives all of its loads.
+proc buffer_bare_inputs {buffer_cell clocks} {
+    set block [ord::get_db_block]
+    set added 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clocks} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set bare 0
+        foreach iterm [$net getITerms] {
+            set master [[[$iterm getInst] getMaster] getName]
+            if {![string match sg13g2_buf* $master] && ![string match sg13g2_dlygate* $master]
+                && $master ne "sg13g2_antennanp"} {
+                set bare 1
+            }
+        }
+        if {$bare} {
+            insert_buffer -buffer_cell $buffer_cell -net [$net getName] -buffer_name port_buffer -net_name port_net
+            incr added
+        }
+    }
+    puts "port buffers: $added inputs buffered again"
+}

@@ -44,6 +44,7 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin 0.1
+buffer_bare_inputs sg13g2_buf_4 {clk ring_clk}
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental
