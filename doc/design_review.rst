@@ -115,7 +115,7 @@ plan gives those derivations.
        the tree at about 3 ns with every sink inside the 0.7 ns window.
      - ``signoff`` timing (sdc, slack, clocks) on both levels, and the
        project's insertion and skew script.
-     - open
+     - closed
    * - S1. A long stall lets a new block overwrite the slot being sent
      - With four slots used in turn, block N is first written at cycle 0 and
        read from 50. ``out_ready`` goes low after about 10 words and stays low
@@ -155,5 +155,6 @@ plan gives those derivations.
 A row stays open until the run that covers it has passed on the design. The
 closed rows rest on the bench runs at commit c3dcf2b and later, on the
 project's floorplan check of the routed partition (55.6% utilization) and on
-the flat timing of both routed levels. R7 stays open until sign-off's timing
-checks have passed on the top level too; they pass on ``pfb_part``.
+the flat timing of both routed levels. R7 is closed by sign-off's timing checks
+on both levels (both signed off at commit 14788d7) and by the project's
+insertion and skew script.

@@ -154,12 +154,20 @@ clock edge.
      - ``clk`` or ``ring_clk``, both 50 ns
      - 40% of the period (20 ns)
 
-Still open
-----------
+Hand-off and open points
+------------------------
 
-- Layout of both levels has not been done, so the outline, the pin positions,
-  the strap pitch and the clock insertion delay are plan values only.
-- Sign-off has not been run on either level, and the flat timing results and
-  the idle-power ratio are not yet measured.
-- The hand-off views (GDS, LEF, Liberty, netlist, SPEF and SDC) are not yet
-  built.
+``make handoff`` collects what integration takes in ``build/handoff``: the
+assembled top GDS, the top's abstract and one timing view per corner, both
+levels' netlists and parasitics, and the SDC of each level and mode. The
+timing views are written from the routed top with extracted parasitics.
+
+- ``pfb_part`` has passed sign-off. The top's own run and its open rows are
+  in signoff/pending.
+- The port budgets above are met in flat timing across both levels in both
+  modes at both corners (``make flat-timing``), and the partition's one
+  budget set is met in each of its four placed contexts.
+- A core reset loses an update that is still in flight, and the host is not
+  told by ``update_refused``. After any core reset the host repeats the
+  updates that it issued in the 8 ``ring_clk`` cycles before it, and reloads
+  the control levels.

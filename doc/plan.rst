@@ -541,3 +541,18 @@ The project's own scripts cover what the command does not judge:
 - the idle-power ratio
 
 Until a run passes, each miss stands in ``signoff/pending`` with its figure.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 913e064, the last commit that changed rtl/. With
+this RTL the bench passes every run with coverage of 99.5% of lines and 99.4%
+of branches, the mutant draws pass at both levels, both levels go to GDS, and
+the partition signs off. From here an RTL change needs a reason from a
+report, a review or a failing test, and the change names it.
+
+The last changes before the freeze each came from a run: reset-aware
+assertions and the pin-cleared reset distribution from gate simulation from
+random starts, and the clock gates held open during reset from the same
+check. The scan chain fix that followed (reset sources kept out of the chains)
+is in the layout flow, not the RTL.

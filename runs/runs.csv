@@ -14,3 +14,7 @@ run,block,stage,outline_um,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,ce
 13,pfb_top,place,2925 x 2040,1.047,0.000,-0.265,0,-,163076,81.47,7815,f7486f2 + working tree,first_route.rst
 14,pfb_top,route,2925 x 2040,0.862,0.000,0.052,0,0,179099,81.74,8972,f7486f2 + working tree,first_route.rst
 15,pfb_top,route,2925 x 2040,0.979,0.000,0.061,0,0,178045,81.72,8846,ec6b605 + working tree,pfb_top_channel_grid.rst
+16,pfb_part,route,2415 x 460,1.100,0.000,0.085,0,0,372473,55.54,20141,756ad41,signoff_first_pass.rst
+17,pfb_top,route,2925 x 2040,0.541,0.000,0.058,0,0,174536,81.66,8537,756ad41,signoff_first_pass.rst
+18,pfb_part,route,2415 x 460,0.946,0.000,0.072,0,0,374518,55.73,20392,e99c1e4,signoff_first_pass.rst
+19,pfb_top,route,2925 x 2040,0.690,0.000,0.086,0,0,177408,81.71,8770,14788d7,signoff_first_pass.rst

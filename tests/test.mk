@@ -33,9 +33,10 @@ test-bench:
 bench-run:
 	$(call bench,$(BUILD)/bench/$(RUN),$(ARGS))
 
-# Sign-off's function checks on the sources. Mutants are drawn over all the RTL at the top level.
+# Sign-off's function checks on the sources. Mutants are drawn over all the RTL at the top level, and coverage
+# runs from the RTL freeze on.
 test-signoff-top:
-	signoff run signoff/pfb_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/pfb_top
+	signoff run signoff/pfb_top.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(SIGNOFF_OUT)/pfb_top
 test-signoff-part:
 	signoff run signoff/pfb_part.toml --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/pfb_part
 
