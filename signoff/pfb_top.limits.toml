@@ -1,6 +1,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 26000
+# SIZE
+# Twice the estimate of 5,500 cells for the top's own logic, since synthesis settings alone move the count by half.
+cells = 11000
 
 [limits]
 ir_drop_pct = 1.5
@@ -80,3 +82,10 @@ max = 0
 figure = "block_latency_run_spread_cycles"
 value = "bench_max_block_latency_cycles - bench_min_block_latency_cycles"
 max = 0
+
+# OUTLINE
+# 2,925 x 2,040 um: four 2,415 x 460 um partitions at 52% utilization, three 40 um channels, 40 um margins
+# south and north, a 220 um west column and a 290 um east column.
+[[goal]]
+figure = "die_area_um2"
+max = 5970000
