@@ -224,3 +224,4 @@ FORCE:
 include tests/test.mk
 include scripts/signoff_checks.mk
 include scripts/checks.mk
+include scripts/pin_plan.mk
