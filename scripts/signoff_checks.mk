@@ -15,10 +15,18 @@ signoff-checks: flat-timing clock-insertion ir-drop floorplan-routed
 # time and fails on a missing input.
 
 # RC CORNERS
-# The flow extracts one nominal set. Each level gets a max and a min RC file beside it.
+# Each level is extracted again from its routed DEF in OpenROAD, which gives the same parasitics as sign-off's
+# extraction (the router's own has about 5% more capacitance), with a max and a min RC file beside the nominal.
+RC_LEFS_pfb_part = $(TECH_LEF) $(PART_LEFS)
+RC_LEFS_pfb_top = $(TECH_LEF) $(TOP_LEFS)
 parasitic-corners: $(RC_DIR)/pfb_part_max.spef $(RC_DIR)/pfb_top_max.spef
 $(RC_DIR)/%_max.spef $(RC_DIR)/%_min.spef $(RC_DIR)/%_nominal.spef: FORCE
-	$(call layout_check,scripts/extract_corners.tcl,$(RC_DIR)/$*.log,LEVEL=$* DATABASE=$(BUILD)/$*/6_route.odb OUT_DIR=$(RC_DIR))
+	@mkdir -p $(RC_DIR)
+	@LEVEL=$* DEF_FILE=$(BUILD)/$*/final.def LEF_FILES="$(RC_LEFS_$*)" OUT_DIR=$(RC_DIR) \
+	  timeout $(CHECK_TIME_LIMIT) openroad -exit -no_splash -no_init -threads $(CHECK_THREADS) \
+	  scripts/extract_corners.tcl > $(RC_DIR)/$*.log 2>&1 \
+	  || { tail -5 $(RC_DIR)/$*.log; echo "extraction of $* failed, see $(RC_DIR)/$*.log"; exit 1; }
+	@tail -1 $(RC_DIR)/$*.log
 
 # FLAT TIMING
 # Both levels linked flat, one session for each mode and corner: slow with max RC, fast with min RC.

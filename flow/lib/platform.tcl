@@ -47,6 +47,35 @@ proc set_platform_rc {} {
     source $platform_dir/setRC.tcl
 }
 
+# The platform's layer RC is a correlation set for estimates, and it lowers the cuts' resistance tenfold.
+# Extraction takes each layer's and cut's resistance from the technology LEF instead, as sign-off does.
+proc set_extraction_rc {} {
+    global platform_dir
+    set tech [ord::get_db_tech]
+    set in [open $platform_dir/lef/sg13g2_tech.lef]
+    set lines [split [read $in] "\n"]
+    close $in
+    set layer ""
+    set count 0
+    foreach line $lines {
+        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+            set layer $name
+        } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+            set layer ""
+        } elseif {$layer ne "" && [regexp {^\s*RESISTANCE\s+(?:RPERSQ\s+)?([0-9.eE+-]+)\s*;} $line -> value]} {
+            set db_layer [$tech findLayer $layer]
+            if {$db_layer eq "NULL"} {
+                error "layer $layer of the technology LEF is not in the database"
+            }
+            $db_layer setResistance $value
+            incr count
+        }
+    }
+    if {$count < 14} {
+        error "only $count layer resistances found in the technology LEF"
+    }
+}
+
 # The platform's own tracks miss the cell grid. These follow the site width in x and the Metal1 pitch in y.
 proc make_platform_tracks {} {
     foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {

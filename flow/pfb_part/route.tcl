@@ -57,6 +57,7 @@ write_def $build_dir/final.def
 write_verilog $build_dir/final.v
 
 # EXTRACTED TIMING
+set_extraction_rc
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef [stage_file 6_route spef]
 read_spef [stage_file 6_route spef]

@@ -23,8 +23,10 @@ set die_height [expr {2 * $south_margin + 4 * $part_height + 3 * $channel}]
 set row_height 3.78
 set site_width 0.48
 set core_left [expr {3 * $site_width}]
-set core_bottom 0.0
-set core_rows [expr {int($die_height / $row_height)}]
+# The core starts one row above the south edge and ends at least one row below the north edge, since a rail
+# or strap on the die edge would reach past the die.
+set core_bottom $row_height
+set core_rows [expr {int($die_height / $row_height) - 2}]
 set core_sites [expr {int(($die_width - 2 * $core_left) / $site_width)}]
 set core_right [expr {$core_left + $core_sites * $site_width}]
 set core_top [expr {$core_bottom + $core_rows * $row_height}]
