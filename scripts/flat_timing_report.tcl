@@ -1,4 +1,3 @@
-set parts {u_part0 u_part1 u_part2 u_part3}
 set keys {setup_wns setup_tns hold_wns hold_tns}
 set misses 0
 
@@ -32,8 +31,6 @@ foreach summary $argv {
             dict set figures $key $value
         } elseif {[regexp {^(setup_wns|setup_tns|hold_wns|hold_tns) (-?[0-9.]+)$} $line -> key value]} {
             dict set figures $key $value
-        } elseif {[regexp {^boundary (u_part[0-3]) (input|output) (setup|hold) (-?[0-9.]+|none)$} $line -> part direction check value]} {
-            dict set figures $part $direction $check $value
         } else {
             cannot_run "$summary: unparsed line '$line'"
         }
@@ -41,15 +38,6 @@ foreach summary $argv {
     foreach key [concat mode corner $keys] {
         if {![dict exists $figures $key]} {
             cannot_run "$summary has no $key"
-        }
-    }
-    foreach part $parts {
-        foreach direction {input output} {
-            foreach check {setup hold} {
-                if {![dict exists $figures $part $direction $check]} {
-                    cannot_run "$summary has no boundary line for $part $direction $check"
-                }
-            }
         }
     }
     lappend runs $figures
@@ -73,32 +61,6 @@ foreach run $runs {
     set hold [dict get $run hold_wns]
     if {$worst_setup eq "" || $setup < $worst_setup} { set worst_setup $setup }
     if {$worst_hold eq "" || $hold < $worst_hold} { set worst_hold $hold }
-}
-
-# PARTITION BOUNDARIES
-# Worst slack of the paths into and out of each placed partition, which its one budget set must meet.
-puts ""
-puts [format "%-8s %-6s %-6s %12s %12s %12s %12s" instance mode corner "in setup" "in hold" "out setup" "out hold"]
-foreach part $parts {
-    foreach run $runs {
-        set row {}
-        set faults {}
-        foreach direction {input output} {
-            foreach check {setup hold} {
-                set slack [dict get $run $part $direction $check]
-                lappend row [if {$slack eq "none"} {list none} {format %.3f $slack}]
-                if {$slack eq "none"} {
-                    lappend faults "no $check path through the ${direction}s of $part in [dict get $run mode] at [dict get $run corner]"
-                } elseif {$slack < 0} {
-                    lappend faults "$check slack $slack ns through the ${direction}s of $part in [dict get $run mode] at [dict get $run corner]"
-                }
-            }
-        }
-        puts [format "%-8s %-6s %-6s %12s %12s %12s %12s" $part [dict get $run mode] [dict get $run corner] {*}$row]
-        foreach fault $faults {
-            miss $fault
-        }
-    }
 }
 
 puts ""

@@ -7,9 +7,9 @@ IR_DIR = $(LAYOUT_CHECKS_DIR)/ir_drop
 FLAT_RUNS = func_slow func_fast shift_slow shift_fast
 FLAT_SUMMARIES = $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run)/summary.txt)
 
-.PHONY: signoff-checks parasitic-corners flat-timing clock-insertion ir-drop \
+.PHONY: signoff-checks parasitic-corners flat-timing partition-budgets clock-insertion ir-drop \
 	floorplan-routed floorplan-routed-part floorplan-routed-top
-signoff-checks: flat-timing clock-insertion ir-drop floorplan-routed
+signoff-checks: flat-timing partition-budgets clock-insertion ir-drop floorplan-routed
 
 # These checks read the routed levels as they stand and never rebuild them, so each one runs in full every
 # time and fails on a missing input.
@@ -36,6 +36,13 @@ $(FLAT_DIR)/%/summary.txt: parasitic-corners
 	$(call layout_check,scripts/flat_timing.tcl,$(FLAT_DIR)/$*.log,MODE=$(firstword $(subst _, ,$*)) \
 	  CORNER=$(lastword $(subst _, ,$*)) OUT_DIR=$(FLAT_DIR)/$* RC_DIR=$(RC_DIR) \
 	  PART_NETLIST=$(PART)/final.v TOP_NETLIST=$(TOP)/final.v)
+
+# PARTITION BUDGETS
+# Every pin of each partition instance in its placed context against the partition's own budget, from the flat
+# sessions. Each pin's figures and margins go to a table beside them.
+partition-budgets: $(FLAT_SUMMARIES)
+	tclsh scripts/partition_budgets.tcl -pins $(FLAT_DIR)/partition_budgets.tsv \
+	  $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run)/partition_pins.tsv)
 
 # CLOCK INSERTION
 # Every register and SRAM clock pin of both levels, from the flat sessions.
