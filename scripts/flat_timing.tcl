@@ -25,7 +25,7 @@ set ::clock_tree_built 1
 
 # PIN READINGS
 # {clock edge rise_early rise_late fall_early fall_late} for each clock edge that reaches the pin, in ns from
-# the clock's own edge, with --- where a transition does not arrive.
+# the start of the clock's period, with --- where a transition does not arrive.
 proc read_arrivals {pin} {
     with_output_to_variable text {report_arrival -digits 6 $pin}
     set found {}
