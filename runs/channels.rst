@@ -567,9 +567,10 @@ Not checked
 - The trials were timed flat and routed without violations, but sign-off, the
   antenna check, DRC, LVS and IR drop were not run on them. Each setting was
   placed once.
-- The figures rest on the parasitics as extracted at commit 14788d7. Commit
-  2fb4be8 changed the extraction's resistances and corners afterwards, and
-  the report was not run again with it.
+- The figures rest on the parasitics as extracted at commit 14788d7. With
+  the extraction of commit 2fb4be8, run 19 gives 0.499 ns of setup and
+  0.062 ns of hold, with the same five worst setup paths of the top's own
+  logic. The trials were not timed with it.
 - The report counts wire by its centre line inside each channel's rectangle,
   so a wire along a partition's edge counts as in the channel.
 - Wire in the margins is not tabled.
