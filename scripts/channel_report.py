@@ -494,7 +494,8 @@ def main():
     for mode, corner, check, slacks in sessions:
         missing = [name for name in nets if unescape(name) not in slacks]
         if missing:
-            raise ReportError(f"{len(missing)} nets have no {mode} {corner} {check} slack, such as {missing[0]}")
+            raise ReportError(f"{len(missing)} of {len(nets)} nets have no {mode} {corner} {check} slack, "
+                              f"such as {missing[0]}")
     columns = [f"{check} {mode}" for mode, _, check, _ in sessions]
 
     # WIRE BY NET
