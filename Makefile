@@ -16,7 +16,7 @@ LAYER_MAP = $(PLATFORM_DIR)/sg13g2.map
 
 include tools/tools.mk
 
-.PHONY: all part top signoff handoff views-top synth-part floorplan-part pdn-part place-part cts-part route-part views-part synth-top \
+.PHONY: all part top signoff synth-part floorplan-part pdn-part place-part cts-part route-part views-part synth-top \
 	floorplan-top pdn-top place-top cts-top route-top images check-floorplan equiv-part clean FORCE
 all: part top check-floorplan images
 
@@ -185,36 +185,15 @@ equiv-part: $(PART)/4_place.odb
 
 # SIGN-OFF
 # Both levels are built again from nothing and judged whole, the partition first, since the top's check of its
-# levels reads the partition's report.
+# levels reads the partition's report. The hand-off comes last, because its constraints are read back against
+# both sign-off reports.
 signoff:
 	rm -rf $(PART) $(TOP)
-	$(MAKE) part top handoff
+	$(MAKE) part top
 	signoff run signoff/pfb_part.toml -j $(THREADS)
 	signoff run signoff/pfb_top.toml -j $(THREADS)
 	$(MAKE) -k signoff-checks verification-checks
-
-# HAND-OFF
-# What chip integration takes: the assembled GDS, the abstract and the timing views of the top, both levels'
-# netlists and parasitics, and the constraints by mode.
-HANDOFF = $(BUILD)/handoff
-TOP_VIEWS = $(TOP)/views/pfb_top.lef $(foreach corner,slow typ fast,$(TOP)/views/pfb_top_$(corner).lib)
-views-top: $(TOP_VIEWS)
-$(TOP)/views.sum: $(TOP)/6_route.odb flow/pfb_top/views.tcl $(TOP_FLOW) $(TOP_SDC) FORCE
-	$(stamp)
-$(TOP)/views/pfb_top.lef: $(TOP)/views/pfb_top_slow.lib
-$(TOP)/views/pfb_top_%.lib: $(TOP)/views.sum
-	$(call layout,flow/pfb_top/views.tcl,$(TOP),views_$*,$(TOP_SETTINGS) VIEW_CORNER=$*)
-
-handoff: top views-top
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/sdc
-	cp $(TOP)/final.gds $(HANDOFF)/pfb_top.gds
-	cp $(TOP_VIEWS) $(HANDOFF)/
-	cp $(TOP)/final.v $(HANDOFF)/pfb_top.v
-	cp $(PART)/final.v $(HANDOFF)/pfb_part.v
-	cp $(TOP)/6_route.spef $(HANDOFF)/pfb_top.spef
-	cp $(PART)/6_route.spef $(HANDOFF)/pfb_part.spef
-	cp constraints/*.sdc $(HANDOFF)/sdc/
-	ls $(HANDOFF)
+	$(MAKE) handoff
 
 clean:
 	rm -rf $(PART) $(TOP)
@@ -225,3 +204,4 @@ include tests/test.mk
 include scripts/signoff_checks.mk
 include scripts/checks.mk
 include scripts/pin_plan.mk
+include scripts/handoff.mk
