@@ -185,15 +185,14 @@ equiv-part: $(PART)/4_place.odb
 
 # SIGN-OFF
 # Both levels are built again from nothing and judged whole, the partition first, since the top's check of its
-# levels reads the partition's report. The hand-off comes last, because its constraints are read back against
-# both sign-off reports.
+# levels reads the partition's report. The hand-off follows both runs, because its constraints are read back
+# against their reports, and it is built even where a project check fails.
 signoff:
 	rm -rf $(PART) $(TOP)
 	$(MAKE) part top
 	signoff run signoff/pfb_part.toml -j $(THREADS)
 	signoff run signoff/pfb_top.toml -j $(THREADS)
-	$(MAKE) -k signoff-checks verification-checks
-	$(MAKE) handoff
+	$(MAKE) -k handoff signoff-checks verification-checks
 
 clean:
 	rm -rf $(PART) $(TOP)
