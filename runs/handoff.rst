@@ -162,7 +162,8 @@ Not covered
 
 - The package needs sign-off reports of the same layout and constraints,
   since the readback compares against them. ``make signoff`` therefore builds
-  the hand-off last. A layout that has not been signed off gets no package.
+  the hand-off after both sign-off runs. A layout that has not been signed off
+  gets no package.
 - The partition's views were written with nominal RC at every corner. They
   are handed off as the top's sign-off read them.
 - The top's views are written from the functional SDC with the scan controls
