@@ -453,6 +453,131 @@ module pfb_tb;
         end
     end
 
+    // GATED CLOCKS
+    // A partition's clock must stop at most DRAIN_LIMIT cycles after the last sample or the end of the last
+    // sweep, and its first edge after the idle must end cycle 2 of the next sample. The clock-gate model
+    // counts the edges, so where the simulator has another model of the cell the run says it is not judged.
+    localparam int DRAIN_LIMIT = 256;
+    localparam int SWEEP_LAST = 65;         // last sweep position issued, after the block's last sample
+
+    bit watch_on = 1'b0;
+    int part_gate [0:3];                    // entry of each partition's root gate in gate_watch_pkg
+    int last_sample_cycle = -1;
+    int last_sweep_cycle = -1;
+    bit watch_open = 1'b0;
+    int watch_from;
+    int resume_cycle = -1;
+    longint watch_edges [0:3];
+    int idles_watched = 0;
+
+    function automatic longint new_edges(input int part);
+        return gate_watch_pkg::edges[part_gate[part]] - watch_edges[part];
+    endfunction
+
+    task automatic mark_edges();
+        for (int part = 0; part < 4; part++)
+            watch_edges[part] = gate_watch_pkg::edges[part_gate[part]];
+    endtask
+
+    // A gate is a partition's when its path holds u_partN, and a partition has its root gate alone.
+    task automatic find_part_gates();
+        string name;
+        string path;
+        int found;
+        int parts;
+        parts = 0;
+        for (int part = 0; part < 4; part++) begin
+            name = $sformatf("u_part%0d.", part);
+            found = 0;
+            foreach (gate_watch_pkg::where[g]) begin
+                path = gate_watch_pkg::where[g];
+                for (int at = 0; at + name.len() <= path.len(); at++)
+                    if (path.substr(at, at + name.len() - 1) == name) begin
+                        part_gate[part] = g;
+                        found++;
+                        break;
+                    end
+            end
+            if (found > 1)
+                finish_fail($sformatf("gated clocks: %0d clock gates in u_part%0d, expected its root gate alone", found, part));
+            parts += found;
+        end
+        if (parts == 0) begin
+            $display("gated clocks: NOT JUDGED, no clock-gate model inside the partitions counts its edges (%0d elsewhere)",
+                     gate_watch_pkg::where.size());
+            return;
+        end
+        if (parts != 4)
+            finish_fail($sformatf("gated clocks: a root gate in %0d of the 4 partitions", parts));
+        watch_on = 1'b1;
+    endtask
+
+    always @(negedge clk) begin
+        bit stopped;
+        if (watch_on && rst_n === 1'b1) begin
+            if (in_valid === 1'b1) begin
+                if (watch_open) begin
+                    watch_open = 1'b0;
+                    resume_cycle = cycle;
+                end
+                last_sample_cycle = cycle;
+                if (samples % 54 == 0)
+                    last_sweep_cycle = cycle + SWEEP_LAST;
+            end else if (!watch_open && resume_cycle < 0 && last_sample_cycle >= 0
+                         && cycle > (last_sweep_cycle > last_sample_cycle ? last_sweep_cycle : last_sample_cycle) + DRAIN_LIMIT) begin
+                watch_open = 1'b1;
+                watch_from = cycle;
+                mark_edges();
+            end
+
+            // The first gated edge after the idle ends cycle 2 of the first sample.
+            if (resume_cycle >= 0 && cycle == resume_cycle + 2) begin
+                stopped = 1'b1;
+                for (int part = 0; part < 4; part++)
+                    if (new_edges(part) != 0) begin
+                        fail($sformatf("u_part%0d: %0d gated clock edges from cycle %0d to %0d, after the drain limit",
+                                       part, new_edges(part), watch_from, cycle));
+                        stopped = 1'b0;
+                    end
+                if (stopped)
+                    $display("gated clocks stopped from cycle %0d to %0d", watch_from, cycle);
+                mark_edges();
+            end
+            if (resume_cycle >= 0 && cycle == resume_cycle + 3) begin
+                for (int part = 0; part < 4; part++)
+                    if (new_edges(part) != 1)
+                        fail($sformatf("u_part%0d: %0d gated clock edges at the end of cycle %0d, expected 1 for the sample in cycle %0d",
+                                       part, new_edges(part), cycle - 1, resume_cycle));
+                idles_watched++;
+                resume_cycle = -1;
+            end
+        end
+    end
+
+    // The idle that ends the run, and a count of the others
+    task automatic watch_last_idle();
+        bit stopped;
+        if (!watch_on)
+            return;
+        if (!watch_open) begin
+            fail($sformatf("gated clocks: the run ends %0d cycles after its last sample, too soon to see the clocks stop",
+                           cycle - last_sample_cycle));
+        end else begin
+            stopped = 1'b1;
+            for (int part = 0; part < 4; part++)
+                if (new_edges(part) != 0) begin
+                    fail($sformatf("u_part%0d: %0d gated clock edges from cycle %0d to the end of the run in cycle %0d, after the drain limit",
+                                   part, new_edges(part), watch_from, cycle));
+                    stopped = 1'b0;
+                end
+            if (stopped)
+                $display("gated clocks stopped from cycle %0d to %0d, the end of the run", watch_from, cycle);
+        end
+        if (idles_watched == 0)
+            fail("gated clocks: no idle of the run was long enough to see the clocks stop and restart");
+        $display("gated clocks: %0d idles watched to their restart, and the idle that ends the run", idles_watched);
+    endtask
+
     // REGISTER RING
     localparam logic [2:0] SHIFT_RESET = 3'd6;  // FFT_WIDTH - 8
     logic [2:0] level_shift = SHIFT_RESET;
@@ -835,11 +960,13 @@ module pfb_tb;
 
     task automatic test_idle();
         power_up(200.0);
+        find_part_gates();
         prepare_segment("idle", 0);
         stream_segment(1);
         print_window();
         check_segment_status('1);
         print_latency_figures();
+        watch_last_idle();
     endtask
 
     task automatic test_pattern();

@@ -14,4 +14,15 @@ module sg13g2_slgcp_1 (
 
     assign GCLK = CLK & enable;
 
+    // EDGE COUNT
+
+    int watch = -1;
+
+    initial
+        watch = gate_watch_pkg::enrol($sformatf("%m"));
+
+    always @(posedge GCLK)
+        if (watch >= 0)
+            gate_watch_pkg::edges[watch]++;
+
 endmodule

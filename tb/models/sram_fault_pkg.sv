@@ -103,3 +103,17 @@ package sram_fault_pkg;
     endfunction
 
 endpackage
+
+// Rising edges of each clock-gate cell, counted by the cell's model, so that the bench sees the gated clocks.
+package gate_watch_pkg;
+
+    string where [$];
+    longint edges [$];
+
+    function automatic int enrol(input string path);
+        where.push_back(path);
+        edges.push_back(0);
+        return where.size() - 1;
+    endfunction
+
+endpackage
