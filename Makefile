@@ -91,14 +91,23 @@ $(PART)/final.gds: $(PART)/final.def flow/merge_gds.py
 # VIEWS
 # The top reads the partition by its abstract and one timing view per corner, taken from the routed partition
 # with its extracted parasitics.
+# Each corner reads the partition's own RC corner, extracted as sign-off extracts it: max RC at slow, nominal at
+# typical, min RC at fast. The extraction dates its files, so the stamp takes them without that line.
 PART_VIEW_STAGE = 6_route
 PART_VIEWS = $(PART)/views/pfb_part.lef $(foreach corner,slow typ fast,$(PART)/views/pfb_part_$(corner).lib)
+PART_RC = $(BUILD)/checks/parasitics/pfb_part
+PART_VIEW_SPEFS = $(foreach rc,max nominal min,$(PART_RC)_$(rc).spef)
 views-part: $(PART_VIEWS)
-$(PART)/views.sum: $(PART)/$(PART_VIEW_STAGE).odb flow/pfb_part/views.tcl $(FLOW_LIB) $(PART_SDC) FORCE
-	$(stamp)
+$(PART_VIEW_SPEFS): $(PART)/final.def
+$(PART)/views.sum: $(PART)/$(PART_VIEW_STAGE).odb flow/pfb_part/views.tcl $(FLOW_LIB) $(PART_SDC) $(PART_VIEW_SPEFS) FORCE
+	@mkdir -p $(@D)
+	@{ md5sum $(filter-out FORCE $(PART_VIEW_SPEFS),$^); for spef in $(PART_VIEW_SPEFS); do \
+	  grep -v '^\*DATE' $$spef | md5sum | sed "s|-\$$|$$spef|"; done; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(PART)/views/pfb_part.lef: $(PART)/views/pfb_part_slow.lib
 $(PART)/views/pfb_part_%.lib: $(PART)/views.sum
-	$(call layout,flow/pfb_part/views.tcl,$(PART),views_$*,VIEW_CORNER=$* VIEW_STAGE=$(PART_VIEW_STAGE))
+	$(call layout,flow/pfb_part/views.tcl,$(PART),views_$*,VIEW_CORNER=$* VIEW_STAGE=$(PART_VIEW_STAGE) \
+	  VIEW_SPEF=$(PART_RC)_$(call rc_corner,$*).spef)
 
 # TOP
 # The top reads the partition by its views alone, so its own netlist leaves out the partition's RTL.
@@ -135,7 +144,7 @@ $(TOP)/pdn.sum: $(TOP)/2_floorplan.odb $(TOP_FLOW) flow/pfb_top/pdn.tcl $(TOP_SD
 $(TOP)/3_pdn.odb: $(TOP)/pdn.sum
 	$(call layout,flow/pfb_top/pdn.tcl,$(TOP),3_pdn,$(TOP_SETTINGS))
 
-$(TOP)/place.sum: $(TOP)/3_pdn.odb $(TOP_FLOW) flow/pfb_top/place.tcl flow/scan_stitch.tcl $(PART)/scan_chains.txt $(TOP_SDC) FORCE
+$(TOP)/place.sum: $(TOP)/3_pdn.odb $(TOP_FLOW) flow/pfb_top/place.tcl flow/scan_stitch.tcl flow/boundary_buffers.tcl $(PART)/scan_chains.txt $(TOP_SDC) FORCE
 	$(stamp)
 $(TOP)/4_place.odb: $(TOP)/place.sum
 	$(call layout,flow/pfb_top/place.tcl,$(TOP),4_place,$(TOP_SETTINGS))
@@ -192,7 +201,7 @@ signoff:
 	$(MAKE) part top
 	signoff run signoff/pfb_part.toml -j $(THREADS)
 	signoff run signoff/pfb_top.toml -j $(THREADS)
-	$(MAKE) -k handoff signoff-checks verification-checks
+	$(MAKE) -k handoff signoff-checks verification-checks antenna-check
 
 clean:
 	rm -rf $(PART) $(TOP)
@@ -203,4 +212,6 @@ include tests/test.mk
 include scripts/signoff_checks.mk
 include scripts/checks.mk
 include scripts/pin_plan.mk
+include scripts/antenna.mk
+include scripts/channel_report.mk
 include scripts/handoff.mk

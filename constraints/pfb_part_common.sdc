@@ -7,7 +7,10 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
 # BOUNDARY
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# In the top each input is driven by a sg13g2_buf_4 beside the pin, fed by an edge of up to 1.0 ns. Its short
+# wire to the pin and the diode there take up to 5 fF.
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X -input_transition_rise 1.0 -input_transition_fall 1.0 [all_inputs]
+set_load 0.005 [all_inputs]
 set_load 0.020 [all_outputs]
 
 # PORT BUDGETS

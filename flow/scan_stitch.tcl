@@ -150,6 +150,45 @@ proc driving_port {net} {
     return [expr {$inverted ? "" : [[lindex [$net getBTerms] 0] getName]}]
 }
 
+# Whether a net reaches another through buffers and inverters alone: "even", "odd" or "" for no.
+proc driven_through {source net} {
+    set inverted 0
+    while {$net ne $source} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] eq "OUTPUT"} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_inv* $master]} {
+            set inverted [expr {!$inverted}]
+        } elseif {![string match sg13g2_buf* $master]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return [expr {$inverted ? "odd" : "even"}]
+}
+
+# Buffers and inverters that placement put on a net that now drives nothing go, back to the first net with a load.
+proc drop_unloaded {net} {
+    while {![llength [$net getBTerms]] && [llength [$net getITerms]] == 1} {
+        set iterm [lindex [$net getITerms] 0]
+        set driver [$iterm getInst]
+        if {[$iterm getIoType] ne "OUTPUT" || ![regexp {^sg13g2_(buf|inv)} [[$driver getMaster] getName]]} {
+            return
+        }
+        set upstream [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $upstream
+    }
+}
+
 set chain_file [open $build_dir/scan_chains.txt w]
 proc record {chain clock input output walk {tail {}}} {
     global chain_file
@@ -172,6 +211,17 @@ switch $design {
         set half [expr {[llength $core_flops] / 2}]
         set west [lmap entry [lrange $core_flops 0 [expr {$half - 1}]] {lindex $entry 1}]
         set east [lmap entry [lrange $core_flops $half end] {lindex $entry 1}]
+
+        # A synchronizer's first stage joins the chain of its second stage.
+        foreach {from to} {west east east west} {
+            set to_names [lmap inst [set $to] {$inst getName}]
+            foreach inst [set $from] {
+                if {![regexp {^(.*)\.stage1(\$.*)$} [$inst getName] -> prefix suffix]} continue
+                if {"$prefix.stage2$suffix" ni $to_names} continue
+                set $from [lsearch -all -inline -not -exact [set $from] $inst]
+                lappend $to $inst
+            }
+        }
         set chains [list 0 clk [loop $west west] 1 clk [loop $east east] 2 ring_clk [snake [scan_flops ring_clk] east]]
         foreach {chain clock walk} $chains {
             set walk [keep_synchronizers $walk]
@@ -184,17 +234,38 @@ switch $design {
     }
     pfb_top {
         # TOP
-        # Chain c (0 to 7) is a top segment on clk ahead of chain c mod 2 of u_part(c/2), and chain 8 the top's
-        # ring_clk segment ahead of chain 2 of every partition in turn. Each clk flop joins the segment of the
-        # partition nearest in height, the even chain west of the middle of the die and the odd one east of it.
-        # The segments end at the partition's scan input, which the netlist already links to the top's.
+        # Chain c (0 to 7) is a top segment on clk ahead of chain c mod 2 of u_part(c/2) and one top flop after it,
+        # and chain 8 the top's ring_clk segment ahead of chain 2 of every partition in turn. Each clk flop joins
+        # the segment of the partition nearest in height, the even chain west of the middle of the die and the odd
+        # one east of it. The segments end at the partition's scan input, which the netlist already links to the
+        # top's.
         set die_middle [ord::dbu_to_microns [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]]
         set heights {}
         foreach index {0 1 2 3} {
             lappend heights [lindex [centre [$block findInst u_part$index]] 1]
         }
+        # Each clk chain ends on a top flop beside the scan outputs. A partition's scan output is then captured in
+        # the top, within the partition's own output budget, and does not run across the die to a port.
+        set port_xs {}
+        set port_ys {}
+        for {set chain 0} {$chain < 8} {incr chain} {
+            set box [[$block findBTerm "scan_out\[$chain\]"] getBBox]
+            lappend port_xs [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+            lappend port_ys [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+        set port_x [expr {[tcl::mathop::+ {*}$port_xs] / 8.0}]
+        set port_y [expr {[tcl::mathop::+ {*}$port_ys] / 8.0}]
+        set candidates {}
+        foreach inst [scan_flops clk] {
+            if {[string match {*.stage1*} [$inst getName]]} continue
+            lassign [centre $inst] x y
+            lappend candidates [list [expr {hypot($x - $port_x, $y - $port_y)}] $inst]
+        }
+        set tails [lmap entry [lrange [lsort -real -index 0 $candidates] 0 7] {lindex $entry 1}]
+
         set segments [dict create]
         foreach inst [scan_flops clk] {
+            if {$inst in $tails} continue
             lassign [centre $inst] x y
             set distances [lmap height $heights {expr {abs($y - $height)}}]
             set nearest [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]
@@ -240,6 +311,26 @@ switch $design {
                 foreach name [dict get $part_chains $inner] {
                     lappend tail u_part$part/$name
                 }
+            }
+            if {$chain < 8} {
+                set exit [[[$block findInst u_part[lindex $parts 0]] findITerm "scan_out\[$inner\]"] getNet]
+                set port [$block findBTerm "scan_out\[$chain\]"]
+                if {[driven_through $exit [$port getNet]] ne "even"} {
+                    error "scan stitch: scan_out\[$chain\] is not driven by u_part[lindex $parts 0]/scan_out\[$inner\]"
+                }
+                set last [lindex $tails $chain]
+                set last_out [[$last findITerm Q] getNet]
+                if {$last_out eq "NULL"} {
+                    error "scan stitch: [$last getName] has no Q net to end chain $chain"
+                }
+                [$last findITerm SCD] disconnect
+                [$last findITerm SCD] connect $exit
+                set old [$port getNet]
+                $port disconnect
+                $port connect $last_out
+                drop_unloaded $old
+                lappend tail [$last getName]
+                incr stitched
             }
             record $chain $clock "scan_in\[$chain\]" "scan_out\[$chain\]" $walk $tail
             incr stitched [llength $walk]

@@ -3,6 +3,14 @@ load_stage 3_pdn
 set_top_layers
 
 # GLOBAL PLACEMENT
+# The placer puts cells into soft keep-outs, so the channels are hard ones until the logic has been legalized.
+set block [ord::get_db_block]
+set channel_blockages {}
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    lappend channel_blockages [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
 global_placement -timing_driven -density 0.68
 
 # SCAN CHAINS
@@ -17,8 +25,15 @@ estimate_parasitics -placement
 buffer_ports
 repair_design
 detailed_placement
+foreach blockage $channel_blockages {
+    odb::dbBlockage_destroy $blockage
+}
+
+source flow/boundary_buffers.tcl
+detailed_placement
 
 estimate_parasitics -placement
+repair_design
 repair_timing -setup
 detailed_placement
 

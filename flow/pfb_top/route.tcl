@@ -4,33 +4,6 @@ load_stage 5_cts
 set_top_layers
 set block [ord::get_db_block]
 
-# BOUNDARY DIODES
-# The partitions' abstracts carry no antenna figures for their drivers, so a wire that leaves a partition
-# counts against every gate that it reaches in the top. Each such gate gets a diode beside it.
-set diode [[ord::get_db] findMaster sg13g2_antennanp]
-set protected 0
-foreach part [$block getInsts] {
-    if {![[$part getMaster] isBlock] || [[$part getMaster] getName] ne "pfb_part"} continue
-    foreach output [$part getITerms] {
-        if {[$output getIoType] ne "OUTPUT" || [$output getNet] eq "NULL"} continue
-        set net [$output getNet]
-        if {[$net getSigType] in {POWER GROUND}} continue
-        foreach load [$net getITerms] {
-            if {[$load getIoType] ne "INPUT" || [[[$load getInst] getMaster] isBlock]} continue
-            set gate [$load getInst]
-            lassign [$gate getLocation] x y
-            set name boundary_diode_[incr protected]
-            set inst [odb::dbInst_create $block $diode $name]
-            [$inst findITerm A] connect $net
-            $inst setLocation $x $y
-            $inst setPlacementStatus PLACED
-        }
-    }
-}
-puts "boundary diodes: $protected"
-global_connect
-detailed_placement
-
 # GLOBAL ROUTE
 # Metal2 carries the cells' pin access and crowds first, so it keeps half its tracks in hand. The partitions
 # block every layer, so the coefficient and sample buses run north and south in the west column alone, and
