@@ -61,8 +61,13 @@ to the opposite of VALUE sets that bit of row VICTIM to VALUE. With aggressor
 read, so the fault also checks that the result waits for the last compare.
 Faults act only while the bench arms them, which the ``bist`` run does for its
 first and third BIST runs, so the streams stay clean. The expected fail bits
-are given as ``+bist_fail=MASK`` in hex. A model of the kit's clock-gate cell
-(``sg13g2_slgcp_1``) is there for simulators that have no cell library.
+are given as ``+bist_fail=MASK`` in hex.
+
+A model of the kit's clock-gate cell (``sg13g2_slgcp_1``) is there for
+simulators that have no cell library. It also counts the rising edges of its
+output, by instance path, in the package ``gate_watch_pkg``, which sits beside
+the fault hooks in ``tb/models/sram_fault_pkg.sv``. The bench reads the gated
+clocks from there, so it needs no path into the design.
 
 Runs
 ----
@@ -82,8 +87,9 @@ Runs
    * - ``+test=idle``
      - Case idle: idles of 400 cycles after a block end, 1000 cycles in
        mid-block, and one whose first sample ends a block. Bit-exact, latency
-       205.
-     - R3
+       205. Every partition clock stops after the drain and restarts for the
+       first sample (see Gated clocks).
+     - R3, idle power
    * - ``+test=backpressure``
      - Case backpressure with stalls of 1 to 10 cycles and of 310 and 450
        cycles. Delivered blocks are identified by their data and must be
@@ -221,6 +227,68 @@ it. The clamped filter outputs of seg4 also set ``filter_sat``.
      - (I, Q) = (-23, 23) at p = 4 and 36, (23, -23) at p = 20 and 52
      - the same, on Q
 
+Gated clocks
+------------
+
+The interface specification (section Idle) stops each partition's clock at
+its root at most 256 cycles after the last valid sample or sweep, and restarts
+it in time to capture the first sample after the idle. That first edge ends
+cycle 2 of the sample (section Latency). Neither is seen at the ports, so the
+idle run counts the edges of each partition's root gate through the
+clock-gate model. The root gate of partition i is the only counting gate whose
+instance path holds ``u_part<i>.``, and a run with more than one there, or
+with gates in some partitions only, fails.
+
+We take a sweep to end with its last position, issued 65 cycles after its
+block's last sample. In each idle, the watch starts in the cycle 257 cycles
+after the later of the last sample and the end of the last sweep. From there
+to cycle 2 of the next sample no partition may show an edge, and each must
+then show exactly one, at the end of that cycle. The idle that ends the run
+must show no edge from the same point on, and the run fails if no idle was
+long enough to watch up to its restart.
+
+The idle case gives three such idles and the end of the run. At commit 3ad7816
+the run prints:
+
+.. code-block:: text
+
+    gated clocks stopped from cycle 45030 to 45111
+    gated clocks stopped from cycle 45877 to 46590
+    gated clocks stopped from cycle 47452 to 47496
+    gated clocks stopped from cycle 48520 to 49768, the end of the run
+    gated clocks: 3 idles watched to their restart, and the idle that ends the run
+
+The RTL counts its drain from the last sample alone, and its last edge ends
+the 256th cycle after it. In each idle of the case a sweep ends after the last
+sample, so the watch starts later and the RTL passes with at least 2 cycles to
+spare. The same run with a limit of 253 cycles fails.
+
+The check is judged only where the simulator runs the bench's model of the
+cell. Elsewhere the run prints ``gated clocks: NOT JUDGED`` and goes on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 30 25
+
+   * - Simulation
+     - Model of the clock-gate cell
+     - Gated clocks
+   * - ``make test-bench`` (four-state, RTL)
+     - the bench's
+     - judged
+   * - sign-off's bench, mutants and coverage (RTL), and its gate-level runs
+     - sign-off's own, unless its configuration names the bench's model
+       as a simulation model
+     - not judged at commit 3ad7816
+   * - the netlist runs of ``make check-idle-power``
+     - the kit's
+     - not judged; the idle-power figure covers it
+
+With ``tb/models/sg13g2_slgcp_1.v`` named as a simulation model in both
+sign-off configurations (tried on a copy of commit 3ad7816), sign-off's bench
+and gate-level runs judge the check on the RTL and on the synthesized and
+final netlists of both levels, and every run passes.
+
 Figures
 -------
 
@@ -243,23 +311,71 @@ Limits
   7.14 ns, 357 ``ring_clk`` cycles are exactly 2500 ``clk`` cycles. A ``clk``
   period with no common period within 5000 ``ring_clk`` cycles fails the run.
 - Whether a partition's clock stops at its root is not seen at the ports. The
-  idle-power measurement covers it.
+  idle run sees it through the clock-gate model (see Gated clocks), and only
+  the idle-power measurement covers it where that model is not simulated.
 
 Mutants
 -------
 
 Sign-off draws mutants over all the RTL at the top level and over the
-partition's RTL alone, and runs this bench on each. We judge the following
-survivors of the partition's draw not to be seen at the ports:
+partition's RTL alone, and runs this bench on each. It must catch 26 of the
+30 drawn over all modules and 14 of the 20 drawn in control logic.
 
-- The partition's root gate held open (its run register stuck at 1). The
-  clock then never stops, which changes power alone.
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Draw
+     - Sign-off at commit 14788d7
+     - Commit 3ad7816, sign-off as configured
+     - Commit 3ad7816, clock-gate model named
+   * - ``pfb_part``, all modules
+     - 28 of 30
+     - 28 of 30
+     - 29 of 30
+   * - ``pfb_part``, control logic
+     - 19 of 20
+     - 19 of 20
+     - 19 of 20
+   * - ``pfb_top``, all modules
+     - 29 of 30
+     - 29 of 30
+     - 30 of 30
+   * - ``pfb_top``, control logic
+     - 18 of 20
+     - 18 of 20
+     - 18 of 20
+
+The columns for commit 3ad7816 come from ``signoff run`` with ``--only
+design,bench,mutants,coverage`` on ``pfb_top`` and ``--only
+design,bench,mutants`` on ``pfb_part``. Coverage stays at 100% of lines and
+branches. The last column is the same run on a copy of the project whose two
+sign-off configurations name the bench's clock-gate model (see Gated clocks).
+
+The root gate held open (the partition's run register stuck at 1, and in the
+top's draw the same at the gate pin of ``u_part0``) is caught by the idle run
+wherever the clock-gate model counts edges. The other survivors change nothing
+that a stated requirement can see:
+
 - The second stage of the partition's core reset synchronizer on
   ``ring_clk`` without its reset. The ring side then sees ``rst_n`` at the
   first ``ring_clk`` edge of the reset instead of at its start. Only an update
-  at that edge behaves differently, and the specification lets an update
-  within one ``ring_clk`` cycle of the start of a reset be taken or refused.
+  at that edge behaves differently. The node takes it and drops it before its
+  request toggles, where the design refuses it. The specification lets an
+  update within one ``ring_clk`` cycle of the start of a reset be taken or
+  refused, and the core's copies return to their reset values either way.
 - The history's ``rd_valid`` pin register without its reset. The partition's
   clock runs during the reset, and the top's ``rd_valid`` register, which
   drives it, is held at 0 by the same reset. The register is therefore cleared
-  in the first cycle of every reset.
+  at the first edge of every reset. Until then it can start one bank read,
+  whose data no valid flag carries.
+- In the top, ``start`` inverted in the logic of ``sweep_first_output``. The
+  register is read only as a sweep's tag is pushed, in the cycle after the
+  sweep's start. The design then holds the block count of the start cycle and
+  the mutant that of the cycle before. The count changes only at a block end,
+  so it is the same in both cycles, and the mutant is equivalent at the ports.
+  Sign-off's proof did not finish in its time.
+- In the top, ``capture_first`` of the requantizer without its reset. It is
+  read only together with ``capture_valid``, which is reset, and from the
+  first edge of a reset it copies ``u_part0``'s ``fft_first``, which the
+  partition's reset clears at the same time.
