@@ -1,4 +1,5 @@
 set limit_pct 3.0                       ;# per rail, top and partition together
+set share_pct 1.5                       ;# per rail, each level's part of the limit
 set misses 0
 
 proc cannot_run {text} {
@@ -12,10 +13,10 @@ proc miss {text} {
     incr misses
 }
 
-if {[llength $argv] != 2} {
-    cannot_run "give the partition's and the top's result folders"
+if {[llength $argv] < 3} {
+    cannot_run "give the partition's and the top's result folders and the partition copies"
 }
-lassign $argv part_dir top_dir
+set copies [lassign $argv part_dir top_dir]
 
 proc read_power {dir} {
     set file $dir/power.txt
@@ -27,8 +28,10 @@ proc read_power {dir} {
     foreach line [split [string trim [read $in]] "\n"] {
         if {[regexp {^(power_w|supply_v) ([0-9.eE+-]+)$} $line -> key value]} {
             dict set figures $key $value
-        } elseif {[regexp {^activity (.+)$} $line -> value]} {
-            dict set figures activity $value
+        } elseif {[regexp {^activity (\S+) ([0-9.]+)$} $line -> scope share]} {
+            dict set figures activity "$scope, [format %.1f $share]% of pins"
+        } elseif {[regexp {^part_power_w (\S+) ([0-9.eE+-]+)$} $line -> copy value]} {
+            dict set figures part_power_w $copy $value
         } else {
             cannot_run "$file: unparsed line '$line'"
         }
@@ -85,47 +88,79 @@ proc worst {drops} {
     return [list $most $where]
 }
 
-set part_power [read_power $part_dir]
+proc pct {drop} {
+    global supply
+    return [expr {100.0 * $drop / $supply}]
+}
+
+# POWER
 set top_power [read_power $top_dir]
 set supply [dict get $top_power supply_v]
-puts [format "power: partition %.1f mW each, top with four partitions %.1f mW (activity %s)" \
-    [expr {1000 * [dict get $part_power power_w]}] [expr {1000 * [dict get $top_power power_w]}] \
+puts [format "top's own power %.1f mW (activity %s)" [expr {1000 * [dict get $top_power power_w]}] \
     [dict get $top_power activity]]
+set part_power {}
+foreach copy $copies {
+    set figures [read_power $part_dir/$copy]
+    if {[dict get $figures supply_v] != $supply} {
+        cannot_run "$part_dir/$copy was taken at [dict get $figures supply_v] V, the top at $supply V"
+    }
+    if {![dict exists $top_power part_power_w $copy] ||
+        [dict get $top_power part_power_w $copy] != [dict get $figures power_w]} {
+        cannot_run "the top did not draw the power of $part_dir/$copy at $copy"
+    }
+    dict set part_power $copy $figures
+    puts [format "%s power %.1f mW (activity %s)" $copy [expr {1000 * [dict get $figures power_w]}] \
+        [dict get $figures activity]]
+}
+if {[dict size [dict get $top_power part_power_w]] != [llength $copies]} {
+    cannot_run "the top drew [dict size [dict get $top_power part_power_w]] partitions, not [llength $copies]"
+}
 
 # RAILS
-# A partition cell sees the top's drop at that partition's pins plus the partition's own. A cell of the top
-# sees the top's drop alone.
+# A partition cell sees the top's drop at that copy's pins plus the copy's own. A cell of the top sees the
+# top's drop alone. Each level's share is its own worst, the top's at its cells and the partitions' pins.
 set combined_pct 0.0
 foreach net {VDD VSS} {
-    set part_drops [read_drops $part_dir $net $supply]
     set top_drops [read_drops $top_dir $net $supply]
-    lassign [worst $part_drops] part_worst part_where
-    set parts [lsort [lsearch -all -inline -regexp [dict keys $top_drops] {^u_part[0-9]+$}]]
-    if {[llength $parts] != 4} {
-        cannot_run "$top_dir/$net.csv has [llength $parts] partition instances, not 4"
-    }
-    set own [dict filter $top_drops script {instance drop} {expr {$instance ni $parts}}]
-    lassign [worst $own] top_worst top_where
+    set own [dict filter $top_drops script {instance drop} {expr {$instance ni $copies}}]
+    lassign [worst $own] top_own top_where
+    set top_share $top_own
+    set part_share 0.0
+    set rail [list $top_own "top's own cells ($top_where)"]
 
     puts ""
-    puts [format "%s: partition's own worst %.2f mV at %s" $net [expr {1000 * $part_worst}] $part_where]
-    puts [format "%s: top's own worst %.2f mV (%.2f%%) at %s" $net [expr {1000 * $top_worst}] \
-        [expr {100 * $top_worst / $supply}] $top_where]
-    foreach part $parts {
-        set at_pins [dict get $top_drops $part]
-        set total [expr {$at_pins + $part_worst}]
-        set pct [expr {100 * $total / $supply}]
-        puts [format "%s: %s pins %.2f mV + partition %.2f mV = %.2f mV (%.2f%%)" $net $part \
-            [expr {1000 * $at_pins}] [expr {1000 * $part_worst}] [expr {1000 * $total}] $pct]
-        set combined_pct [expr {max($combined_pct, $pct)}]
-        if {$pct > $limit_pct} {
-            miss [format "%s drop to the cells of %s is %.2f%%, over %.1f%%" $net $part $pct $limit_pct]
+    puts [format "%-8s %-10s %10s %10s %10s %8s" $net where "top mV" "part mV" "total mV" "total %"]
+    puts [format "%-8s %-10s %10.3f %10s %10.3f %8.3f" $net top [expr {1000 * $top_own}] - \
+        [expr {1000 * $top_own}] [pct $top_own]]
+    foreach copy $copies {
+        if {![dict exists $top_drops $copy]} {
+            cannot_run "$top_dir/$net.csv has no pins of $copy"
+        }
+        set at_pins [dict get $top_drops $copy]
+        lassign [worst [read_drops $part_dir/$copy $net $supply]] inside inside_where
+        set total [expr {$at_pins + $inside}]
+        puts [format "%-8s %-10s %10.3f %10.3f %10.3f %8.3f" $net $copy [expr {1000 * $at_pins}] \
+            [expr {1000 * $inside}] [expr {1000 * $total}] [pct $total]]
+        set top_share [expr {max($top_share, $at_pins)}]
+        set part_share [expr {max($part_share, $inside)}]
+        if {$total > [lindex $rail 0]} {
+            set rail [list $total "$copy at $inside_where"]
         }
     }
-    set top_pct [expr {100 * $top_worst / $supply}]
-    set combined_pct [expr {max($combined_pct, $top_pct)}]
-    if {$top_pct > $limit_pct} {
-        miss [format "%s drop to the top's own cells is %.2f%% at %s, over %.1f%%" $net $top_pct $top_where $limit_pct]
+    lassign $rail rail_worst rail_where
+    puts [format "%s worst %.3f mV (%.3f%%) at %s; top's share %.3f%%, partition's %.3f%%" $net \
+        [expr {1000 * $rail_worst}] [pct $rail_worst] $rail_where [pct $top_share] [pct $part_share]]
+    set combined_pct [expr {max($combined_pct, [pct $rail_worst])}]
+
+    if {[pct $rail_worst] > $limit_pct} {
+        miss [format "%s drop %.3f%% at %s is over %.1f%%" $net [pct $rail_worst] $rail_where $limit_pct]
+    }
+    if {[pct $top_share] > $share_pct} {
+        miss [format "%s drop in the top %.3f%% is over its share of %.1f%%" $net [pct $top_share] $share_pct]
+    }
+    if {[pct $part_share] > $share_pct} {
+        miss [format "%s drop in the partition %.3f%% is over its share of %.1f%%" $net [pct $part_share] \
+            $share_pct]
     }
 }
 

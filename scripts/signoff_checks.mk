@@ -50,16 +50,26 @@ clock-insertion: $(FLAT_SUMMARIES)
 	tclsh scripts/clock_insertion.tcl $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run)/clock_sinks.tsv)
 
 # IR DROP
-# The partition first, since the top draws its power at each copy.
+# The activity is the bench's workload on the final netlists over its streaming window, which the idle-power
+# check dumps, so that check is a prerequisite and runs first even when make signoff names it later. Each
+# partition copy takes its own lane's activity, and the top draws the four copies' power at their pins.
+IR_COPIES = u_part0 u_part1 u_part2 u_part3
+IR_ACTIVITY = $(LAYOUT_CHECKS_DIR)/power/workload.vcd
+IR_LEAST_ANNOTATED_PCT = 95
+IR_PART_POWER = $(foreach copy,$(IR_COPIES),$(IR_DIR)/pfb_part/$(copy)/power.txt)
+
 ir-drop: $(IR_DIR)/pfb_top/power.txt
-	tclsh scripts/ir_drop_report.tcl $(IR_DIR)/pfb_part $(IR_DIR)/pfb_top
-$(IR_DIR)/pfb_part/power.txt: $(RC_DIR)/pfb_part_nominal.spef
-	$(call layout_check,scripts/ir_drop.tcl,$(IR_DIR)/pfb_part.log,LEVEL=pfb_part \
-	  DATABASE=$(PART)/6_route.odb SPEF=$< OUT_DIR=$(IR_DIR)/pfb_part)
-$(IR_DIR)/pfb_top/power.txt: $(RC_DIR)/pfb_top_nominal.spef $(IR_DIR)/pfb_part/power.txt
+	tclsh scripts/ir_drop_report.tcl $(IR_DIR)/pfb_part $(IR_DIR)/pfb_top $(IR_COPIES)
+$(IR_ACTIVITY): check-idle-power ;
+$(IR_DIR)/pfb_part/%/power.txt: $(RC_DIR)/pfb_part_nominal.spef $(IR_ACTIVITY)
+	$(call layout_check,scripts/ir_drop.tcl,$(IR_DIR)/pfb_part/$*.log,LEVEL=pfb_part \
+	  DATABASE=$(PART)/6_route.odb SPEF=$< ACTIVITY=$(IR_ACTIVITY) SCOPE=pfb_tb/dut/$* \
+	  LEAST_ANNOTATED_PCT=$(IR_LEAST_ANNOTATED_PCT) OUT_DIR=$(IR_DIR)/pfb_part/$*)
+$(IR_DIR)/pfb_top/power.txt: $(RC_DIR)/pfb_top_nominal.spef $(IR_ACTIVITY) $(IR_PART_POWER)
 	$(call layout_check,scripts/ir_drop.tcl,$(IR_DIR)/pfb_top.log,LEVEL=pfb_top \
-	  DATABASE=$(TOP)/6_route.odb SPEF=$< OUT_DIR=$(IR_DIR)/pfb_top PART_VIEWS=$(PART)/views \
-	  PART_POWER=$(IR_DIR)/pfb_part/power.txt)
+	  DATABASE=$(TOP)/6_route.odb SPEF=$< ACTIVITY=$(IR_ACTIVITY) SCOPE=pfb_tb/dut \
+	  LEAST_ANNOTATED_PCT=$(IR_LEAST_ANNOTATED_PCT) OUT_DIR=$(IR_DIR)/pfb_top PART_VIEWS=$(PART)/views \
+	  PART_POWER="$(foreach copy,$(IR_COPIES),$(copy)=$(IR_DIR)/pfb_part/$(copy)/power.txt)")
 
 # ROUTED FLOORPLAN RULES
 floorplan-routed: floorplan-routed-part floorplan-routed-top
