@@ -9,6 +9,8 @@ switch $level {
         set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
         set supply_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
         set bank_master RM_IHPSG13_2P_256x16_c2_bm_bist
+        set chains {0 clk 1 clk 2 ring_clk}             ;# chain and its clock
+        set chain_lengths {0 1664 1 1665 2 22}          ;# flops at FFT_WIDTH 14
         set pin_sides {
             west  {ctl_run smp_* rd_* coef_data* bist_*}
             east  {fft_*}
@@ -21,6 +23,12 @@ switch $level {
         set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
         set supply_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
         set part_master pfb_part
+        set chains {0 clk 1 clk 2 clk 3 clk 4 clk 5 clk 6 clk 7 clk 8 ring_clk}
+        set chain_lengths {0 1769 1 1706 2 2001 3 2044 4 1928 5 2004 6 1779 7 1685 8 255}
+        set chain_parts {
+            0 {u_part0 0} 1 {u_part0 1} 2 {u_part1 0} 3 {u_part1 1} 4 {u_part2 0} 5 {u_part2 1}
+            6 {u_part3 0} 7 {u_part3 1} 8 {u_part0 2 u_part1 2 u_part2 2 u_part3 2}
+        }
         set pin_sides {
             west  {in_* clk rst_n}
             east  {out_*}
@@ -336,6 +344,285 @@ puts "reset source flops [dict size $reset_sources]"
 puts "scan flops $scan"
 if {!$scan} {
     miss "no scan flops"
+}
+
+# SCAN CHAINS
+# Each chain is traced in the layout from its scan output back to its scan input: a scan flop's Q is reached
+# from the next flop's SCD, through any buffers and inverters that placement put in, and at the top a
+# partition's scan output leads on to the same partition's scan input.
+# The top's segments follow the placement, which can move flops between chains. The tolerance is about one
+# average top segment (1,600 clk flops in eight segments) against a top chain of 2,000.
+set chain_tolerance 10.0                ;# percent of the planned length
+set chain_dir [file dirname $::env(DEF_FILE)]
+
+proc cannot_check_chains {text} {
+    puts "FLOORPLAN CHECK CANNOT RUN: $text"
+    exit 1
+}
+
+proc chain_file {file} {
+    if {![file exists $file]} {
+        cannot_check_chains "no chain file $file"
+    }
+    set in [open $file]
+    set listed {}
+    set chain ""
+    foreach line [split [string trim [read $in]] "\n"] {
+        if {[regexp {^chain (\d+) (\S+) (\S+) (\S+) (\d+)$} $line -> chain clock input output length]} {
+            dict set listed $chain [dict create clock $clock length $length flops {}]
+        } elseif {$chain ne "" && [regexp {^\S+$} $line]} {
+            dict with listed $chain {
+                lappend flops $line
+            }
+        } else {
+            cannot_check_chains "$file: unparsed line '$line'"
+        }
+    }
+    close $in
+    dict for {chain entry} $listed {
+        if {[llength [dict get $entry flops]] != [dict get $entry length]} {
+            cannot_check_chains "$file: chain $chain lists [llength [dict get $entry flops]] flops, not [dict get $entry length]"
+        }
+    }
+    return $listed
+}
+
+proc driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc signal_inputs {inst} {
+    return [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
+# The port whose clock reaches a pin, through buffers, inverters and clock gates.
+proc clock_port {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            return [[lindex [$net getBTerms] 0] getName]
+        }
+        set output [driver $net]
+        if {$output eq ""} {
+            return "no driver"
+        }
+        set inst [$output getInst]
+        set inputs [signal_inputs $inst]
+        if {[[$output getMTerm] getName] eq "GCLK"} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[llength $inputs] == 1} {
+            set net [[lindex $inputs 0] getNet]
+        } else {
+            return "[$inst getName] ([[$inst getMaster] getName])"
+        }
+    }
+    return "no port"
+}
+
+# Synchronizer first stages, named by the instances of the synchronizer wrappers in the RTL.
+foreach wrapper {cell_sync reset_sync} {
+    set in [open rtl/$wrapper.v]
+    set text [read $in]
+    close $in
+    if {![regexp {reg stage1;} $text] || ![regexp {reg stage2;} $text]} {
+        cannot_check_chains "rtl/$wrapper.v has no registers stage1 and stage2"
+    }
+}
+set sync_names {}
+foreach file [glob rtl/*.v] {
+    set in [open $file]
+    foreach line [split [read $in] "\n"] {
+        if {[regexp {^\s*(?:cell_sync|reset_sync)\s+(\w+)\s*\(} $line -> name]} {
+            lappend sync_names $name
+        }
+    }
+    close $in
+}
+set first_stage "^(.*\\.)?([join $sync_names |])\\.stage1(\\\$.*)?\$"
+set first_stages 0
+foreach cell $cells {
+    if {[regexp $first_stage [$cell getName]]} {
+        incr first_stages
+    }
+}
+puts "synchronizer first stages [llength $sync_names] in the RTL, $first_stages in the layout"
+if {![llength $sync_names] || !$first_stages} {
+    cannot_check_chains "no synchronizer first stage found by the wrappers' instance names"
+}
+
+# Chain files: the level's own and, at the top, the partition's beside its abstract.
+set listed [chain_file $chain_dir/scan_chains.txt]
+set part_listed {}
+if {$level eq "pfb_top"} {
+    foreach lef $::env(LEF_FILES) {
+        if {[file tail $lef] eq "$part_master.lef"} {
+            set part_listed [chain_file [file dirname [file dirname $lef]]/scan_chains.txt]
+        }
+    }
+    if {![dict size $part_listed]} {
+        cannot_check_chains "no abstract $part_master.lef in LEF_FILES, so no partition chain file"
+    }
+}
+
+set scan_outputs [lmap bterm [$block getBTerms] {expr {[string match scan_out* [$bterm getName]] ? $bterm : [continue]}}]
+puts "scan chains [llength $scan_outputs]"
+if {[llength $scan_outputs] != [dict size $chains]} {
+    miss "[llength $scan_outputs] scan outputs, not [dict size $chains] chains"
+}
+if {[dict size $listed] != [dict size $chains]} {
+    miss "$chain_dir/scan_chains.txt lists [dict size $listed] chains, not [dict size $chains]"
+}
+
+set on_chain {}
+set held_stages 0
+dict for {chain clock} $chains {
+    set output [$block findBTerm "scan_out\[$chain\]"]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        miss "chain $chain: no net on scan_out\[$chain\]"
+        continue
+    }
+
+    # Trace from the output back to the input. Each link is a flop or a partition's own chain.
+    set links {}
+    set net [$output getNet]
+    set input ""
+    set broken ""
+    set seen_nets {}
+    while {$broken eq ""} {
+        if {[dict exists $seen_nets [$net getName]]} {
+            set broken "it loops at net [$net getName]"
+            break
+        }
+        dict set seen_nets [$net getName] 1
+        set ports [lmap bterm [$net getBTerms] {expr {[$bterm getIoType] eq "INPUT" ? [$bterm getName] : [continue]}}]
+        if {[llength $ports]} {
+            set input [lindex $ports 0]
+            break
+        }
+        set from [driver $net]
+        if {$from eq ""} {
+            set broken "net [$net getName] has no driver"
+            break
+        }
+        set inst [$from getInst]
+        set master [$inst getMaster]
+        set pin [[$from getMTerm] getName]
+        if {[string match sg13g2_sdf* [$master getName]] && $pin eq "Q"} {
+            if {[dict exists $on_chain [$inst getName]]} {
+                set broken "[$inst getName] is already on chain [dict get $on_chain [$inst getName]]"
+                break
+            }
+            dict set on_chain [$inst getName] $chain
+            set links [linsert $links 0 [list flop $inst]]
+            set net [[$inst findITerm SCD] getNet]
+        } elseif {[$master isBlock] && [regexp {^scan_out\[(\d+)\]$} $pin -> inner]} {
+            set links [linsert $links 0 [list part [$inst getName] $inner]]
+            set net [[$inst findITerm "scan_in\[$inner\]"] getNet]
+        } elseif {![$master isBlock] && [llength [signal_inputs $inst]] == 1 && [$inst findITerm CLK] eq "NULL"} {
+            set net [[lindex [signal_inputs $inst] 0] getNet]
+        } else {
+            set broken "it passes through [$inst getName] ([$master getName] $pin)"
+            break
+        }
+        if {$net eq "NULL"} {
+            set broken "an input of [$inst getName] is not connected"
+        }
+    }
+    if {$broken ne ""} {
+        miss "chain $chain is broken: $broken"
+        continue
+    }
+    if {$input ne "scan_in\[$chain\]"} {
+        miss "chain $chain starts at $input, not scan_in\[$chain\]"
+    }
+
+    # Length, clocks and the order that the chain file gives.
+    set length 0
+    set flops 0
+    set names {}
+    set parts {}
+    set clocks {}
+    foreach link $links {
+        if {[lindex $link 0] eq "flop"} {
+            set inst [lindex $link 1]
+            incr length
+            incr flops
+            lappend names [$inst getName]
+            dict lappend clocks [clock_port [$inst findITerm CLK]] [$inst getName]
+        } else {
+            lassign $link - part inner
+            lappend parts $part $inner
+            if {![dict exists $part_listed $inner]} {
+                miss "chain $chain enters $part at scan_in\[$inner\], which the partition's chain file does not list"
+                continue
+            }
+            set inner_chain [dict get $part_listed $inner]
+            incr length [dict get $inner_chain length]
+            foreach name [dict get $inner_chain flops] {
+                lappend names $part/$name
+            }
+            set inner_clock [[$block findInst $part] findITerm [dict get $inner_chain clock]]
+            dict lappend clocks [clock_port $inner_clock] "$part chain $inner"
+        }
+    }
+    set planned [dict get $chain_lengths $chain]
+    set off [expr {100.0 * ($length - $planned) / $planned}]
+    puts [format "chain %d: %d flops (%d in this level), planned %d (%+.1f%%), clock %s" $chain $length $flops \
+        $planned $off [join [dict keys $clocks] ", "]]
+    if {abs($off) > $chain_tolerance} {
+        miss [format "chain %d holds %d flops, %+.1f%% off the planned %d" $chain $length $off $planned]
+    }
+    dict for {port members} $clocks {
+        if {$port ne $clock} {
+            miss "chain $chain is on $clock, but [llength $members] of its links are on $port, such as [lindex $members 0]"
+        }
+    }
+    if {[info exists chain_parts]} {
+        if {$parts ne [dict get $chain_parts $chain]} {
+            miss "chain $chain runs through {$parts}, not {[dict get $chain_parts $chain]}"
+        }
+    }
+
+    # A synchronizer's first stage hands on only to its own second stage, so no chain or segment ends on it.
+    foreach link $links next [lrange $links 1 end] {
+        if {[lindex $link 0] ne "flop"} continue
+        set name [[lindex $link 1] getName]
+        if {![regexp $first_stage $name -> prefix instance]} continue
+        set second "$prefix$instance.stage2"
+        incr held_stages
+        if {$next eq ""} {
+            miss "chain $chain ends on the synchronizer first stage $name"
+        } elseif {[lindex $next 0] ne "flop"} {
+            miss "chain $chain hands the synchronizer first stage $name on to [lindex $next 1]"
+        } elseif {![string equal -length [string length $second] $second [[lindex $next 1] getName]]} {
+            miss "chain $chain hands the synchronizer first stage $name on to [[lindex $next 1] getName], not to its second stage"
+        }
+    }
+
+    if {![dict exists $listed $chain]} continue
+    set entry [dict get $listed $chain]
+    if {[dict get $entry clock] ne $clock} {
+        miss "$chain_dir/scan_chains.txt gives chain $chain on [dict get $entry clock], not $clock"
+    }
+    if {[dict get $entry flops] ne $names} {
+        set first [lindex [lmap a [dict get $entry flops] b $names {expr {$a eq $b ? [continue] : [list $a $b]}}] 0]
+        miss "$chain_dir/scan_chains.txt disagrees with the layout on chain $chain:\
+            [dict get $entry length] flops listed, $length traced; first difference {$first}"
+    }
+}
+
+puts "synchronizer first stages on a chain $held_stages"
+
+set scan_flops [lmap cell $cells {expr {[string match sg13g2_sdf* [[$cell getMaster] getName]] ? $cell : [continue]}}]
+puts "scan flops on a chain [dict size $on_chain] of [llength $scan_flops]"
+if {[dict size $on_chain] != [llength $scan_flops]} {
+    set off_chain [lmap cell $scan_flops {expr {[dict exists $on_chain [$cell getName]] ? [continue] : [$cell getName]}}]
+    miss "[llength $off_chain] scan flops are on no chain, such as [lindex $off_chain 0]"
 }
 
 if {$misses} {
