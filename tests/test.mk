@@ -30,6 +30,8 @@ test-bench:
 	  args=$$(python3 -c "import json,sys; print([a for a in json.load(open('designs/pfb_top.json'))['bench']['plusargs'] if a.split()[0] == '+test=$$run'][0])"); \
 	  $(MAKE) --no-print-directory bench-run RUN=$$run ARGS="$$args"; echo "bench $$run passed"; \
 	done
+	@grep "^gated clocks: [1-9]" $(BUILD)/bench/idle/run.log \
+	  || { echo "the idle run did not judge the partitions' gated clocks"; exit 1; }
 bench-run:
 	$(call bench,$(BUILD)/bench/$(RUN),$(ARGS))
 
