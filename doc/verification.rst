@@ -287,7 +287,12 @@ cell. Elsewhere the run prints ``gated clocks: NOT JUDGED`` and goes on.
 With ``tb/models/sg13g2_slgcp_1.v`` named as a simulation model in both
 sign-off configurations (tried on a copy of commit 3ad7816), sign-off's bench
 and gate-level runs judge the check on the RTL and on the synthesized and
-final netlists of both levels, and every run passes.
+final netlists of both levels, and every run passes. The configurations do not
+name it, because sign-off takes its own simulation models only for delay
+lines, oscillators and the project's own cells, and the clock gate is a kit
+cell. In sign-off's draws the held-open gate therefore still survives, and the
+project's own four-state run is where it is caught. CI fails its bench step if
+the RTL idle run does not print that it judged the gated clocks.
 
 Figures
 -------
