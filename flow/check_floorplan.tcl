@@ -24,7 +24,7 @@ switch $level {
         set supply_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
         set part_master pfb_part
         set chains {0 clk 1 clk 2 clk 3 clk 4 clk 5 clk 6 clk 7 clk 8 ring_clk}
-        set chain_lengths {0 1769 1 1706 2 2001 3 2044 4 1928 5 2004 6 1779 7 1685 8 255}
+        set chain_lengths {0 1771 1 1708 2 1989 3 2067 4 1949 5 1978 6 1737 7 1717 8 255}
         set chain_parts {
             0 {u_part0 0} 1 {u_part0 1} 2 {u_part1 0} 3 {u_part1 1} 4 {u_part2 0} 5 {u_part2 1}
             6 {u_part3 0} 7 {u_part3 1} 8 {u_part0 2 u_part1 2 u_part2 2 u_part3 2}
