@@ -425,21 +425,45 @@ Partition:
 Top:
 
 - Die height is 4 x 460 um of partitions, 3 x 40 um of channels and 40 um
-  margins in the south (ring pins, top ring segment) and the north (scan
-  pins), which gives 2,040 um. Die width is 220 um (west column) + 2,415 um +
+  margins in the south (ring pins) and the north (scan pins), which gives
+  2,040 um. The top's core starts one row above the south edge and ends at
+  least one row below the north edge, so that no rail or strap reaches past
+  the die. Die width is 220 um (west column) + 2,415 um +
   290 um (east column) = 2,925 um, an aspect ratio of 1.43.
 - West column. The ``in_*`` pins are grouped by lane beside their partition,
   with the input registers, the schedule and the coefficient store at
   mid-height (64.36 um wide when turned). The capture, rotation and one port
   register group beside each partition follow it. ``clk`` and ``rst_n`` enter
-  at mid-height.
+  at mid-height. The top's ring node sits at the foot of the column beside
+  the ring pins, and the BIST controller beside the coefficient store.
 - East column. The FFT output capture sits beside each partition, followed by
   requantization, the two reorder buffers stacked around mid-height (each
   136.97 um wide and 702.83 um tall when turned, 1,406 um together), the
   framer and the ``out_*`` pins at mid-height.
-- The channels between partitions are plain and 40 um wide. They carry the
-  clock branch to each partition pin with its buffers, the reset and ring
-  hops, and nothing else.
+- The channels between partitions are plain and 40 um wide and hold no
+  logic. Their rows take the clock tree's buffers, repair buffers and the
+  boundary buffers of the partitions' south and north pins. The placer puts
+  cells into a soft keep-out, so the channels are hard keep-outs until the
+  logic has been legalized and soft again for the buffers after it.
+- Every switching partition pin has a ``sg13g2_buf_4`` of the top beside it,
+  ahead of an input and behind an output, with an antenna diode on the short
+  net between them. An input then sees the driver that the partition is
+  signed off with, an output drives about 10 fF, and the top's long wires
+  join only top cells, whose gates and drivers the top's antenna repair
+  sees.
+- The partitions block every layer, so every wire between the two columns
+  runs through the channels or margins. Besides the clock branch and reset to
+  each partition and the ring hops, these are the clock trunk and the core
+  reset to the east column; ``ring_shift``, ``ring_update`` and
+  ``ring_rst_n`` from the top's ring node to each partition's south pins; the
+  ring node's control to the east column (``requant_shift``,
+  ``clear_status``) and its status back (``saturation``, ``overflow``,
+  ``drop_count`` and the reorder's busy flag), because one node serves the
+  whole top; the BIST commands to the reorder buffers and ``bist_mismatch``
+  back, because one controller in the west column tests all 19 SRAMs; the
+  sweep tags from the schedule to the reorder; and ``scan_en``, ``scan_mode``
+  and the chain hops to and from the partitions' scan pins. The record of
+  what crosses each channel is runs/channels.rst.
 - The top's ``ring_so`` pin is on the south edge, so the ring comes back from
   the north edge of ``u_part3`` through a column. At 20 MHz this wire is not
   critical.
@@ -518,8 +542,60 @@ and change it only where one side is seen to need more.
      - 25 ns
      - 25 ns
 
-The same budget set must hold for the partition in each of its four placed
-contexts, which the flat timing run checks.
+The partition is signed off with each input driven by a ``sg13g2_buf_4`` fed
+by an edge of up to 1.0 ns, with 5 fF of wire and diode outside the pin, and
+each output loaded with 20 fF. The top's boundary buffers give it exactly
+that driver, the worst edge into one of them was 0.81 ns, and the outputs see
+at most 10.2 fF.
+
+The same budget set must hold in each of the four placed contexts.
+``make partition-budgets`` checks every pin of ``u_part0`` to ``u_part3``
+from the flat, extracted timing, in both modes at both corners. An input's
+latest arrival must lie within 50% of its clock's period after the mean clock
+arrival at that instance's own registers, and its earliest arrival not before
+it. An output's outside path to its capturing register, with that register's
+setup and clock arrival counted against the same mean, must fit in 50% of the
+period and cover the register's hold. The transition at each input and the
+load on each output are held to what the partition is signed off with.
+
+The worst margin of each copy over both modes and corners is below, from the
+run at commit 6e36e2c (runs/partition_budgets.rst). Every pin is within its
+budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Late (ns)
+     - Early (ns)
+     - Input transition (ns)
+     - Output load (fF)
+   * - ``u_part0``
+     - 1.136
+     - 0.089
+     - 0.005
+     - 9.9
+   * - ``u_part1``
+     - 1.004
+     - 0.078
+     - 0.025
+     - 9.8
+   * - ``u_part2``
+     - 0.961
+     - 0.107
+     - 0.011
+     - 10.5
+   * - ``u_part3``
+     - 0.901
+     - 0.191
+     - 0.003
+     - 12.3
+
+The first run of the check, on the layouts of commit 14788d7, found 2,036
+misses: every input's transition (up to 0.68 ns against 0.04 ns), outputs
+loaded with up to 147 fF, and ``scan_out[0]`` and ``scan_out[1]`` late in
+``func`` by up to 1.01 ns, because the top's chains ran from them straight to
+its ports. The boundary buffers and the chain tails below removed them.
 
 Power plan
 ----------
@@ -536,13 +612,58 @@ from the testbench's idle and workload activity by the project's own script.
 Scan plan
 ---------
 
-Full mux-D scan, with chains as in the interface specification (Scan). A
-partition has about 2,900 scan flops, so chains 0 and 1 hold about 1,450 each
-and chain 2 holds the ``ring_clk`` flops. No chain mixes clocks or ends on a
+Full mux-D scan, with chains as in the interface specification (Scan). At
+``FFT_WIDTH`` = 14 the partition has 3,351 scan flops. Chains 0 and 1 each
+take half of the 3,329 ``clk`` flops, split at the median x (1,664 and 1,665),
+and chain 2 takes the 22 ``ring_clk`` flops. No chain mixes clocks or ends on a
 synchronizer's first stage. The RTL ties the scan outputs low, so the scan
 flops are put in during layout and the chains are stitched by location after
 the first global placement by an odb script.
 ``scan_en`` gets its own buffer tree.
+
+At the top, chain c (0 to 7) runs through a segment of top flops near
+``u_part(c/2)``, the partition's chain c mod 2, and one top flop beside the
+scan outputs, so that a partition's scan output is captured in the top within
+its own budget. Chain 8 runs through the top's 167 ``ring_clk`` flops and
+chain 2 of every partition in turn. The lengths at commit 6e36e2c are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - Top flops
+     - 107
+     - 43
+     - 325
+     - 402
+     - 285
+     - 313
+     - 73
+     - 52
+     - 167
+   * - Total
+     - 1,771
+     - 1,708
+     - 1,989
+     - 2,067
+     - 1,949
+     - 1,978
+     - 1,737
+     - 1,717
+     - 255
+
+The longest chain sets the shift time, 2,067 cycles or 103 us at 20 MHz. The
+segments follow the placement, so the floorplan check holds each chain within
+10% of these lengths, about one average segment of 200 flops.
 
 Sign-off plan
 -------------
@@ -561,9 +682,14 @@ The project's own scripts cover what the command does not judge:
 - utilization and the floorplan rules (keep-outs, pin sides, macro
   orientation, scan chains, routing layers), also run in CI on the placed
   partition
+- every partition pin against its budget in each of the four placed
+  contexts
 - scan shift through every chain
 - a four-state simulation in which no control output is unknown after reset
 - the idle-power ratio
+- static IR drop of both levels together, from the workload's activity
+- antennas on the nets that cross a partition edge, on the assembled GDS,
+  which sign-off cannot see through the partition's abstract
 
 Until a run passes, each miss stands in ``signoff/pending`` with its figure.
 

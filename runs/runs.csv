@@ -18,3 +18,13 @@ run,block,stage,outline_um,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,ce
 17,pfb_top,route,2925 x 2040,0.541,0.000,0.058,0,0,174536,81.66,8537,756ad41,signoff_first_pass.rst
 18,pfb_part,route,2415 x 460,0.946,0.000,0.072,0,0,374518,55.73,20392,e99c1e4,signoff_first_pass.rst
 19,pfb_top,route,2925 x 2040,0.690,0.000,0.086,0,0,177408,81.71,8770,14788d7,signoff_first_pass.rst
+20,pfb_top,route,2925 x 2040,0.896,0.000,0.090,0,0,175015,81.67,8525,14788d7 + trial placement A (channels hard for global placement),channels.rst
+21,pfb_top,route,2925 x 2040,0.787,0.000,0.076,3,0,180643,81.76,8952,14788d7 + trial placement B (channels hard through legalization),channels.rst
+22,pfb_top,route,2925 x 2040,0.844,0.000,0.046,1,0,178626,81.73,8822,14788d7 + trial placement C (channels and margins hard),channels.rst
+23,pfb_part,route,2415 x 460,0.998,0.000,0.080,0,0,375125,55.78,20529,2fb4be8 + input driver fed by 0.6 ns,closure.rst
+24,pfb_top,route,2925 x 2040,0.759,0.000,0.071,0,0,200838,82.41,10381,2fb4be8 + boundary buffers and flow transition limit 0.5 ns,closure.rst
+25,pfb_part,route,2415 x 460,0.936,0.000,0.070,0,0,373041,55.59,20237,2fb4be8 + input driver fed by 0.6 ns and 5 fF,closure.rst
+26,pfb_top,route,2925 x 2040,-0.656,-3.114,0.079,0,0,198410,82.37,10162,2fb4be8 + boundary buffers and flow transition limit 0.5 ns,closure.rst
+27,pfb_top,route,2925 x 2040,0.492,0.000,0.060,0,0,184238,82.13,9114,2fb4be8 + boundary buffers,closure.rst
+28,pfb_part,route,2415 x 460,1.166,0.000,0.077,0,0,373307,55.61,20221,6e36e2c,closure.rst
+29,pfb_top,route,2925 x 2040,0.864,0.000,0.076,1,0,185512,82.15,9257,6e36e2c,closure.rst

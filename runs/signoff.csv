@@ -4,35 +4,35 @@ pfb_part,bench_channel_msps,140.056
 pfb_part,bench_latency_spread_cycles,0
 pfb_part,bench_stream_from_ns,318862
 pfb_part,bench_stream_to_ns,333484
-pfb_part,cell_area_um2,375127
+pfb_part,cell_area_um2,373917
 pfb_part,core_area_um2,1.08497e+06
 pfb_part,die_area_um2,1.1109e+06
 pfb_part,excepted_endpoints,40
 pfb_part,exceptions,6
-pfb_part,hold_slack_ns,0.061855
+pfb_part,hold_slack_ns,0.055449
 pfb_part,max_delays_ns,57.14
 pfb_part,period_ns,7.14
-pfb_part,power_mw,53.6453
-pfb_part,setup_slack_ns,0.921727
+pfb_part,power_mw,53.6423
+pfb_part,setup_slack_ns,1.11577
 pfb_part,synth_cells,17345
 pfb_part,timed_endpoints,14070
-pfb_part,wire_length_um,787688
+pfb_part,wire_length_um,768237
 pfb_top,bench_block_latency_cycles,205
 pfb_top,bench_channel_msps,140.056
 pfb_top,bench_latency_spread_cycles,0
 pfb_top,bench_stream_from_ns,318862
 pfb_top,bench_stream_to_ns,333484
 pfb_top,block_latency_run_spread_cycles,0
-pfb_top,cell_area_um2,178170
-pfb_top,core_area_um2,5.95285e+06
+pfb_top,cell_area_um2,188701
+pfb_top,core_area_um2,5.93076e+06
 pfb_top,die_area_um2,5.967e+06
 pfb_top,excepted_endpoints,764
 pfb_top,exceptions,9
-pfb_top,hold_slack_ns,0.081368
+pfb_top,hold_slack_ns,0.062955
 pfb_top,max_delays_ns,57.14
 pfb_top,period_ns,7.14
-pfb_top,power_mw,255.662
-pfb_top,setup_slack_ns,0.502042
+pfb_top,power_mw,255.509
+pfb_top,setup_slack_ns,0.867181
 pfb_top,synth_cells,5493
 pfb_top,timed_endpoints,9160
-pfb_top,wire_length_um,859563
+pfb_top,wire_length_um,905081
