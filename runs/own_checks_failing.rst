@@ -1,0 +1,124 @@
+The project's own checks on bad inputs
+======================================
+
+Each of the project's own checks was run once on the good input and once on
+an input with one fault that a real mistake could leave behind, to see that
+the fault makes it fail. Every run was at commit 3ad7816, on copies of the
+routed levels of commit 14788d7 (as rebuilt by ``make signoff`` at ad02dff) in
+a scratch build folder, ``make BUILD=<scratch> CHECK_THREADS=3
+VERIFY_THREADS=3 <target>``. A changed constraint or RTL file was edited in a
+scratch worktree of that commit, and a changed netlist or report was edited
+in the scratch build folder. Each was put back after its run. None of these
+inputs is kept as a test.
+
+Results
+-------
+
+make exits with status 2 on every bad input, and its error line gives the
+recipe's own status of 1. Every good input exits with 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Line printed
+     - Exit status
+     - Good input
+   * - Flat timing (``make flat-timing``)
+     - ``clk_period`` cut from 7.14 to 3.0 ns in ``constraints/pfb_top_func.sdc``
+     - ``MISS: setup_wns is -3.6409 ns in func at slow``, then
+       ``FLAT TIMING FAILED: 4 misses``
+     - 2
+     - ``FLAT TIMING PASSED``, setup 0.499 ns, hold 0.062 ns
+   * - Clock insertion and skew (``make clock-insertion``)
+     - In the func slow sink table, ``u_part2/u_history.u_bank0.u_macro/A_CLK``
+       moved 1 ns late (2.528 to 3.528 ns)
+     - ``MISS: clk sinks spread over 1.095 ns in func_slow, over 0.7 ns``, then
+       ``CLOCK INSERTION FAILED: 1 misses``
+     - 2
+     - ``CLOCK INSERTION PASSED``, insertion 2.633 ns, window 0.200 ns
+   * - Idle power (``make check-idle-power``)
+     - Partition netlist with the root clock gate ``u_clock.u_gate.u_gate``
+       held open (``GATE`` tied to 1)
+     - ``idle power: idle power is 70.11% of the workload's, above 15.0%``
+     - 2
+     - Passes at 4.23%
+   * - Scan shift, partition (``make check-scan-part``)
+     - Partition netlist with the scan input of ``u_fft.fft_data[15]`` (flop
+       832 of chain 1) left open
+     - ``chain 1: 1665 flops, 256 of 256 bits wrong``, then
+       ``SCAN SHIFT FAIL: 1 of 3 chains``
+     - 2
+     - ``SCAN SHIFT PASS: 3 chains, 256 bits each``
+   * - Scan shift, top (``make check-scan-top``)
+     - The same partition netlist, in all four copies
+     - Chains 1, 3, 5 and 7 with 256 of 256 bits wrong, then
+       ``SCAN SHIFT FAIL: 4 of 9 chains``
+     - 2
+     - ``SCAN SHIFT PASS: 9 chains, 256 bits each``
+   * - Four-state reset, RTL (``make check-reset-x``)
+     - ``rtl/part_ring.v`` resets ``segment[7:1]`` only, so ``segment[0]``,
+       which drives ``ring_so`` from ``u_part3``, has no reset
+     - ``ERROR at release at 150.50 ns: out_valid 0 out_first 0 out_channel
+       000000 ring_so x``, then ``RESET X FAIL: a control output was unknown in
+       201 of 201 checks``
+     - 2
+     - ``RESET X PASS``, 201 checks
+   * - Four-state reset, netlist (``make check-reset-x-netlist``)
+     - Partition netlist with ``RESET_B`` of ``u_ring.segment[0]`` tied to 1
+     - The same two lines as the RTL run
+     - 2
+     - ``RESET X PASS``, 201 checks
+   * - IR drop (``make ir-drop``, the version of 3ad7816)
+     - The partition's nominal SPEF missing
+     - ``missing input <scratch>/checks/parasitics/pfb_part_nominal.spef``,
+       then ``scripts/ir_drop.tcl failed with status 1``
+     - 2
+     - ``IR DROP PASSED``, 0.396%
+   * - Budget check of each placed partition
+     - to be added
+     - to be added
+     - to be added
+     - to be added
+   * - Antenna check across the partition edges
+     - to be added
+     - to be added
+     - to be added
+     - to be added
+   * - Scan chain rules of the floorplan check
+     - to be added
+     - to be added
+     - to be added
+     - to be added
+   * - IR drop from the workload activity
+     - to be added
+     - to be added
+     - to be added
+     - to be added
+
+Notes
+-----
+
+- Idle power. The simulation ran the changed netlist, and the power analysis
+  read the unchanged DEF and SPEF with that activity. Each partition's idle
+  power rose from 0.235 mW to about 34 mW, and the total from 8.638 mW to
+  143.147 mW against an unchanged workload of 204.165 mW. The bench's own
+  gated-clock check prints "not judged" on netlists, because the kit's model
+  of the clock gate counts no edges. The ratio alone caught this fault.
+- Four-state reset. We first took the reset off ``u_framer.out_first`` in the
+  top netlist, and the check passed. That register sits behind the output
+  clock gate, which is open during reset, so it loads a known word while reset
+  is held. The design handles that case correctly and the check was right to
+  pass it. We then chose ``ring_so``, whose register holds its value while the
+  ring neither shifts nor updates.
+- Clock insertion and IR drop. Both targets remake their inputs on every run,
+  so the bad input was held in place with make's ``-o`` on the four flat
+  session summaries, and on both nominal SPEF files. For IR drop the
+  partition's ``power.txt`` was also deleted, so that its session ran again.
+- Flat timing. The cut period fails only the func mode, at both corners. The
+  shift mode has its own SDC with a 50 ns period.
+
+Not covered here: the budget check, the antenna check, the chain rules and the
+IR drop taken from the workload activity, which replaced the activity estimate
+after this run. Their rows are still to be added.
