@@ -8,8 +8,8 @@ valid/ready link. A host sets it up and reads its status through a serial
 register ring on its own clock. The outline is 2,925 x 2,040 um, and the
 placement of its parts is in the plan (Floorplan).
 
-Both levels signed off at commit 14788d7, and every figure below comes from
-the layouts of that commit unless it says otherwise.
+Every figure below comes from the build of commit 6e36e2c unless it says
+otherwise. Sign-off passed on both levels of that build.
 
 Ports and clocks
 ----------------
@@ -59,6 +59,10 @@ Every signal pin is 0.2 um wide and reaches 1 um into the block. The pin plan
 lists every pin of both levels with its edge, layer, center, size and bus
 pitch. It is generated from the routed DEF by ``make pin-plan`` and checked
 against the abstract that the chip reads.
+
+Nothing of the block lies outside its outline. The top's core starts one row
+(3.78 um) above the south edge, and the bounding box of the assembled GDS is
+exactly the die, from (0, 0) to (2,925, 2,040).
 
 In functional use ``scan_en`` and ``scan_mode`` are tied to 0. Scan shift sets
 both to 1 and runs both clocks at 50 ns.
@@ -161,63 +165,53 @@ clock pin of both levels, counted from the edge at the clock pin, in ns. The
      - Corner
      - Top, min / mean / max
      - Partitions, min / mean / max
-     - Timing view, min / max
    * - ``clk``
      - slow
-     - 2.421 / 2.539 / 2.648
-     - 2.450 / 2.507 / 2.583
-     - 2.083 / 2.264
+     - 2.147 / 2.244 / 2.408
+     - 2.159 / 2.252 / 2.350
    * - ``clk``
      - typical
-     - 1.475 / 1.549 / 1.597
-     - 1.514 / 1.550 / 1.588
-     - 1.314 / 1.430
+     - 1.391 / 1.467 / 1.510
+     - 1.352 / 1.460 / 1.509
    * - ``clk``
      - fast
-     - 0.955 / 0.998 / 1.036
-     - 0.981 / 1.010 / 1.033
-     - 0.888 / 0.971
+     - 0.942 / 1.026 / 1.055
+     - 0.901 / 1.006 / 1.063
    * - ``ring_clk``
      - slow
-     - 1.400 / 1.457 / 1.468
-     - 1.388 / 1.418 / 1.467
-     - 1.235 / 1.304
+     - 1.025 / 1.034 / 1.053
+     - 0.998 / 1.021 / 1.056
    * - ``ring_clk``
      - typical
-     - 0.860 / 0.895 / 0.901
-     - 0.866 / 0.881 / 0.905
-     - 0.793 / 0.836
+     - 0.646 / 0.659 / 0.668
+     - 0.646 / 0.652 / 0.660
    * - ``ring_clk``
      - fast
-     - 0.556 / 0.579 / 0.585
-     - 0.567 / 0.575 / 0.586
-     - 0.539 / 0.566
+     - 0.427 / 0.447 / 0.456
+     - 0.434 / 0.444 / 0.453
 
 - The slow and fast figures come from the flat timing run
   (``make flat-timing``, see Flat timing below), in mode ``func``. Mode
   ``shift`` gives the same arrivals.
 - The typical figures come from one more session of the same flat timing
-  script at the typical corner with the nominal extraction. We ran it for
-  these notes, and it is not part of the make target.
+  script at the typical corner with the nominal RC. We ran it for these
+  notes, and it is not part of the make target.
 - The flat figures are late arrivals. They include the 5% late derate and the
-  ``sg13g2_buf_4`` driver that the constraints put at every input (0.09 ns at
-  slow, 0.05 ns at typical, 0.03 ns at fast, derated). Divided by 1.05 they
-  give the arrival without derate.
+  ``sg13g2_buf_4`` driver that the constraints put at every input (at the
+  ``clk`` pin 0.046 ns at slow, 0.030 ns at typical and 0.020 ns at fast,
+  derated). Divided by 1.05 they give the arrival without derate.
 - The timing views, which are what a chip's tools read, hold the insertion as
   the min and max clock tree path arcs of each clock pin, with neither derate
-  nor driver. The table gives them at zero input transition. They are written
-  with the nominal extraction at every corner, while the flat run takes the
-  max and min RC. Once derate and driver are taken off, the views lie about
-  0.1 ns below the flat figures at slow and within 0.05 ns of them at typical
-  and fast.
+  nor driver. Each corner's view is written with that corner's own RC
+  (max, nominal, min), as the flat run and sign-off use them.
 
 Power
 -----
 
 The block has one supply pair, VDD and VSS, at 1.2 V nominal. Its supply pins
 are the TopMetal2 straps of the top's grid, which run east-west across the
-whole block and carry nothing else. Positions are strap centers from the
-block's lower left corner.
+block and carry nothing else. Positions are strap centers from the block's
+lower left corner.
 
 .. list-table::
    :header-rows: 1
@@ -233,20 +227,29 @@ block's lower left corner.
      - TopMetal2
      - 6.0
      - 40.0
-     - 10 + 40k, 10 to 2,010
+     - 13.78 + 40k, 13.78 to 2,013.78
      - 51
      - 1.44 to 2,923.20
    * - VDD
      - TopMetal2
      - 6.0
      - 40.0
-     - 30 + 40k, 30 to 2,030
-     - 51
+     - 33.78 + 40k, 33.78 to 1,993.78
+     - 50
      - 1.44 to 2,923.20
+   * - VDD
+     - TopMetal2
+     - 6.0
+     -
+     - 2,026.00
+     - 1
+     - 188.94 to 2,661.54
 
-VDD and VSS alternate every 20 um, with 14 um of space between neighbours.
-The straps are set in flow/pfb_top/pdn.tcl (core grid), and the
-positions are read from the routed DEF. Below them, TopVia2 lands them on the
+The full straps alternate every 20 um, with 14 um of space between
+neighbours. They are set in flow/pfb_top/pdn.tcl (core grid) with an offset
+of 10 um from the core, which starts at y = 3.78 um, and the positions are
+read from the routed DEF. The grid also holds a short VDD strap at the north
+edge of the core. Below the straps, TopVia2 lands them on the
 partitions' TopMetal1 supply pins (3.0 um wide at a 50.4 um pitch, running
 north-south), on the top's own TopMetal1 straps in its columns, margins and
 channels (the same width and pitch) and on the TopMetal1 straps over the top's
@@ -256,15 +259,20 @@ TopMetal2 is the top metal of the PDK, and the block's abstract obstructs
 every layer, TopMetal2 included, over the whole outline. The chip's grid can
 therefore reach the straps only at their ends:
 
-- Join every strap at both ends, with TopMetal2 at least 6 um wide that runs
-  in line with it. Each strap stops 1.44 um inside the west edge and 1.80 um
-  inside the east edge, so the chip's metal has to reach that far into the
-  outline to meet it.
-- Feeding both ends keeps the drop along the straps small. A strap is
+- Join every full strap at both ends, with TopMetal2 at least 6 um wide that
+  runs in line with it. Each full strap stops 1.44 um inside the west edge and
+  1.80 um inside the east edge, so the chip's metal has to reach that far into
+  the outline to meet it.
+- The short VDD strap at y = 2,026.00 ends 188.94 um inside the west edge and
+  263.46 um inside the east edge, under the obstruction, and cannot be joined.
+  It is fed through TopVia2 from 50 TopMetal1 straps below it. Two of them,
+  at x = 190.44 and 2,660.04 in the columns, run the block's full height and
+  meet the full straps, and the others serve the rows of the north margin.
+- Feeding both ends keeps the drop along the straps small. A full strap is
   2,921.76 um long, which at 0.0145 ohm per square (the PDK's technology LEF)
-  is 7.06 ohm. At the sign-off power of the workload, 255.7 mW (0.213 A on
+  is 7.06 ohm. At the sign-off power of the workload, 255.5 mW (0.213 A on
   each net, 4.2 mA per strap, taken as drawn evenly along it), the worst drop
-  along a strap is 3.7 mV (0.31%) when both ends are fed and 14.8 mV (1.23%)
+  along a strap is 3.7 mV (0.31%) when both ends are fed and 14.7 mV (1.23%)
   when only one is. These two figures are estimates by hand and no analysis
   tool has checked them.
 
@@ -273,7 +281,8 @@ Static IR drop
 
 The limit is 3% of the supply per rail (36 mV) for the block, and it is
 shared between the levels because their drops add. The chip's own drop up to
-the ends of the straps comes on top of it.
+the ends of the straps comes on top of it. Both columns of figures use the
+testbench's sustained workload, and each cell gives the worse rail.
 
 .. list-table::
    :header-rows: 1
@@ -281,18 +290,18 @@ the ends of the straps comes on top of it.
    * - Share
      - Limit
      - Counted from
-     - Sign-off, workload activity
-     - Project check, estimated activity
+     - Sign-off, each level alone
+     - Project check, both levels
    * - ``pfb_part``
      - 1.5% (18 mV)
      - its TopMetal1 pins
-     - 0.063% (0.76 mV)
-     - 0.19% (2.23 mV, VSS)
+     - 0.046% (0.55 mV, VDD)
+     - 0.061% (0.73 mV, VSS)
    * - ``pfb_top``
      - 1.5% (18 mV)
      - its TopMetal2 straps
-     - 0.091% (1.10 mV)
-     - 0.40% (4.81 mV, VSS)
+     - 0.087% (1.05 mV, VSS)
+     - 0.088% (1.06 mV, VSS)
    * - drop along the TopMetal2 straps, in the top's share
      -
      - the straps' ends
@@ -301,59 +310,172 @@ the ends of the straps comes on top of it.
    * - both levels together
      - 3% (36 mV)
      - the top's TopMetal2 straps
-     - not run
-     - 0.40% (4.81 mV, VSS, the top's own cells)
+     - not judged
+     - 0.088% (1.06 mV, VSS, the top's own cells)
 
 - Sign-off analyses each level alone at the typical corner with the power of
-  the testbench's workload, and feeds it along the whole of its top supply
-  layer. The drop along the TopMetal2 straps is therefore in neither level's
-  figure, and we count it in the top's share.
-- The project's own check (``make ir-drop``) adds the top's drop at each
-  partition's pins to the partition's own worst drop. It rests on an estimated
-  activity of 0.2 transitions per ``clk`` cycle on every net that is no clock
-  (195.3 mW for the whole block), not on the workload.
-
-.. The figure of both levels together from the workload's activity goes in
-   the last row once that run has been made.
+  the workload, and feeds it along the whole of its top supply layer. The
+  drop along the TopMetal2 straps is therefore in neither level's figure, and
+  we count it in the top's share.
+- The project's own check (``make ir-drop``) takes the workload's activity on
+  the final netlists over its streaming window, solves each partition copy
+  with its own lane's activity and draws each copy's power at its pins in the
+  top. A partition cell sees the top's drop at its copy's pins (at most
+  0.064 mV) plus the partition's own, 0.80 mV (0.066%) in all. The worst cell
+  of both levels is one of the top's own.
+- The check's power is 45.4 to 45.5 mW for each partition copy and 37.1 mW
+  for the top's own cells, below sign-off's 53.6 mW for the partition (run
+  record IR drop of both levels from the workload). The drop is linear in the currents, so sign-off's power
+  would still leave it near 0.1%.
 
 Timing at the pins
 ------------------
 
 All budgets count from the mean clock arrival at the block's registers, as for
 a neighbour on the same balanced chip clock tree. Every port is timed with a
-``sg13g2_buf_4`` driver and a 20 fF load, and the earliest arrival is at the
-clock edge.
+``sg13g2_buf_4`` driver and a 20 fF load. The budget outside the block is
+given as its latest time, and the earliest arrival of every input and the
+hold time outside every output are 0, at the clock edge.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Clock
-     - Budget outside the block
+     - ``func`` (ns)
+     - ``shift`` (ns)
    * - ``in_data``, ``in_valid``
      - ``clk``
-     - input delay 3.2 ns
+     - input delay 3.2
+     - 20
    * - ``out_data``, ``out_channel``, ``out_first``, ``out_valid``
      - ``clk``
-     - output delay 3.6 ns
+     - output delay 3.6
+     - 20
    * - ``out_ready``
      - ``clk``
-     - input delay 3.6 ns
-   * - ``ring_si``, ``ring_shift``, ``ring_update``, ``ring_so``
+     - input delay 3.6
+     - 20
+   * - ``rst_n``, ``scan_en``, ``scan_mode``, ``scan_in[7:0]``,
+       ``scan_out[7:0]``
+     - ``clk``
+     - 2.856 (40% of the period)
+     - 20
+   * - ``ring_rst_n``, ``ring_si``, ``ring_shift``, ``ring_update``,
+       ``ring_so``, ``scan_in[8]``, ``scan_out[8]``
      - ``ring_clk``
-     - 40% of the period (20 ns)
-   * - ``scan_*`` in functional mode
-     - the clock of their chain
-     - 40% of that clock's period
-   * - every port in scan shift
-     - ``clk`` or ``ring_clk``, both 50 ns
-     - 40% of the period (20 ns)
+     - 20 (40% of the period)
+     - 20
 
-The partition's one budget set, a 50/50 split of the period on every
-registered port, is given in the plan (Partition port budgets).
+In ``shift`` both clocks run at 50 ns, and every port has 40% of that period.
+The mean ``clk`` arrival at the top's registers, from which these budgets
+count, is 2.137 ns at slow, 1.397 ns at typical and 0.977 ns at fast in
+sign-off's timing of the top.
 
-.. The budget tables of the hand-off go here, or a pointer to them, once they
-   are written.
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+The partition has one budget set, a 50/50 split of the period on every
+registered port, and the rule by which each placed copy is held to it is in
+the plan (Partition port budgets). ``make partition-budgets`` checks every pin
+of ``u_part0`` to ``u_part3`` from the flat timing, in both modes at both
+corners, and passes. The table gives the budget outside the partition and the
+worst late and early margin of each copy over both corners, in ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Mode
+     - Outside, max / min
+     - ``u_part0``
+     - ``u_part1``
+     - ``u_part2``
+     - ``u_part3``
+   * - ``clk`` inputs
+     - ``func``
+     - 3.57 / 0
+     - 1.136 / 0.175
+     - 1.641 / 0.177
+     - 1.366 / 0.119
+     - 0.901 / 0.191
+   * - ``clk`` outputs
+     - ``func``
+     - 3.57 / 0
+     - 1.177 / 0.089
+     - 2.317 / 0.078
+     - 2.592 / 0.107
+     - 1.908 / 0.287
+   * - resets
+     - ``func``
+     - 3.57 (``rst_n``), 25 (``ring_rst_n``) / 0
+     - 1.221 / 0.331
+     - 1.871 / 0.455
+     - 2.163 / 0.295
+     - 1.721 / 0.511
+   * - scan
+     - ``func``
+     - 3.57 (``clk``), 25 (``ring_clk``) / 0
+     - 1.628 / 0.239
+     - 1.004 / 0.235
+     - 0.961 / 0.197
+     - 1.822 / 0.240
+   * - ``clk`` inputs and outputs, resets, scan
+     - ``shift``
+     - 25 / 0
+     - 22.566 / 0.089
+     - 22.434 / 0.078
+     - 22.137 / 0.107
+     - 3.718 / 0.191
+   * - ``ring_clk`` inputs
+     - both
+     - 25 / 0
+     - 21.294 / 0.604
+     - 22.660 / 0.342
+     - 19.705 / 0.340
+     - 19.759 / 0.342
+   * - ``ring_so``
+     - both
+     - 25 / 0
+     - 23.976 / 0.275
+     - 23.987 / 0.272
+     - 24.019 / 0.275
+     - 2.497 / 0.774
+
+- The late margins of ``u_part3``'s ``ring_so`` and, in ``shift``, its
+  ``scan_out[2]`` are small because both run to ports of the top, whose
+  output delay of 20 ns takes most of the partition's outside half.
+- ``scan_en`` and ``scan_mode`` are constant in each mode and are not timed.
+  ``fft_first`` and ``fft_valid`` of ``u_part1`` to ``u_part3`` drive nothing,
+  since the top takes both from ``u_part0``.
+- Every switching partition pin has a ``sg13g2_buf_4`` of the top beside it,
+  ahead of an input and behind an output, with an antenna diode on the short
+  net between them. The partition is signed off with each input driven by a
+  ``sg13g2_buf_4`` fed by an edge of 1.0 ns with 5 fF outside the pin, and
+  each output loaded with 20 fF. In the four contexts every input transition
+  stays within what the partition saw alone (the least margin is 0.003 ns),
+  and no output carries more than 10.2 fF.
+
+Constraints
+-----------
+
+The SDC of each level and mode is in constraints/. It takes each clock's
+budget reference from sign-off's helper, which finds the register nearest the
+mean clock arrival once the tree is built, and the chip's tools do not have
+that helper. The hand-off therefore carries a stand-alone SDC for each level,
+mode and corner (12 files), in which every port delay is a number against the
+clock's own edge. Each file is written in a session that reads the hand-off
+netlist and the parasitics of its corner, and the committed SDC as sign-off
+reads it. The reference register's late arrival goes with each ``-max`` delay
+and its early arrival with each ``-min`` delay. Comments and the reasons of
+the timing exceptions are kept, and every file names its reference register
+and ends with ``set_propagated_clock``.
+
+Each file is then read alone in a fresh session, and its WNS and TNS must
+equal those of the committed SDC and of sign-off's report within 1 ps. On the
+build of commit 6e36e2c the six partition files do, for example setup
++1.116 ns (``func``, slow) and hold +0.055 ns (``func``, fast), with TNS 0 in
+every run. The six files of the top were not compared on this build.
 
 Flat timing
 -----------
@@ -367,23 +489,24 @@ The flat timing run times both levels together, as the chip will see them.
 - The partition's parasitics are read once for each instance
   (``read_spef -path u_part0`` to ``u_part3``), and the top's for the rest.
 - Each mode (``func``, ``shift``) at each corner gets a session of its own:
-  slow with the max RC set and fast with the min RC set. A session reads the
-  mode's SDC with its 5% derates, propagates the clocks and reads the
-  parasitics again after the SDC, since a load that the SDC sets is otherwise
-  timed without them.
+  slow with the max RC and fast with the min RC. A session reads the mode's
+  SDC with its 5% derates, propagates the clocks and reads the parasitics
+  again after the SDC, since a load that the SDC sets is otherwise timed
+  without them.
 - A session stops with an error if any driver with loads has no parasitics.
-- Each session writes the worst setup and hold slack, the worst slack of the
-  paths through each partition instance's data pins, into it and out of it,
-  and the arrival at every register and SRAM clock pin.
+- Each session writes the worst setup and hold slack, every partition pin
+  with the figures that its budget is judged on, and the arrival at every
+  register and SRAM clock pin.
 
-The RC sets come from ``scripts/extract_corners.tcl``. It extracts each routed
-level once in the layout tool with the platform's rule file, which is the
-same file as the PDK's own extraction rules, and writes that as the nominal
-set. The max and min sets are the nominal set with its units scaled:
-capacitance by 1.12 and resistance by 1.09 for max, 0.88 and 0.91 for min.
+The RC corners come from ``scripts/extract_corners.tcl``. It extracts each
+level's routed DEF in OpenROAD with the resistance of every layer and cut
+taken from the technology LEF, as sign-off does, and the parasitics equal
+sign-off's net by net. That extraction is the nominal corner. The max and min
+corners scale its capacitance by 1.12 and 0.88 and keep the resistance, as
+sign-off's corners do. Before commit 2fb4be8 the corners came from the
+router's own extraction, whose cut resistances were a tenth of the kit's.
 
-Results on the layouts of commit 14788d7, in ns (the run record Flat timing
-and the partition budgets has the slack of each partition instance):
+Results in ns:
 
 .. list-table::
    :header-rows: 1
@@ -394,95 +517,85 @@ and the partition budgets has the slack of each partition instance):
      - Hold WNS
    * - ``func``
      - slow
-     - +0.477
-     - +0.182
+     - +0.855
+     - +0.142
    * - ``func``
      - fast
-     - +2.384
-     - +0.058
+     - +2.565
+     - +0.055
    * - ``shift``
      - slow
-     - +26.368
-     - +0.182
+     - +26.417
+     - +0.142
    * - ``shift``
      - fast
-     - +28.550
-     - +0.058
+     - +28.549
+     - +0.055
 
-No path has negative slack. Over the same sessions the ``clk`` sinks spread
-over 0.226 ns at slow (``make clock-insertion``).
+No path has negative slack, and TNS is 0 in every session. The session at
+the typical corner behind the insertion table gives setup +2.123 ns and hold
++0.126 ns in ``func``. Over the same sessions the ``clk`` sinks spread over
+0.261 ns at slow and 0.162 ns at fast (``make clock-insertion``). Each level
+alone, sign-off gives setup +1.116 ns for the partition and +0.867 ns for the
+top at slow, and hold +0.055 ns and +0.063 ns at fast.
 
-The parasitics differ from those of the sign-off timing in three ways:
+Hand-off
+--------
 
-- Sign-off extracts each level again in OpenROAD with the same rule file,
-  after setting the via resistances to those of the technology LEF (22 ohm
-  for a contact, 20 ohm for Via1 to Via4, 4 ohm for TopVia1 and 2.2 ohm for
-  TopVia2).
-- Sign-off scales the capacitance alone, by 1.12 at slow and 0.88 at fast,
-  and keeps the resistance nominal.
-- Sign-off times each level alone, and the top reads the partition by its
-  timing views.
-
-We compared the two nominal sets net by net. The layout tool's extraction
-gives each net a resistance that is a median 5.4 times (top) and 6.3 times
-(partition) lower than sign-off's, which suggests that it leaves out the via
-resistance. A top input net of one segment has 5.2 ohm against 41.0 ohm.
-Its capacitance is 1.8% (top) and 5.2% (partition) higher in total. To see
-what this costs, we ran the flat timing script once more in ``func`` with
-sign-off's own slow and fast parasitics of both levels in place of the
-scaled sets:
+``make handoff`` collects what integration takes in ``build/handoff``, with a
+manifest of each file's SHA-256 and size. A missing, empty or unlisted file
+stops it. The readback compares with the sign-off reports, so
+``make signoff`` builds the package after both sign-off runs.
 
 .. list-table::
    :header-rows: 1
 
-   * - Parasitics
-     - Setup WNS, slow
-     - Hold WNS, fast
-     - ``clk`` insertion, slow
-     - ``clk`` insertion, fast
-   * - scaled nominal (``make flat-timing``)
-     - +0.477
-     - +0.058
-     - 2.421 to 2.648
-     - 0.955 to 1.036
-   * - sign-off's
-     - +0.499
-     - +0.062
-     - 2.433 to 2.633
-     - 0.990 to 1.108
+   * - Path
+     - Contents
+   * - ``layout/``
+     - the assembled top GDS and the top's abstract (LEF)
+   * - ``timing/``
+     - the top's Liberty views at slow, typical and fast, and the check of
+       their clock arcs
+   * - ``netlist/``
+     - both levels' routed netlists
+   * - ``parasitics/``
+     - each level's SPEF at max, nominal and min RC
+   * - ``partition/``
+     - the partition's abstract and Liberty views, which the top's own timing
+       reads
+   * - ``constraints/``
+     - the stand-alone SDC of each level, mode and corner, and their readback
+   * - ``budgets.json``
+     - the port budgets by level, mode and pin group, and the worst margins of
+       each partition context
+   * - ``pin_plan.rst``
+     - every pin of both levels with edge, layer, position and pitch
+   * - ``flat_timing/``
+     - slack by mode and corner, the partition budget check with its per-pin
+       table, clock insertion and skew, and the worst paths of each session
+   * - ``MANIFEST``
+     - the commit, and each file's checksum and size
 
-Setup and hold change by less than 0.03 ns and the insertion by at most
-0.08 ns, so the results above stand. The ``shift`` mode was not run with
-sign-off's parasitics.
+Open points
+-----------
 
-Hand-off and open points
-------------------------
-
-``make handoff`` collects what integration takes in ``build/handoff``: the
-assembled top GDS, the top's abstract and one timing view per corner, both
-levels' netlists and parasitics, and the SDC of each level and mode. The
-timing views are written from the routed top with extracted parasitics.
-
-- The port budgets above are met in flat timing across both levels in both
-  modes at both corners, and the partition's one budget set is met in each of
-  its four placed contexts.
-- The top's layout reaches 0.63 um below its south edge. Its TopMetal1 straps
-  start at y = -0.63 um and the Metal1 rail of its first row at -0.22 um, and
-  the abstract's obstructions take in the same strip. The chip must keep that
-  strip below the block clear.
 - A core reset loses an update that is still in flight, and the host is not
   told by ``update_refused``. After any core reset the host repeats the
   updates that it issued in the 8 ``ring_clk`` cycles before it, and reloads
   the control levels.
+- The short VDD strap at the north edge cannot be joined by the chip (see
+  Power).
 
 What was not run, or rests on an estimate:
 
-- The IR drop of both levels together has not been run with the workload's
-  activity. The project's figure uses an estimated activity, and sign-off's
-  workload figures are for each level alone.
+- The hand-off package of this build has not been made. The top's timing
+  views of these layouts, the check of their clock arcs and the readback of
+  the top's stand-alone SDC are therefore not given here.
+- Sign-off judges the IR drop of each level alone. The figure of both levels
+  together comes from the project's own check, whose power is below
+  sign-off's.
 - The drop along the TopMetal2 straps is a hand estimate from the sheet
   resistance and an even load.
-- The typical-corner insertion delays come from a single flat session outside
-  the make targets.
-- The flat timing's own extraction appears to leave out the via resistance.
-  The rerun with sign-off's parasitics covered ``func`` only.
+- The typical-corner insertion delays and slack come from a single flat
+  session outside the make targets.
