@@ -545,8 +545,8 @@ and change it only where one side is seen to need more.
 The partition is signed off with each input driven by a ``sg13g2_buf_4`` fed
 by an edge of up to 1.0 ns, with 5 fF of wire and diode outside the pin, and
 each output loaded with 20 fF. The top's boundary buffers give it exactly
-that driver, the worst edge into one of them was 0.81 ns, and the outputs see
-at most 10.2 fF.
+that driver. The worst edge into one of them was 0.81 ns in the first build
+with them (runs/closure.rst), and the outputs see about 10 fF.
 
 The same budget set must hold in each of the four placed contexts.
 ``make partition-budgets`` checks every pin of ``u_part0`` to ``u_part3``
@@ -559,7 +559,7 @@ period and cover the register's hold. The transition at each input and the
 load on each output are held to what the partition is signed off with.
 
 The worst margin of each copy over both modes and corners is below, from the
-run at commit 6e36e2c (runs/partition_budgets.rst). Every pin is within its
+release build of commit 9fe2290 (runs/release.rst). Every pin is within its
 budget.
 
 .. list-table::
@@ -571,25 +571,28 @@ budget.
      - Input transition (ns)
      - Output load (fF)
    * - ``u_part0``
-     - 1.136
-     - 0.089
-     - 0.005
-     - 9.9
+     - 0.124
+     - 0.087
+     - 0.009
+     - 10.2
    * - ``u_part1``
-     - 1.004
-     - 0.078
-     - 0.025
-     - 9.8
+     - 0.250
+     - 0.142
+     - 0.018
+     - 11.1
    * - ``u_part2``
-     - 0.961
-     - 0.107
-     - 0.011
-     - 10.5
+     - 0.963
+     - 0.116
+     - 0.013
+     - 9.9
    * - ``u_part3``
-     - 0.901
-     - 0.191
-     - 0.003
-     - 12.3
+     - 0.513
+     - 0.125
+     - 0.008
+     - 11.5
+
+The least late margin, 0.124 ns, is on a ``clk`` input of ``u_part0``, driven
+from the west column.
 
 The first run of the check, on the layouts of commit 14788d7, found 2,036
 misses: every input's transition (up to 0.68 ns against 0.04 ns), outputs
@@ -625,7 +628,8 @@ At the top, chain c (0 to 7) runs through a segment of top flops near
 ``u_part(c/2)``, the partition's chain c mod 2, and one top flop beside the
 scan outputs, so that a partition's scan output is captured in the top within
 its own budget. Chain 8 runs through the top's 167 ``ring_clk`` flops and
-chain 2 of every partition in turn. The lengths at commit 6e36e2c are:
+chain 2 of every partition in turn. The planned lengths, from the build of
+commit 6e36e2c, are:
 
 .. list-table::
    :header-rows: 1

@@ -76,26 +76,73 @@ recipe's own status of 1. Every good input exits with 0.
        then ``scripts/ir_drop.tcl failed with status 1``
      - 2
      - ``IR DROP PASSED``, 0.396%
-   * - Budget check of each placed partition
-     - to be added
-     - to be added
-     - to be added
-     - to be added
-   * - Antenna check across the partition edges
-     - to be added
-     - to be added
-     - to be added
-     - to be added
-   * - Scan chain rules of the floorplan check
-     - to be added
-     - to be added
-     - to be added
-     - to be added
-   * - IR drop from the workload activity
-     - to be added
-     - to be added
-     - to be added
-     - to be added
+   * - Partition budgets (``make partition-budgets``), at efa1da8
+     - ``clk_period`` cut from 7.14 to 1.5 ns in a copy of
+       ``constraints/pfb_top_func.sdc``, one ``func`` slow session
+     - ``MISS: func slow u_part0 clk inputs late: 10 of 100 pins outside, worst
+       bist_addr[7] at 0.924 ns against 0.750 ns``, then ``PARTITION BUDGETS
+       FAILED: 536 pins outside their budgets over 1 runs``
+     - 1 (the report script)
+     - ``PARTITION BUDGETS PASSED`` on the layouts of 6e36e2c; on those of
+       14788d7 it failed with 2,036 real misses (runs/partition_budgets.rst)
+   * - Partition budgets, a missing pin table
+     - one session's table named but absent
+     - ``PARTITION BUDGETS CANNOT RUN: no table .../shift_slow/missing.tsv``
+     - 1
+     -
+   * - Antenna check (``make antenna-check``), at c1e5fa9
+     - the top GDS of 14788d7 with every ``sg13g2_antennanp`` removed
+     - ``antenna check: 98 markers, 98 violations on 10 instances, 0 metal
+       ratios above 200 up to 220``
+     - 1
+     - ``ANTENNA CHECK PASS``, 0 markers (runs/boundary_antennas.rst)
+   * - Antenna check, a small GDS with a load joined to its driver only
+       through Metal3
+     - two inverter pairs on a Metal2 stub (ratios 310.8 and 210.3)
+     - ``VIOLATION Ant.b_Metal2 at (10.71, 0.96) ratio 310.8 load_0
+       (sg13g2_inv_1) A=stub_0``
+     - 2
+     - the kit's own deck finds nothing on the same GDS
+   * - Scan chain rules of the floorplan check, at 5b84197
+     - partition DEF with the SCD pin of ``u_ring.u_link.ctl_ack`` cut
+     - ``MISS: chain 0 is broken: an input of u_ring.u_link.ctl_ack$_DFF_PN0_
+       is not connected``
+     - 1
+     - ``FLOORPLAN CHECK PASSED: pfb_part``
+   * - Scan chain rules, a chain ending wrongly on a synchronizer
+     - DEF with a first stage moved ahead of another flop
+     - ``MISS: chain 0 hands the synchronizer first stage
+       u_ring.u_link.u_ctl_req_sync.stage1$_DFF_PN0_ on to
+       u_ring.u_link.ctl_ack$_DFF_PN0_, not to its second stage``
+     - 1
+     -
+   * - Scan chain rules, a chain on two clocks
+     - DEF with one chain-0 flop's CLK moved to ``ring_clk``
+     - ``MISS: chain 0 is on clk, but 1 of its links are on ring_clk, such as
+       u_ring.u_link.ctl_ack$_DFF_PN0_``
+     - 1
+     -
+   * - IR drop from the workload (``make ir-drop``), at 0fa25e2
+     - activity dump with every second ``$var`` renamed
+     - ``... half.vcd under pfb_tb/dut/u_part0 sets 50.0% of the pins of
+       pfb_part, under 95%``
+     - 2 (make)
+     - ``IR DROP PASSED``, 0.100% (runs/combined_ir.rst)
+   * - IR drop from the workload, a missing scope
+     - the target asked for ``u_part9``
+     - ``[ERROR STA-0800] .../workload.vcd the file has no scope
+       pfb_tb/dut/u_part9``
+     - 2 (make)
+     -
+   * - CI guard on the gated-clock check, at 2b1797d
+     - the idle run's log without its ``gated clocks: N idles watched`` line
+     - ``the idle run did not judge the partitions' gated clocks`` (the grep
+       of the guard found nothing)
+     - 1
+     - passes on the four-state RTL run, 3 idles watched
+
+The rows from the budget check on are from the runs in which each check was
+written, at the commit named, as their records give.
 
 Notes
 -----
