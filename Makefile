@@ -144,7 +144,7 @@ $(TOP)/pdn.sum: $(TOP)/2_floorplan.odb $(TOP_FLOW) flow/pfb_top/pdn.tcl $(TOP_SD
 $(TOP)/3_pdn.odb: $(TOP)/pdn.sum
 	$(call layout,flow/pfb_top/pdn.tcl,$(TOP),3_pdn,$(TOP_SETTINGS))
 
-$(TOP)/place.sum: $(TOP)/3_pdn.odb $(TOP_FLOW) flow/pfb_top/place.tcl flow/scan_stitch.tcl flow/boundary_buffers.tcl $(PART)/scan_chains.txt $(TOP_SDC) FORCE
+$(TOP)/place.sum: $(TOP)/3_pdn.odb $(PART_VIEWS) $(TOP_FLOW) flow/pfb_top/place.tcl flow/scan_stitch.tcl flow/boundary_buffers.tcl $(PART)/scan_chains.txt $(TOP_SDC) FORCE
 	$(stamp)
 $(TOP)/4_place.odb: $(TOP)/place.sum
 	$(call layout,flow/pfb_top/place.tcl,$(TOP),4_place,$(TOP_SETTINGS))
