@@ -8,8 +8,9 @@ valid/ready link. A host sets it up and reads its status through a serial
 register ring on its own clock. The outline is 2,925 x 2,040 um, and the
 placement of its parts is in the plan (Floorplan).
 
-Every figure below comes from the build of commit 6e36e2c unless it says
-otherwise. Sign-off passed on both levels of that build.
+Every figure below comes from the release build of commit 9fe2290 unless it
+says otherwise. Sign-off passed on both levels of that build, and so did every
+project check.
 
 Ports and clocks
 ----------------
@@ -167,43 +168,84 @@ clock pin of both levels, counted from the edge at the clock pin, in ns. The
      - Partitions, min / mean / max
    * - ``clk``
      - slow
-     - 2.147 / 2.244 / 2.408
-     - 2.159 / 2.252 / 2.350
+     - 2.254 / 2.378 / 2.470
+     - 2.186 / 2.294 / 2.409
    * - ``clk``
      - typical
-     - 1.391 / 1.467 / 1.510
-     - 1.352 / 1.460 / 1.509
+     - 1.405 / 1.491 / 1.524
+     - 1.373 / 1.470 / 1.526
    * - ``clk``
      - fast
-     - 0.942 / 1.026 / 1.055
-     - 0.901 / 1.006 / 1.063
+     - 0.928 / 0.990 / 1.014
+     - 0.922 / 1.000 / 1.036
    * - ``ring_clk``
      - slow
-     - 1.025 / 1.034 / 1.053
-     - 0.998 / 1.021 / 1.056
+     - 0.909 / 0.936 / 0.968
+     - 0.885 / 0.908 / 0.936
    * - ``ring_clk``
      - typical
-     - 0.646 / 0.659 / 0.668
-     - 0.646 / 0.652 / 0.660
+     - 0.586 / 0.599 / 0.609
+     - 0.591 / 0.595 / 0.601
    * - ``ring_clk``
      - fast
-     - 0.427 / 0.447 / 0.456
-     - 0.434 / 0.444 / 0.453
+     - 0.398 / 0.409 / 0.417
+     - 0.411 / 0.421 / 0.430
 
 - The slow and fast figures come from the flat timing run
   (``make flat-timing``, see Flat timing below), in mode ``func``. Mode
   ``shift`` gives the same arrivals.
 - The typical figures come from one more session of the same flat timing
-  script at the typical corner with the nominal RC. We ran it for these
-  notes, and it is not part of the make target.
+  script at the typical corner with the nominal RC, on the release build's
+  netlists and parasitics. We ran it for these notes, and it is not part of
+  the make target.
 - The flat figures are late arrivals. They include the 5% late derate and the
-  ``sg13g2_buf_4`` driver that the constraints put at every input (at the
-  ``clk`` pin 0.046 ns at slow, 0.030 ns at typical and 0.020 ns at fast,
-  derated). Divided by 1.05 they give the arrival without derate.
+  ``sg13g2_buf_4`` driver that the constraints put at every input. That
+  driver and the wire behind the ``clk`` pin take 0.119 ns at slow, 0.076 ns
+  at typical and 0.051 ns at fast up to the first clock buffer, derated.
+  Divided by 1.05 the figures give the arrival without derate.
 - The timing views, which are what a chip's tools read, hold the insertion as
   the min and max clock tree path arcs of each clock pin, with neither derate
   nor driver. Each corner's view is written with that corner's own RC
-  (max, nominal, min), as the flat run and sign-off use them.
+  (max, nominal, min), as the flat run and sign-off use them. The table
+  below gives the arcs of the hand-off views for a rising edge with zero
+  transition at the pin, in ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Min arc
+     - Max arc
+   * - ``clk``
+     - slow
+     - 1.918
+     - 2.188
+   * - ``clk``
+     - typical
+     - 1.216
+     - 1.363
+   * - ``clk``
+     - fast
+     - 0.829
+     - 0.938
+   * - ``ring_clk``
+     - slow
+     - 0.793
+     - 0.870
+   * - ``ring_clk``
+     - typical
+     - 0.527
+     - 0.549
+   * - ``ring_clk``
+     - fast
+     - 0.360
+     - 0.392
+
+The hand-off also checks every clock-to-output arc of each view against the
+mean clock arrival at the top's registers. The fastest, ``out_data[39]`` on
+``clk`` and ``scan_out[8]`` on ``ring_clk``, are 2.609 ns and 2.398 ns at
+slow, against mean arrivals of 2.265 ns and 0.891 ns.
 
 Power
 -----
@@ -270,9 +312,9 @@ therefore reach the straps only at their ends:
   meet the full straps, and the others serve the rows of the north margin.
 - Feeding both ends keeps the drop along the straps small. A full strap is
   2,921.76 um long, which at 0.0145 ohm per square (the PDK's technology LEF)
-  is 7.06 ohm. At the sign-off power of the workload, 255.5 mW (0.213 A on
+  is 7.06 ohm. At the sign-off power of the workload, 255.8 mW (0.213 A on
   each net, 4.2 mA per strap, taken as drawn evenly along it), the worst drop
-  along a strap is 3.7 mV (0.31%) when both ends are fed and 14.7 mV (1.23%)
+  along a strap is 3.7 mV (0.31%) when both ends are fed and 14.8 mV (1.23%)
   when only one is. These two figures are estimates by hand and no analysis
   tool has checked them.
 
@@ -300,8 +342,8 @@ testbench's sustained workload, and each cell gives the worse rail.
    * - ``pfb_top``
      - 1.5% (18 mV)
      - its TopMetal2 straps
-     - 0.087% (1.05 mV, VSS)
-     - 0.088% (1.06 mV, VSS)
+     - 0.107% (1.29 mV, VSS)
+     - 0.109% (1.31 mV, VSS)
    * - drop along the TopMetal2 straps, in the top's share
      -
      - the straps' ends
@@ -311,7 +353,7 @@ testbench's sustained workload, and each cell gives the worse rail.
      - 3% (36 mV)
      - the top's TopMetal2 straps
      - not judged
-     - 0.088% (1.06 mV, VSS, the top's own cells)
+     - 0.109% (1.31 mV, VSS, the top's own cells)
 
 - Sign-off analyses each level alone at the typical corner with the power of
   the workload, and feeds it along the whole of its top supply layer. The
@@ -322,11 +364,12 @@ testbench's sustained workload, and each cell gives the worse rail.
   with its own lane's activity and draws each copy's power at its pins in the
   top. A partition cell sees the top's drop at its copy's pins (at most
   0.064 mV) plus the partition's own, 0.80 mV (0.066%) in all. The worst cell
-  of both levels is one of the top's own.
-- The check's power is 45.4 to 45.5 mW for each partition copy and 37.1 mW
+  of both levels is one of the top's own, on VSS. On VDD the worst is
+  1.09 mV (0.091%), also in the top.
+- The check's power is 45.4 to 45.5 mW for each partition copy and 37.4 mW
   for the top's own cells, below sign-off's 53.6 mW for the partition (run
-  record IR drop of both levels from the workload). The drop is linear in the currents, so sign-off's power
-  would still leave it near 0.1%.
+  record IR drop of both levels from the workload). The drop is linear in the
+  currents, so sign-off's power would still leave it near 0.1%.
 
 Timing at the pins
 ------------------
@@ -369,7 +412,7 @@ hold time outside every output are 0, at the clock edge.
 
 In ``shift`` both clocks run at 50 ns, and every port has 40% of that period.
 The mean ``clk`` arrival at the top's registers, from which these budgets
-count, is 2.137 ns at slow, 1.397 ns at typical and 0.977 ns at fast in
+count, is 2.265 ns at slow, 1.420 ns at typical and 0.943 ns at fast in
 sign-off's timing of the top.
 
 Partition budgets
@@ -395,56 +438,59 @@ worst late and early margin of each copy over both corners, in ns.
    * - ``clk`` inputs
      - ``func``
      - 3.57 / 0
-     - 1.136 / 0.175
-     - 1.641 / 0.177
-     - 1.366 / 0.119
-     - 0.901 / 0.191
+     - 0.124 / 0.087
+     - 0.713 / 0.142
+     - 1.669 / 0.132
+     - 0.513 / 0.125
    * - ``clk`` outputs
      - ``func``
      - 3.57 / 0
-     - 1.177 / 0.089
-     - 2.317 / 0.078
-     - 2.592 / 0.107
-     - 1.908 / 0.287
+     - 1.188 / 0.263
+     - 2.168 / 0.326
+     - 2.279 / 0.116
+     - 2.240 / 0.149
    * - resets
      - ``func``
      - 3.57 (``rst_n``), 25 (``ring_rst_n``) / 0
-     - 1.221 / 0.331
-     - 1.871 / 0.455
-     - 2.163 / 0.295
-     - 1.721 / 0.511
+     - 0.731 / 0.609
+     - 1.650 / 0.458
+     - 2.100 / 0.302
+     - 1.864 / 0.375
    * - scan
      - ``func``
      - 3.57 (``clk``), 25 (``ring_clk``) / 0
-     - 1.628 / 0.239
-     - 1.004 / 0.235
-     - 0.961 / 0.197
-     - 1.822 / 0.240
+     - 1.555 / 0.243
+     - 0.250 / 0.233
+     - 0.963 / 0.204
+     - 1.568 / 0.204
    * - ``clk`` inputs and outputs, resets, scan
      - ``shift``
      - 25 / 0
-     - 22.566 / 0.089
-     - 22.434 / 0.078
-     - 22.137 / 0.107
-     - 3.718 / 0.191
+     - 21.554 / 0.087
+     - 21.680 / 0.142
+     - 22.292 / 0.116
+     - 3.846 / 0.125
    * - ``ring_clk`` inputs
      - both
      - 25 / 0
-     - 21.294 / 0.604
-     - 22.660 / 0.342
-     - 19.705 / 0.340
-     - 19.759 / 0.342
+     - 21.725 / 0.601
+     - 23.044 / 0.346
+     - 21.503 / 0.338
+     - 20.846 / 0.345
    * - ``ring_so``
      - both
      - 25 / 0
-     - 23.976 / 0.275
-     - 23.987 / 0.272
-     - 24.019 / 0.275
-     - 2.497 / 0.774
+     - 24.024 / 0.279
+     - 23.962 / 0.269
+     - 24.016 / 0.277
+     - 2.184 / 0.876
 
 - The late margins of ``u_part3``'s ``ring_so`` and, in ``shift``, its
   ``scan_out[2]`` are small because both run to ports of the top, whose
   output delay of 20 ns takes most of the partition's outside half.
+- The least late margin in ``func`` is that of ``u_part0``'s ``bist_write``
+  at slow, 0.124 ns, and the next is ``u_part1``'s ``scan_in[1]`` at
+  0.250 ns.
 - ``scan_en`` and ``scan_mode`` are constant in each mode and are not timed.
   ``fft_first`` and ``fft_valid`` of ``u_part1`` to ``u_part3`` drive nothing,
   since the top takes both from ``u_part0``.
@@ -453,8 +499,9 @@ worst late and early margin of each copy over both corners, in ns.
   net between them. The partition is signed off with each input driven by a
   ``sg13g2_buf_4`` fed by an edge of 1.0 ns with 5 fF outside the pin, and
   each output loaded with 20 fF. In the four contexts every input transition
-  stays within what the partition saw alone (the least margin is 0.003 ns),
-  and no output carries more than 10.2 fF.
+  stays within what the partition saw alone (the least margin is 0.008 ns,
+  at ``rd_base[2]`` of ``u_part3``), and no output carries more than
+  10.1 fF.
 
 Constraints
 -----------
@@ -472,10 +519,32 @@ the timing exceptions are kept, and every file names its reference register
 and ends with ``set_propagated_clock``.
 
 Each file is then read alone in a fresh session, and its WNS and TNS must
-equal those of the committed SDC and of sign-off's report within 1 ps. On the
-build of commit 6e36e2c the six partition files do, for example setup
-+1.116 ns (``func``, slow) and hold +0.055 ns (``func``, fast), with TNS 0 in
-every run. The six files of the top were not compared on this build.
+equal those of the committed SDC and of sign-off's report within 1 ps. In the
+release build all 12 files do, with TNS 0 in every run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mode
+     - Setup WNS, slow
+     - Hold WNS, fast
+   * - ``pfb_part``
+     - ``func``
+     - +1.116
+     - +0.055
+   * - ``pfb_part``
+     - ``shift``
+     - +22.824
+     - +0.055
+   * - ``pfb_top``
+     - ``func``
+     - +0.749
+     - +0.062
+   * - ``pfb_top``
+     - ``shift``
+     - +26.184
+     - +0.062
 
 Flat timing
 -----------
@@ -517,27 +586,30 @@ Results in ns:
      - Hold WNS
    * - ``func``
      - slow
-     - +0.855
-     - +0.142
+     - +0.755
+     - +0.202
    * - ``func``
      - fast
-     - +2.565
+     - +2.481
      - +0.055
    * - ``shift``
      - slow
-     - +26.417
-     - +0.142
+     - +26.116
+     - +0.202
    * - ``shift``
      - fast
-     - +28.549
+     - +28.450
      - +0.055
 
 No path has negative slack, and TNS is 0 in every session. The session at
-the typical corner behind the insertion table gives setup +2.123 ns and hold
-+0.126 ns in ``func``. Over the same sessions the ``clk`` sinks spread over
-0.261 ns at slow and 0.162 ns at fast (``make clock-insertion``). Each level
-alone, sign-off gives setup +1.116 ns for the partition and +0.867 ns for the
-top at slow, and hold +0.055 ns and +0.063 ns at fast.
+the typical corner behind the insertion table gives setup +2.052 ns and hold
++0.128 ns in ``func``. Over the same sessions the ``clk`` sinks arrive from
+2.186 to 2.470 ns at slow, a window of 0.285 ns, and from 0.922 to 1.036 ns
+at fast, a window of 0.114 ns (``make clock-insertion``). Each level alone,
+sign-off gives setup +1.116 ns for the partition and +0.749 ns for the top at
+slow, and hold +0.055 ns and +0.062 ns at fast. The top's setup figure is a
+recovery check from the ``rst_n`` port, and its worst path to a data pin has
++0.762 ns.
 
 Hand-off
 --------
@@ -545,7 +617,9 @@ Hand-off
 ``make handoff`` collects what integration takes in ``build/handoff``, with a
 manifest of each file's SHA-256 and size. A missing, empty or unlisted file
 stops it. The readback compares with the sign-off reports, so
-``make signoff`` builds the package after both sign-off runs.
+``make signoff`` builds the package after both sign-off runs. The package of
+the release build holds 41 files besides its manifest, which names commit
+9fe2290.
 
 .. list-table::
    :header-rows: 1
@@ -589,9 +663,6 @@ Open points
 
 What was not run, or rests on an estimate:
 
-- The hand-off package of this build has not been made. The top's timing
-  views of these layouts, the check of their clock arcs and the readback of
-  the top's stand-alone SDC are therefore not given here.
 - Sign-off judges the IR drop of each level alone. The figure of both levels
   together comes from the project's own check, whose power is below
   sign-off's.
