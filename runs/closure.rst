@@ -109,7 +109,9 @@ diodes more than before, and fewer repair buffers.
 What is not covered here
 ------------------------
 
-- Sign-off and every project check were run again on these layouts from a
-  clean checkout; their figures are in runs/release.rst.
+- The release build of commit 9fe2290, from a clean checkout, has the same
+  partition as run 28 but another top than run 29, whose placement had been
+  kept from an earlier run (the placement stamp left out the partition's
+  views). Its sign-off and project-check figures are in runs/release.rst.
 - Global routing of the top ends with one track of overflow on one gcell
   edge, and detailed routing then ends with no violation.
