@@ -155,3 +155,15 @@ What was not checked
   so every margin is pessimistic by the wire on the other side.
 - The clock pin arrival has no limit of its own. It is reported against the
   instance mean, which every other figure already counts from.
+
+After the fixes
+---------------
+
+The misses were removed in the layout (runs/closure.rst): a ``sg13g2_buf_4`` of
+the top beside every switching partition pin, a partition SDC that states the
+driver's input edge (up to 1.0 ns) and 5 fF outside each input, and top chains
+that end on a top flop beside the scan outputs. On the release build of commit
+9fe2290 the check passes in all four contexts, in both modes at both corners.
+The least margins are 0.124 ns late (a ``clk`` input of ``u_part0``),
+0.087 ns early, 0.008 ns of input transition and 9.9 fF of output load; the
+table per copy is in the plan (Partition port budgets).
