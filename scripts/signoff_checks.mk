@@ -11,8 +11,9 @@ FLAT_SUMMARIES = $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run)/summary.txt)
 	floorplan-routed floorplan-routed-part floorplan-routed-top
 signoff-checks: flat-timing partition-budgets clock-insertion ir-drop floorplan-routed
 
-# These checks read the routed levels as they stand and never rebuild them, so each one runs in full every
-# time and fails on a missing input.
+# These checks run in full every time and fail on a missing input. They read the routed levels as they stand,
+# except that the partition's RC corners also feed its timing views and so depend on its routed DEF: after a
+# change to the partition's flow, a check first remakes the partition stages that the change touches.
 
 # RC CORNERS
 # Each level is extracted again from its routed DEF in OpenROAD, which gives the same parasitics as sign-off's
