@@ -123,8 +123,8 @@ the row leaves the release bars as they were, ``signoff run --release`` ran
 again on both levels from a clean clone of e99296b, on the same layouts, with
 its own output folder: ``SIGNOFF PASS pfb_part`` (402 s) and
 ``SIGNOFF PASS pfb_top`` (440 s). Apart from that row, no commit after
-9fe2290 changes a file that the build or sign-off reads, except the top's
-placement stamp in the Makefile, which a clean build does not use.
+9fe2290 changes what the build or sign-off does, except the top's placement
+stamp in the Makefile, which a clean build does not use.
 
 What was not run
 ----------------
