@@ -112,7 +112,10 @@ within 10% of the plan's lengths.
 
 Against the recorded figures of the development build (runs 28 and 29), the
 partition is the same and the top's setup slack is 0.118 ns lower, within the
-record check's 2% of the period.
+record check's 2% of the period. ``signoff run signoff/pfb_top.toml --record``
+on the release layouts (SIGNOFF PASS, 638 s) then recorded the release top's
+figures in runs/signoff.csv; the partition's recorded figures are already
+those of the release.
 
 After the release
 -----------------

@@ -23,16 +23,16 @@ pfb_top,bench_latency_spread_cycles,0
 pfb_top,bench_stream_from_ns,318862
 pfb_top,bench_stream_to_ns,333484
 pfb_top,block_latency_run_spread_cycles,0
-pfb_top,cell_area_um2,188701
+pfb_top,cell_area_um2,191296
 pfb_top,core_area_um2,5.93076e+06
 pfb_top,die_area_um2,5.967e+06
 pfb_top,excepted_endpoints,764
 pfb_top,exceptions,9
-pfb_top,hold_slack_ns,0.062955
+pfb_top,hold_slack_ns,0.06158
 pfb_top,max_delays_ns,57.14
 pfb_top,period_ns,7.14
-pfb_top,power_mw,255.509
-pfb_top,setup_slack_ns,0.867181
+pfb_top,power_mw,255.796
+pfb_top,setup_slack_ns,0.749165
 pfb_top,synth_cells,5493
 pfb_top,timed_endpoints,9160
-pfb_top,wire_length_um,905081
+pfb_top,wire_length_um,916130
