@@ -333,7 +333,8 @@ Each I and Q value y of channel m is requantized to 8 bits with the shift
 
    out = sat_8(y) when sh = 0, else sat_8((y + 2^(sh-1)) >> sh)
 
-A clamp in a block that is not suppressed sets ``saturation``. The reset value of
+A clamp in a block that is not suppressed sets ``saturation``, and from release
+1.2 on the ``input_saturation`` bit of its input (see the status layout). The reset value of
 ``requant_shift`` is W - 8 (6 at the chosen W of 14).
 
 Output
@@ -485,6 +486,13 @@ Top segment, status (loaded by an update)
    * - Bits
      - Field
      - Function
+   * - 59:39
+     - unused
+     - 0
+   * - 38:35
+     - ``input_saturation``
+     - sticky, one bit an input: bit 35 + i is set when requantization clamps a
+       value of input i (below); release 1.2 on, 0 before
    * - 34:16
      - ``bist_fail``
      - sticky fail bit of each SRAM (below), cleared when a BIST start is accepted
@@ -519,8 +527,23 @@ Top segment, status (loaded by an update)
 ``bist_fail`` bit 0 is the coefficient store, bit 1 the reorder buffer of lanes
 0-1, bit 2 that of lanes 2-3, and bit 3 + 4i + b is bank b of partition i.
 ``clear_status`` clears bits 12 to 0 of the core's status (``drop_count``
-included). It does not touch ``bist_fail``, ``bist_done`` or ``update_refused``.
-The ring reset clears ``update_refused``.
+included) and ``input_saturation``. It does not touch ``bist_fail``,
+``bist_done`` or ``update_refused``. The ring reset clears ``update_refused``.
+
+``saturation`` (bit 10) and ``input_saturation`` (bits 38:35) are set by the
+same events. A word of the reorder buffer is written with the requantized
+values of one channel of all four inputs: lane i, from partition i, holds
+input i's I and Q. When that word is written and the requantization clamped
+input i's I value, its Q value or both, bit 35 + i is set, and bit 10 is set
+whenever any of the four is. Every block that is not suppressed is written,
+one dropped later for back-pressure included, so its clamps count; a clamp
+in a suppressed block sets neither. Where a clamp is written in the
+same ``clk`` cycle as ``clear_status`` acts, the clamp wins: the bit reads 1
+afterwards, and only a later ``clear_status`` clears it. The core reset clears
+all five bits and the ring reset keeps them. The status that an update loads
+carries these bits with the same age as the rest (never older than 8
+``ring_clk`` cycles at the update's edge). Releases 1.0 and 1.1 have no
+``input_saturation`` and read bits 38:35 as 0, like the other unused bits.
 
 Partition segment (8 bits)
 
