@@ -226,3 +226,4 @@ include scripts/antenna.mk
 include scripts/channel_report.mk
 include scripts/handoff.mk
 include scripts/current_density.mk
+include eco/input_saturation/eco.mk
