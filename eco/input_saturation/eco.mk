@@ -51,7 +51,7 @@ $(ECO_TOP)/patch.tcl: $(ECO_TOP)/1_synth.v $(TOP)/7_eco.v scripts/eco_patch.py
 # ECO STAGE
 # The routed 1.1 top after its strap ECO, edited by the patch. Its database, DEF, netlist, chain file and GDS
 # are the 1.2 layout.
-.PHONY: eco eco-layout
+.PHONY: eco eco-layout eco-image
 eco: $(ECO_TOP)/final.gds
 eco-layout: $(ECO_TOP)/8_eco.odb
 $(ECO_TOP)/eco.sum: $(TOP)/7_eco.odb $(TOP)/scan_chains.txt $(ECO_TOP)/patch.tcl $(PART_VIEWS) $(TOP_FLOW) \
@@ -64,3 +64,16 @@ $(ECO_TOP)/final.def $(ECO_TOP)/final.v $(ECO_TOP)/scan_chains.txt: $(ECO_TOP)/8
 
 $(ECO_TOP)/final.gds: $(ECO_TOP)/final.def $(PART)/final.gds flow/merge_gds.py
 	$(call merge_gds,$<,$(TECH_LEF) $(TOP_LEFS),$(CELL_GDS) $(foreach macro,$(TOP_MACROS),$(SRAM_DIR)/gds/$(macro).gds) $(PART)/final.gds,$@)
+$(ECO_TOP)/added_cells.txt: $(ECO_TOP)/8_eco.odb ;
+
+# PICTURE
+# The west column and the channel above u_part0, where the new cells went, with those cells highlighted.
+ECO_PICTURE_AREA = 0 480 1120 1060
+eco-image: doc/images/pfb_top_$(ECO).png
+doc/images/pfb_top_$(ECO).png: $(ECO_TOP)/final.def $(ECO_TOP)/added_cells.txt flow/eco_image.tcl
+	@mkdir -p $(@D)
+	cut -d' ' -f1 $(ECO_TOP)/added_cells.txt > $(ECO_TOP)/added_names.txt
+	LEF_FILES="$(TECH_LEF) $(TOP_LEFS)" DEF_FILE=$< CELL_FILE=$(ECO_TOP)/added_names.txt AREA="$(ECO_PICTURE_AREA)" \
+	  RESOLUTION=0.8 PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -no_init flow/eco_image.tcl \
+	  > $(ECO_TOP)/logs/image.log 2>&1 || { tail -5 $(ECO_TOP)/logs/image.log; exit 1; }
+	@grep "^highlighted" $(ECO_TOP)/logs/image.log

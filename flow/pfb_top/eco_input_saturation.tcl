@@ -642,6 +642,15 @@ check_placement -verbose
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# The cells that the ECO added, with their places, for the release record and its picture.
+set out [open $build_dir/added_cells.txt w]
+foreach name $added {
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    puts $out [format "%s %s %.2f %.2f" $name [[$inst getMaster] getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+close $out
+
 save_stage 8_eco
 write_def $build_dir/final.def
 write_verilog $build_dir/final.v
