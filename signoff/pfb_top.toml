@@ -24,6 +24,24 @@ layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4"
 except = ["VDD"]
 reason = "release 1.1 is a metal-only ECO on TopMetal2 and TopVia2 of the released, routed top; VDD is excepted because the new TopVia2 arrays under the redrawn strap are counted on TopMetal1, their bottom layer, where they land on existing VDD straps without changing any TopMetal1 wire"
 
+# ECO TARGETS
+# The metal-only ECO adds, removes and moves no cell, and reroutes only the supply net of the redrawn strap.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1
+
 # MODES
 [[mode]]
 name = "func"
