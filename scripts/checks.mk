@@ -4,13 +4,15 @@ include tools/sim.mk
 
 .PHONY: verification-checks check-reset-x check-reset-x-netlist check-scan check-scan-part check-scan-top check-idle-power
 
-CHECKS = $(BUILD)/checks
+CHECKS ?= $(BUILD)/checks
 CHECK_STAGE ?= final
 CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-SRAM_MODELS = tb/models/sram_fault_pkg.sv tb/models/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
-	tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v tb/models/RM_IHPSG13_1P_64x64_c2_bm_bist.v
+TB = $(patsubst ./%,%,$(CHECK_SRC)/tb)
+RTL = $(patsubst ./%,%,$(CHECK_SRC)/rtl)
+SRAM_MODELS = $(TB)/models/sram_fault_pkg.sv $(TB)/models/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
+	$(TB)/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v $(TB)/models/RM_IHPSG13_1P_64x64_c2_bm_bist.v
 PART_NETLIST = $(PART)/$(CHECK_STAGE).v
-TOP_NETLIST = $(TOP)/$(CHECK_STAGE).v
+TOP_NETLIST = $(CHECK_TOP)/$(CHECK_STAGE).v
 
 verification-checks: check-reset-x check-reset-x-netlist check-scan check-idle-power
 
@@ -39,15 +41,15 @@ $(CHECKS)/cells/sg13g2_stdcell.v: $(CELL_MODELS)/sg13g2_stdcell.v
 RESET_X = $(CHECKS)/reset_x
 
 check-reset-x:
-	$(call file_list,$(RESET_X)/rtl.f,+incdir+rtl -y rtl +libext+.v+.sv $(SRAM_MODELS) tb/models/sg13g2_slgcp_1.v \
-	  tb/reset_x_tb.sv)
+	$(call file_list,$(RESET_X)/rtl.f,+incdir+$(RTL) -y $(RTL) +libext+.v+.sv $(SRAM_MODELS) \
+	  $(TB)/models/sg13g2_slgcp_1.v $(TB)/reset_x_tb.sv)
 	$(call simulate,$(RESET_X)/rtl.f,reset_x_tb,$(RESET_X)/rtl.log)
 	@grep "^RESET X PASS" $(RESET_X)/rtl.log || { tail -5 $(RESET_X)/rtl.log; exit 1; }
 
 check-reset-x-netlist: $(CHECKS)/cells/sg13g2_stdcell.v
 	$(call need,$(PART_NETLIST) $(TOP_NETLIST))
 	$(call file_list,$(RESET_X)/$(CHECK_STAGE).f,$(NETLIST_CELLS) $(SRAM_MODELS) $(PART_NETLIST) $(TOP_NETLIST) \
-	  tb/reset_x_tb.sv)
+	  $(TB)/reset_x_tb.sv)
 	$(call simulate,$(RESET_X)/$(CHECK_STAGE).f,reset_x_tb,$(RESET_X)/$(CHECK_STAGE).log,$(SIM_NETLIST))
 	@grep "^RESET X PASS" $(RESET_X)/$(CHECK_STAGE).log || { tail -5 $(RESET_X)/$(CHECK_STAGE).log; exit 1; }
 
@@ -66,7 +68,7 @@ define scan_shift
 	  if ($$3 != clock) { print "chain " $$2 " is on " $$3 ", not " clock > "/dev/stderr"; exit 1 } \
 	  printf "+chain%s=%s ", $$2, $$6 } END { if (chains != $(4) + 1) exit 1 }' $(3) > $(SCAN)/$(1).chains \
 	  || { echo "$(3) does not hold chains 0 to $(4)"; exit 1; }
-	$(call file_list,$(SCAN)/$(1).f,$(NETLIST_CELLS) $(SRAM_MODELS) $(2) tb/scan_shift_tb.sv)
+	$(call file_list,$(SCAN)/$(1).f,$(NETLIST_CELLS) $(SRAM_MODELS) $(2) $(TB)/scan_shift_tb.sv)
 	$(call simulate,$(SCAN)/$(1).f,scan_shift_tb,$(SCAN)/$(1).log,$(SIM_NETLIST) \
 	  $(call sim_parameter,TOP=$(5)) $$(cat $(SCAN)/$(1).chains))
 	@grep "^chain [0-9]*:" $(SCAN)/$(1).log
@@ -79,31 +81,32 @@ check-scan-part: $(CHECKS)/cells/sg13g2_stdcell.v
 	$(call scan_shift,pfb_part,$(PART_NETLIST),$(PART)/scan_chains.txt,2,0)
 
 check-scan-top: $(CHECKS)/cells/sg13g2_stdcell.v
-	$(call scan_shift,pfb_top,$(PART_NETLIST) $(TOP_NETLIST),$(TOP)/scan_chains.txt,8,1)
+	$(call scan_shift,pfb_top,$(PART_NETLIST) $(TOP_NETLIST),$(CHECK_TOP)/scan_chains.txt,8,1)
 
 # IDLE POWER
 # Standard-cell power with in_valid held low over that of the sustained workload, from the bench's workload
 # and idle runs on the netlists of both levels, at the typical corner, macros left out. Each run goes
 # twice: once to find its window, and once more to dump the activity inside it. The inputs are copied
 # first, so that a layout stage that writes them meanwhile cannot mix two versions.
-POWER = $(CHECKS)/power
+# The testbench reads its cases by paths relative to the folder that it runs in, so the simulator runs in
+# $(CHECK_SRC), and every path that it is given is absolute.
+POWER = $(abspath $(CHECKS)/power)
 POWER_IN = $(POWER)/in
 IDLE_POWER_LIMIT_PCT = 15
 CLK_PERIOD_NS = 7.14
-POWER_SPEF = $(if $(filter final 6_route,$(CHECK_STAGE)),6_route.spef)
+POWER_SPEF = $(if $(filter final 6_route,$(CHECK_STAGE)),$(PART)/6_route.spef $(CHECK_TOP_SPEF))
 TYP_CELLS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-POWER_INPUTS = $(PART_NETLIST) $(TOP_NETLIST) $(PART)/$(CHECK_STAGE).def $(TOP)/$(CHECK_STAGE).def \
-	$(addprefix $(PART)/,$(POWER_SPEF)) $(addprefix $(TOP)/,$(POWER_SPEF)) $(PART)/views/pfb_part.lef \
-	$(PART)/views/pfb_part_typ.lib
-POWER_FILES = $(NETLIST_CELLS) $(SRAM_MODELS) $(POWER_IN)/pfb_part.v $(POWER_IN)/pfb_top.v tb/pfb_tb.sv \
-	tb/activity_window.sv
+POWER_INPUTS = $(PART_NETLIST) $(TOP_NETLIST) $(PART)/$(CHECK_STAGE).def $(CHECK_TOP)/$(CHECK_STAGE).def \
+	$(POWER_SPEF) $(PART)/views/pfb_part.lef $(PART)/views/pfb_part_typ.lib
+POWER_FILES = $(abspath $(NETLIST_CELLS) $(SRAM_MODELS) $(POWER_IN)/pfb_part.v $(POWER_IN)/pfb_top.v \
+	$(TB)/pfb_tb.sv $(TB)/activity_window.sv)
 
 # $(call power_run,RUN,WINDOW_OPTIONS)
 define power_run
-	$(call simulate,$(POWER)/bench.f,pfb_tb activity_window,$(POWER)/$(1).log,$(SIM_NETLIST) +test=$(1))
+	$(call simulate,$(POWER)/bench.f,pfb_tb activity_window,$(POWER)/$(1).log,$(SIM_NETLIST) +test=$(1),$(CHECK_SRC))
 	python3 scripts/idle_power.py window $(POWER)/$(1).log --period-ns $(CLK_PERIOD_NS) $(2) > $(POWER)/$(1).window
 	$(call simulate,$(POWER)/bench.f,pfb_tb activity_window,$(POWER)/$(1)_dump.log,$(SIM_NETLIST) +test=$(1) \
-	  $$(cat $(POWER)/$(1).window) +window_file=$(POWER)/$(1).vcd)
+	  $$(cat $(POWER)/$(1).window) +window_file=$(POWER)/$(1).vcd,$(CHECK_SRC))
 	@grep "^FIGURE stream" $(POWER)/$(1).log > $(POWER)/$(1).stream
 	@grep "^FIGURE stream" $(POWER)/$(1)_dump.log | cmp -s - $(POWER)/$(1).stream \
 	  || { echo "the dumping run of $(1) took another stream window"; exit 1; }
@@ -126,9 +129,9 @@ check-idle-power: $(CHECKS)/cells/sg13g2_stdcell.v
 	cp $(PART_NETLIST) $(POWER_IN)/pfb_part.v
 	cp $(TOP_NETLIST) $(POWER_IN)/pfb_top.v
 	cp $(PART)/$(CHECK_STAGE).def $(POWER_IN)/pfb_part.def
-	cp $(TOP)/$(CHECK_STAGE).def $(POWER_IN)/pfb_top.def
-	$(if $(POWER_SPEF),cp $(PART)/$(POWER_SPEF) $(POWER_IN)/pfb_part.spef)
-	$(if $(POWER_SPEF),cp $(TOP)/$(POWER_SPEF) $(POWER_IN)/pfb_top.spef)
+	cp $(CHECK_TOP)/$(CHECK_STAGE).def $(POWER_IN)/pfb_top.def
+	$(if $(POWER_SPEF),cp $(word 1,$(POWER_SPEF)) $(POWER_IN)/pfb_part.spef)
+	$(if $(POWER_SPEF),cp $(word 2,$(POWER_SPEF)) $(POWER_IN)/pfb_top.spef)
 	cp $(PART)/views/pfb_part.lef $(PART)/views/pfb_part_typ.lib $(POWER_IN)
 	$(call file_list,$(POWER)/bench.f,$(POWER_FILES))
 	$(call power_run,workload,)

@@ -2,9 +2,9 @@
 # What chip integration takes, in $(HANDOFF) with a manifest: the assembled GDS, the top's abstract and timing
 # views, both levels' netlists and parasitics, stand-alone constraints, budgets, pin plan and flat timing.
 # Nothing here rebuilds a layout beyond what 'make top' would.
-HANDOFF = $(BUILD)/handoff
+HANDOFF ?= $(BUILD)/handoff
 HANDOFF_COMMIT = $(shell git describe --always --dirty)
-HANDOFF_WORK = $(BUILD)/handoff_work
+HANDOFF_WORK ?= $(BUILD)/handoff_work
 HANDOFF_JOBS ?= 3
 SIGNOFF_REPORTS ?= $(BUILD)/signoff
 HANDOFF_LEVELS = pfb_part pfb_top
@@ -20,25 +20,28 @@ rc_corner = $(if $(filter slow,$(1)),max,$(if $(filter fast,$(1)),min,nominal))
 # $(call run_word,N,RUN): level, mode or corner of a run named LEVEL_MODE_CORNER
 run_word = $(if $(filter 1,$(1)),pfb_$(word 2,$(subst _, ,$(2))),$(word $(1),$(subst _, ,$(2))))
 
-.PHONY: handoff handoff-sdc views-top
+.PHONY: handoff handoff-package handoff-sdc views-top
 
 # TOP VIEWS
 # One session for each corner, each with its own RC corner of the routed top.
-TOP_VIEWS = $(TOP)/views/pfb_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP)/views/pfb_top_$(corner).lib)
+TOP_VIEWS = $(CHECK_TOP)/views/pfb_top.lef \
+	$(foreach corner,$(HANDOFF_CORNERS),$(CHECK_TOP)/views/pfb_top_$(corner).lib)
 TOP_VIEW_SPEFS = $(foreach rc,max nominal min,$(RC_DIR)/pfb_top_$(rc).spef)
+TOP_VIEW_DATABASE = $(CHECK_TOP)/$(CHECK_TOP_STAGE).odb
 views-top: $(TOP_VIEWS)
 # The extraction dates its files, so the views' stamp takes the parasitics without that line.
-$(TOP)/views.sum: $(TOP)/7_eco.odb flow/pfb_top/views.tcl $(TOP_FLOW) $(TOP_SDC) $(TOP_VIEW_SPEFS) FORCE
+$(CHECK_TOP)/views.sum: $(call made,$(TOP_VIEW_DATABASE)) flow/pfb_top/views.tcl $(TOP_FLOW) $(TOP_SDC) \
+	  $(TOP_VIEW_SPEFS) FORCE
+	$(call need,$(TOP_VIEW_DATABASE))
 	@mkdir -p $(@D)
-	@{ md5sum $(filter-out FORCE $(TOP_VIEW_SPEFS),$^); for spef in $(TOP_VIEW_SPEFS); do \
-	  grep -v '^\*DATE' $$spef | md5sum | sed "s|-\$$|$$spef|"; done; } > $@.new
+	@{ md5sum $(TOP_VIEW_DATABASE) $(filter-out FORCE $(TOP_VIEW_DATABASE) $(TOP_VIEW_SPEFS),$^); \
+	  for spef in $(TOP_VIEW_SPEFS); do grep -v '^\*DATE' $$spef | md5sum | sed "s|-\$$|$$spef|"; done; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-$(TOP)/views/pfb_top.lef: $(TOP)/views/pfb_top_slow.lib
-$(TOP)/views/pfb_top_%.lib: $(TOP)/views.sum
-	$(call layout,flow/pfb_top/views.tcl,$(TOP),views_$*,$(TOP_SETTINGS) VIEW_CORNER=$* \
-	  VIEW_SPEF=$(RC_DIR)/pfb_top_$(call rc_corner,$*).spef)
+$(CHECK_TOP)/views/pfb_top.lef: $(CHECK_TOP)/views/pfb_top_slow.lib
+$(CHECK_TOP)/views/pfb_top_%.lib: $(CHECK_TOP)/views.sum
+	$(call layout,flow/pfb_top/views.tcl,$(CHECK_TOP),views_$*,$(TOP_SETTINGS) VIEW_CORNER=$* \
+	  VIEW_STAGE=$(CHECK_TOP_STAGE) VIEW_SPEF=$(RC_DIR)/pfb_top_$(call rc_corner,$*).spef)
 
-# PACKAGE
 HANDOFF_FILES = layout/pfb_top.gds layout/pfb_top.lef \
 	$(foreach corner,$(HANDOFF_CORNERS),timing/pfb_top_$(corner).lib) \
 	netlist/pfb_top.v netlist/pfb_part.v \
@@ -49,23 +52,41 @@ HANDOFF_FILES = layout/pfb_top.gds layout/pfb_top.lef \
 	flat_timing/summary.txt flat_timing/clock_insertion.txt flat_timing/partition_budgets.txt \
 	flat_timing/partition_budgets.tsv $(foreach run,$(FLAT_RUNS),flat_timing/paths_$(run).rpt)
 
+# RELEASE
+# Release 1.1 is the top that make builds. A later release is packaged by a make of its own, with the CHECK_
+# variables of its top, which its make include gives as HANDOFF_SETTINGS_<release>.
+HANDOFF_RELEASE ?= 1.2
+ifeq ($(HANDOFF_RELEASE),1.1)
+handoff: handoff-package
+else
+handoff:
+	$(if $(HANDOFF_SETTINGS_$(HANDOFF_RELEASE)),,$(error no hand-off settings for release $(HANDOFF_RELEASE)))
+	$(MAKE) --no-print-directory handoff-package $(HANDOFF_SETTINGS_$(HANDOFF_RELEASE))
+endif
+
+# PACKAGE
 # The partition budget check may fail on misses of its own, which the package records with their margins. Only a
 # check that cannot run stops the hand-off.
-handoff: top views-top flat-timing $(FLAT_DIR)/func_typ/summary.txt
+handoff-package: $(if $(call made,$(CHECK_TOP)/final.gds),top) views-top flat-timing \
+	  $(FLAT_DIR)/func_typ/summary.txt
+	$(call need,$(addprefix $(CHECK_TOP)/,final.gds final.def final.v) $(PART)/final.v $(PART)/final.def \
+	  $(PART_VIEWS))
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)
 	mkdir -p $(addprefix $(HANDOFF)/,layout timing netlist parasitics partition constraints flat_timing) $(HANDOFF_WORK)
-	cp $(TOP)/final.gds $(HANDOFF)/layout/pfb_top.gds
-	cp $(TOP)/views/pfb_top.lef $(HANDOFF)/layout/
+	cp $(CHECK_TOP)/final.gds $(HANDOFF)/layout/pfb_top.gds
+	cp $(CHECK_TOP)/views/pfb_top.lef $(HANDOFF)/layout/
 	cp $(filter %.lib,$(TOP_VIEWS)) $(HANDOFF)/timing/
-	cp $(TOP)/final.v $(HANDOFF)/netlist/pfb_top.v
+	cp $(CHECK_TOP)/final.v $(HANDOFF)/netlist/pfb_top.v
 	cp $(PART)/final.v $(HANDOFF)/netlist/pfb_part.v
 	cp $(foreach level,$(HANDOFF_LEVELS),$(foreach rc,max nominal min,$(RC_DIR)/$(level)_$(rc).spef)) \
 	  $(HANDOFF)/parasitics/
 	cp $(PART_VIEWS) $(HANDOFF)/partition/
 	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-sdc
 	python3 scripts/handoff_compare.py --work $(HANDOFF_WORK) --signoff $(SIGNOFF_REPORTS) --build $(BUILD) \
-	  --runs $(HANDOFF_RUNS) > $(HANDOFF)/constraints/readback.txt || { cat $(HANDOFF)/constraints/readback.txt; exit 1; }
-	python3 scripts/handoff_views.py --work $(HANDOFF_WORK) --logs $(TOP)/logs \
+	  --report pfb_top=$(CHECK_TOP_NAME) --layout pfb_part=$(PART)/final.def --layout pfb_top=$(CHECK_TOP)/final.def \
+	  --runs $(HANDOFF_RUNS) > $(HANDOFF)/constraints/readback.txt \
+	  || { cat $(HANDOFF)/constraints/readback.txt; exit 1; }
+	python3 scripts/handoff_views.py --work $(HANDOFF_WORK) --logs $(CHECK_TOP)/logs \
 	  $(addprefix $(HANDOFF)/,$(filter timing/%.lib,$(HANDOFF_FILES))) > $(HANDOFF)/timing/views_check.txt \
 	  || { cat $(HANDOFF)/timing/views_check.txt; exit 1; }
 	tclsh scripts/partition_budgets.tcl -pins $(HANDOFF)/flat_timing/partition_budgets.tsv $(FLAT_PINS) \
@@ -80,7 +101,7 @@ handoff: top views-top flat-timing $(FLAT_DIR)/func_typ/summary.txt
 	  || { cat $(HANDOFF)/flat_timing/summary.txt; exit 1; }
 	$(foreach run,$(FLAT_RUNS),cp $(FLAT_DIR)/$(run)/paths.rpt $(HANDOFF)/flat_timing/paths_$(run).rpt;)
 	python3 scripts/pin_plan.py --commit $(shell git rev-parse --short HEAD) --output $(HANDOFF)/pin_plan.rst \
-	  --level $(TOP)/final.def $(TOP)/views/pfb_top.lef --level $(PART)/final.def $(PART)/views/pfb_part.lef
+	  --level $(CHECK_TOP)/final.def $(CHECK_TOP)/views/pfb_top.lef --level $(PART)/final.def $(PART)/views/pfb_part.lef
 	python3 scripts/handoff_manifest.py --commit $(HANDOFF_COMMIT) $(HANDOFF) $(HANDOFF_FILES)
 
 # STAND-ALONE SDC

@@ -56,9 +56,9 @@ def sha256(path):
     return digest.hexdigest()
 
 
-def signoff_report(level, signoff_dir, build_dir):
+def signoff_report(folder, layout, signoff_dir, build_dir):
     """Sign-off's figures, once its report is known to judge the layout and constraints at hand."""
-    path = os.path.join(signoff_dir, level, "report.json")
+    path = os.path.join(signoff_dir, folder, "report.json")
     if not os.path.isfile(path):
         raise CannotRun(f"no sign-off report {path}: run sign-off on this layout first")
     with open(path) as data:
@@ -66,8 +66,10 @@ def signoff_report(level, signoff_dir, build_dir):
     if report.get("verdict") != "PASS":
         raise CannotRun(f"{path} says {report.get('verdict')}, not PASS")
     inputs = report.get("inputs", {})
-    if f"build/{level}/final.def" not in inputs:
-        raise CannotRun(f"{path} does not name the layout it judged")
+    if not os.path.isfile(layout):
+        raise CannotRun(f"no layout {layout}")
+    if sha256(layout) not in [digest for name, digest in inputs.items() if name.endswith(".def")]:
+        raise CannotRun(f"{path} does not name the layout {layout} among the DEF files it judged")
     for name, digest in sorted(inputs.items()):
         if name.startswith("build/signoff/"):
             continue
@@ -86,8 +88,14 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--signoff", required=True)
     parser.add_argument("--build", required=True)
+    parser.add_argument("--report", action="append", default=[], metavar="LEVEL=FOLDER",
+                        help="sign-off report folder of a level, if not named as the level")
+    parser.add_argument("--layout", action="append", default=[], metavar="LEVEL=DEF",
+                        help="routed DEF of a level in the package, if not BUILD/LEVEL/final.def")
     parser.add_argument("--runs", nargs="+", required=True)
     args = parser.parse_args()
+    folders = dict(item.split("=", 1) for item in args.report)
+    layouts = dict(item.split("=", 1) for item in args.layout)
 
     faults = []
     reports = {}
@@ -98,7 +106,9 @@ def main():
             if corner not in SIGNOFF_CORNERS:
                 raise CannotRun(f"unknown corner in run {run}")
             if level not in reports:
-                reports[level] = signoff_report(level, args.signoff, args.build)
+                reports[level] = signoff_report(folders.get(level, level),
+                                                layouts.get(level, os.path.join(args.build, level, "final.def")),
+                                                args.signoff, args.build)
             facts_path = os.path.join(args.work, f"{run}.facts")
             original = figures(read_table(facts_path), "original", facts_path)
             readback_path = os.path.join(args.work, f"{run}.readback")

@@ -5,19 +5,22 @@
 # the one-sided case at the west ends only. The lists are written from the routed top DEF into signoff/ and
 # committed; the check writes them again beside the build and fails where a strap cannot be joined at both ends
 # or the committed lists differ from the layout's.
-POWER_SOURCES_DIR = $(BUILD)/checks/power_sources
+POWER_SOURCES_DIR = $(LAYOUT_CHECKS_DIR)/power_sources
 POWER_SOURCES_ENDS = both west
 POWER_SOURCES_COMMIT ?= $(shell git log -1 --format=%h -- $(LAYOUT_SOURCES))
+POWER_SOURCES_DEF ?= $(CHECK_TOP)/final.def
 
-power-sources: $(TOP)/final.def
+power-sources: $(call made,$(POWER_SOURCES_DEF))
+	$(call need,$(POWER_SOURCES_DEF))
 	for ends in $(POWER_SOURCES_ENDS); do \
-	  python3 scripts/power_sources.py --def $(TOP)/final.def --ends $$ends --commit $(POWER_SOURCES_COMMIT) \
+	  python3 scripts/power_sources.py --def $(POWER_SOURCES_DEF) --ends $$ends --commit $(POWER_SOURCES_COMMIT) \
 	    --out signoff/pfb_top_$$ends.sources.toml || exit 1; done
 
-power-sources-check: $(TOP)/final.def
+power-sources-check: $(call made,$(POWER_SOURCES_DEF))
+	$(call need,$(POWER_SOURCES_DEF))
 	@mkdir -p $(POWER_SOURCES_DIR)
 	@for ends in $(POWER_SOURCES_ENDS); do \
-	  python3 scripts/power_sources.py --def $(TOP)/final.def --ends $$ends \
+	  python3 scripts/power_sources.py --def $(POWER_SOURCES_DEF) --ends $$ends \
 	    --out $(POWER_SOURCES_DIR)/pfb_top_$$ends.sources.toml || exit 1; \
 	  grep -v '^#' signoff/pfb_top_$$ends.sources.toml > $(POWER_SOURCES_DIR)/committed_$$ends.toml; \
 	  grep -v '^#' $(POWER_SOURCES_DIR)/pfb_top_$$ends.sources.toml > $(POWER_SOURCES_DIR)/built_$$ends.toml; \

@@ -1,6 +1,20 @@
 include tools/layout_checks.mk
 
-LAYOUT_CHECKS_DIR = $(BUILD)/checks
+# TOP UNDER CHECK
+# By default the top that make builds. A later layout of it, such as an ECO's, is named here with its last
+# stage, its sign-off report folder and the copy of the sources that it was built from. Make only requires
+# such a layout's files to exist and never builds them for a check.
+# The 1.1 ECO stage redrew one supply strap alone, so the routing stage's parasitics stand for it.
+CHECK_TOP ?= $(TOP)
+CHECK_TOP_STAGE ?= 7_eco
+CHECK_TOP_NAME ?= pfb_top
+CHECK_TOP_SPEF ?= $(CHECK_TOP)/6_route.spef
+CHECK_SRC ?= .
+LAYOUT_CHECKS_DIR ?= $(BUILD)/checks
+
+# $(call made,FILES): those of FILES that make builds, in the folder of $(TOP)
+made = $(filter $(TOP)/%,$(1))
+
 RC_DIR = $(LAYOUT_CHECKS_DIR)/parasitics
 FLAT_DIR = $(LAYOUT_CHECKS_DIR)/flat_timing
 IR_DIR = $(LAYOUT_CHECKS_DIR)/ir_drop
@@ -20,10 +34,12 @@ signoff-checks: flat-timing partition-budgets clock-insertion ir-drop floorplan-
 # extraction (the router's own has about 5% more capacitance), with a max and a min RC file beside the nominal.
 RC_LEFS_pfb_part = $(TECH_LEF) $(PART_LEFS)
 RC_LEFS_pfb_top = $(TECH_LEF) $(TOP_LEFS)
+RC_DEF_pfb_part = $(PART)/final.def
+RC_DEF_pfb_top = $(CHECK_TOP)/final.def
 parasitic-corners: $(RC_DIR)/pfb_part_max.spef $(RC_DIR)/pfb_top_max.spef
 $(RC_DIR)/%_max.spef $(RC_DIR)/%_min.spef $(RC_DIR)/%_nominal.spef: FORCE
 	@mkdir -p $(RC_DIR)
-	@LEVEL=$* DEF_FILE=$(BUILD)/$*/final.def LEF_FILES="$(RC_LEFS_$*)" OUT_DIR=$(RC_DIR) \
+	@LEVEL=$* DEF_FILE=$(RC_DEF_$*) LEF_FILES="$(RC_LEFS_$*)" OUT_DIR=$(RC_DIR) \
 	  timeout $(CHECK_TIME_LIMIT) openroad -exit -no_splash -no_init -threads $(CHECK_THREADS) \
 	  scripts/extract_corners.tcl > $(RC_DIR)/$*.log 2>&1 \
 	  || { tail -5 $(RC_DIR)/$*.log; echo "extraction of $* failed, see $(RC_DIR)/$*.log"; exit 1; }
@@ -36,7 +52,7 @@ flat-timing: $(FLAT_SUMMARIES)
 $(FLAT_DIR)/%/summary.txt: parasitic-corners
 	$(call layout_check,scripts/flat_timing.tcl,$(FLAT_DIR)/$*.log,MODE=$(firstword $(subst _, ,$*)) \
 	  CORNER=$(lastword $(subst _, ,$*)) OUT_DIR=$(FLAT_DIR)/$* RC_DIR=$(RC_DIR) \
-	  PART_NETLIST=$(PART)/final.v TOP_NETLIST=$(TOP)/final.v)
+	  PART_NETLIST=$(PART)/final.v TOP_NETLIST=$(CHECK_TOP)/final.v)
 
 # PARTITION BUDGETS
 # Every pin of each partition instance in its placed context against the partition's own budget, from the flat
@@ -60,7 +76,7 @@ clock-insertion: $(foreach run,$(INSERTION_RUNS),$(FLAT_DIR)/$(run)/summary.txt)
 # sign-off's IR drop takes.
 IR_COPIES = u_part0 u_part1 u_part2 u_part3
 IR_PART_POWER = $(SIGNOFF_REPORTS)/pfb_part/power/instances.tsv
-IR_TOP_POWER = $(SIGNOFF_REPORTS)/pfb_top/power/instances.tsv
+IR_TOP_POWER = $(SIGNOFF_REPORTS)/$(CHECK_TOP_NAME)/power/instances.tsv
 IR_TOP_SOURCES = signoff/pfb_top_both.sources.toml
 
 ir-drop: $(IR_DIR)/pfb_top/power.txt
@@ -70,7 +86,7 @@ $(IR_DIR)/pfb_part/power.txt: FORCE
 	  DATABASE=$(PART)/6_route.odb INSTANCE_POWER=$(IR_PART_POWER) OUT_DIR=$(IR_DIR)/pfb_part)
 $(IR_DIR)/pfb_top/power.txt: $(IR_DIR)/pfb_part/power.txt
 	$(call layout_check,scripts/ir_drop.tcl,$(IR_DIR)/pfb_top.log,LEVEL=pfb_top \
-	  DATABASE=$(TOP)/7_eco.odb INSTANCE_POWER=$(IR_TOP_POWER) PART_POWER=$(IR_PART_POWER) \
+	  DATABASE=$(CHECK_TOP)/$(CHECK_TOP_STAGE).odb INSTANCE_POWER=$(IR_TOP_POWER) PART_POWER=$(IR_PART_POWER) \
 	  PART_VIEWS=$(PART)/views SOURCES=$(IR_TOP_SOURCES) COPIES="$(IR_COPIES)" OUT_DIR=$(IR_DIR)/pfb_top)
 
 # ROUTED FLOORPLAN RULES
@@ -79,7 +95,7 @@ floorplan-routed-part:
 	LEVEL=pfb_part LEF_FILES="$(TECH_LEF) $(PART_LEFS)" DEF_FILE=$(PART)/final.def \
 	  timeout $(CHECK_TIME_LIMIT) openroad -exit -no_splash -no_init flow/check_floorplan.tcl
 floorplan-routed-top:
-	LEVEL=pfb_top LEF_FILES="$(TECH_LEF) $(TOP_LEFS)" DEF_FILE=$(TOP)/final.def \
+	LEVEL=pfb_top LEF_FILES="$(TECH_LEF) $(TOP_LEFS)" DEF_FILE=$(CHECK_TOP)/final.def \
 	  timeout $(CHECK_TIME_LIMIT) openroad -exit -no_splash -no_init flow/check_floorplan.tcl
 
 # WORST PATHS
@@ -88,8 +104,8 @@ floorplan-routed-top:
 .PHONY: worst-paths
 worst-paths:
 	@mkdir -p $(LAYOUT_CHECKS_DIR)
-	python3 scripts/worst_paths.py --count 5 $(SIGNOFF_REPORTS)/pfb_top/timing/*/slow_1p08V_125C/setup.rpt \
+	python3 scripts/worst_paths.py --count 5 $(SIGNOFF_REPORTS)/$(CHECK_TOP_NAME)/timing/*/slow_1p08V_125C/setup.rpt \
 	  > $(LAYOUT_CHECKS_DIR)/worst_setup.rst || { cat $(LAYOUT_CHECKS_DIR)/worst_setup.rst; exit 1; }
-	python3 scripts/worst_paths.py --count 5 $(SIGNOFF_REPORTS)/pfb_top/timing/*/fast_1p32V_m40C/hold.rpt \
+	python3 scripts/worst_paths.py --count 5 $(SIGNOFF_REPORTS)/$(CHECK_TOP_NAME)/timing/*/fast_1p32V_m40C/hold.rpt \
 	  > $(LAYOUT_CHECKS_DIR)/worst_hold.rst || { cat $(LAYOUT_CHECKS_DIR)/worst_hold.rst; exit 1; }
 	@cat $(LAYOUT_CHECKS_DIR)/worst_setup.rst $(LAYOUT_CHECKS_DIR)/worst_hold.rst

@@ -16,7 +16,8 @@ file mkdir $views_dir
 
 read_views_lef $macros $blocks
 read_corners $macros $blocks [list $corner]
-read_db [stage_file 7_eco odb]
+set stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "7_eco"}]
+read_db [stage_file $stage odb]
 proc set_driving_cell {args} {}
 set ::clock_tree_built 1
 read_constraints
