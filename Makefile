@@ -202,15 +202,17 @@ equiv-part: $(PART)/4_place.odb
 	$(call equivalence,$(PART_EQ),pfb_part,$(PART_LIBS),in/stages,clk ring_clk,scan_en: 0)
 
 # SIGN-OFF
-# Both levels are built again from nothing and judged whole, the partition first, since the top's check of its
-# levels reads the partition's report. The hand-off follows both runs, because its constraints are read back
-# against their reports, and it is built even where a project check fails.
+# Both levels and the 1.2 ECO are built again from nothing and judged whole: the partition first, since the
+# tops' checks of their levels read its report, then the 1.1 top and the 1.2 ECO layout. The project's checks
+# and the hand-off are of the 1.2 layout. They follow the runs, because they read their reports, and every one
+# runs even where another fails.
 signoff:
-	rm -rf $(PART) $(TOP)
-	$(MAKE) part top power-sources-check
+	rm -rf $(PART) $(TOP) $(ECO_TOP) $(ECO_BUILD)
+	$(MAKE) part top eco power-sources-check
 	signoff run signoff/pfb_part.toml -j $(THREADS)
 	signoff run signoff/pfb_top.toml -j $(THREADS)
-	$(MAKE) -k handoff signoff-checks verification-checks antenna-check current-density
+	signoff run signoff/pfb_top_input_saturation.toml -j $(THREADS)
+	$(MAKE) -k handoff eco-checks
 
 clean:
 	rm -rf $(PART) $(TOP)
@@ -227,3 +229,4 @@ include scripts/channel_report.mk
 include scripts/handoff.mk
 include scripts/current_density.mk
 include eco/input_saturation/eco.mk
+include scripts/eco_checks.mk
