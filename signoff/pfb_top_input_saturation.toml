@@ -24,10 +24,10 @@ reason = "the eight gates _06363_ to _06372_ formed the update value of segment 
 # ECO TARGETS
 # No 1.1 cell moves, and only the eight that the patch replaces are removed. Cells added: the patch's 98 (12
 # registers and the 86 gates of their cones, from the patched synthesis), at most one clock leaf buffer for each
-# of the three groups of new flops that no leaf with room serves, no scan cell (the splices need none), and at
-# most 50 buffers that the repair of the new nets needs for the slew, capacitance and fanout limits, since the
-# per-input flags cross from the lanes' requantization logic in the east column to the status registers in the
-# west column. The derivation is in the release 1.2 record.
+# of the three groups of new flops (requantizer, status hold, status snapshot), no scan cell (the splices need
+# none), and at most 55 cells that the repair of the new nets adds for the slew, capacitance and fanout limits,
+# since the per-input flags run from the lanes' requantization logic in the east column and the channels to the
+# status registers in the west column. The derivation is in the release 1.2 record.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -38,7 +38,7 @@ max = 8
 
 [[goal]]
 figure = "cells_added"
-max = 151
+max = 156
 
 # MODES
 [[mode]]

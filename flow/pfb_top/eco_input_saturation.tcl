@@ -282,9 +282,18 @@ proc register_base {name} {
     regsub {\\\[[0-9]+\\\]\$.*$} $name {} base
     return $base
 }
+# The per-input bits have no siblings of their own. They go beside the summary bit, whose clock leaves and
+# status readers they share, rather than out in the channels, where only clock trunks run.
+set beside {u_requant.input_saturation {u_requant.saturation$_DFFE_PN0P_}}
 set anchors {}
 foreach name $new_flops {
     set base [register_base $name]
+    if {[dict exists $beside $base]} {
+        set box [[find_inst [dict get $beside $base]] getBBox]
+        dict set anchors $name [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        puts "ECO anchor: $name beside [dict get $beside $base]"
+        continue
+    }
     set sum_x 0
     set sum_y 0
     set count 0
