@@ -67,13 +67,13 @@ $(ECO_TOP)/final.gds: $(ECO_TOP)/final.def $(PART)/final.gds flow/merge_gds.py
 $(ECO_TOP)/added_cells.txt: $(ECO_TOP)/8_eco.odb ;
 
 # PICTURE
-# The west column and the channel above u_part0, where the new cells went, with those cells highlighted.
-ECO_PICTURE_AREA = 0 480 1120 1060
+# The west column beside u_part1, where the new registers went, with the added cells highlighted.
+ECO_PICTURE_AREA = 0 540 420 860
 eco-image: doc/images/pfb_top_$(ECO).png
 doc/images/pfb_top_$(ECO).png: $(ECO_TOP)/final.def $(ECO_TOP)/added_cells.txt flow/eco_image.tcl
 	@mkdir -p $(@D)
 	cut -d' ' -f1 $(ECO_TOP)/added_cells.txt > $(ECO_TOP)/added_names.txt
 	LEF_FILES="$(TECH_LEF) $(TOP_LEFS)" DEF_FILE=$< CELL_FILE=$(ECO_TOP)/added_names.txt AREA="$(ECO_PICTURE_AREA)" \
-	  RESOLUTION=0.8 PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -no_init flow/eco_image.tcl \
+	  RESOLUTION=0.4 PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -no_init flow/eco_image.tcl \
 	  > $(ECO_TOP)/logs/image.log 2>&1 || { tail -5 $(ECO_TOP)/logs/image.log; exit 1; }
 	@grep "^highlighted" $(ECO_TOP)/logs/image.log
