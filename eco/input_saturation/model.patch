@@ -57,7 +57,7 @@
  # FFT CLAMPS BY STAGE
  
  class ClampRecord(model.FixedArithmetic):
-@@ -372,6 +409,93 @@
+@@ -372,6 +409,102 @@
                  assert clamps == [(kind, stage)], f"saturate seg{segment} block {block.number} lane {lane}: {clamps}"
  
  
@@ -79,12 +79,17 @@
 +    # At requant_shift 0 a chirp lane clamps in every channel and noise from -4 to 3 in none, so each
 +    # lane's clamps are placed by where its chirp is.
 +
-+    # Seg0: each lane alone clamps a few blocks, lane i from block 8 + 16i on, which leaves the bench time
-+    # to read and clear the status between lanes while the stream goes on.
++    # Seg0: each lane alone clamps, lane i in the blocks after sample 54 (8 + 16i), which leaves the bench
++    # time to read and clear the status between lanes while the stream goes on. A level of 8 for one block
++    # on Q alone (lane 0) or on I alone (lane 1) clamps that part of channel 0 in one block, and lanes 2
++    # and 3 carry the chirp.
 +    samples = random_samples(rng, blocks_of(72), -4, 3)
 +    for lane in range(model.LANES):
 +        first = blocks_of(8 + 16 * lane)
-+        samples[first:first + blocks_of(1), lane] = chirp(first, blocks_of(1))
++        if lane < 2:
++            samples[first:first + blocks_of(1), lane] = (0, 8) if lane == 0 else (8, 0)
++        else:
++            samples[first:first + blocks_of(1), lane] = chirp(first, blocks_of(1))
 +    result = case.segment(paced_stream(blocks_of(72)), samples, PROTOTYPE_A, requant_shift=0, gap_seed=1002)
 +    assert all(block.input_saturation in (0, 1, 2, 4, 8) for block in result.blocks)
 +    for lane in range(model.LANES):
@@ -92,6 +97,10 @@
 +        assert clamped and clamped == list(range(clamped[0], clamped[-1] + 1)), f"lane {lane}: {clamped}"
 +        if lane:
 +            assert clamped[0] - clamping_blocks(result, lane - 1)[-1] > 10, f"lane {lane} follows too soon"
++    for block in result.blocks:
++        for lane, part in ((0, 0), (1, 1)):
++            channels = model.partition_block(samples[:, lane, :], PROTOTYPE_A, block.number, width).channels
++            assert not any(model.requantize(pair[part], 0)[1] for pair in channels), f"lane {lane} clamps {'IQ'[part]}"
 +
 +    # Seg1 is for clear_status with requant_shift 7 in the middle of the stream. Lane 1 carries the chirp at a
 +    # tenth of full scale, which clamps nowhere and leaves no word the same at shifts 0 and 7. Lane 2 clamps in
@@ -151,7 +160,7 @@
  def main():
      parser = argparse.ArgumentParser()
      parser.add_argument("--fft-width", type=int, default=model.FFT_WIDTH)
-@@ -388,6 +512,7 @@
+@@ -388,6 +521,7 @@
      restarted_segments("bist", 2, root, width, 801)
      restarted_segments("reset", 3, root, width, 901)
      saturate(root, width)
