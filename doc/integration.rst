@@ -116,8 +116,12 @@ Reading status:
 #. Shift in an image with every command bit 0 and the current levels.
 #. Pulse ``ring_update``. Every node loads its status into its segment.
 #. Shift 92 times, with the next image going in. The top's status is
-   R[66:32] and partition i's is R[31 - 8i : 24 - 8i]. An event is seen if
-   it happened at least 8 ``ring_clk`` cycles before the update's edge.
+   R[66:32] (R[70:32] from release 1.2 on) and partition i's is
+   R[31 - 8i : 24 - 8i]. An event is seen if it happened at least 8
+   ``ring_clk`` cycles before the update's edge.
+#. From release 1.2 on, R[67 + i] is ``input_saturation`` of input i. When
+   ``saturation`` is set, these bits tell the gain control which inputs
+   clipped. Releases 1.0 and 1.1 read them as 0.
 
 BIST and reload:
 

@@ -384,3 +384,231 @@ that a stated requirement can see:
   read only together with ``capture_valid``, which is reset, and from the
   first edge of a reset it copies ``u_part0``'s ``fft_first``, which the
   partition's reset clears at the same time.
+
+Release 1.2: input saturation
+-----------------------------
+
+Release 1.2 adds ``input_saturation``, one sticky status bit per input in top
+status bits 38:35 (interface specification, section Top segment, status).
+The 1.1 bench, model and case generator stay as they are. The 1.2 versions
+are the patches ``eco/input_saturation/tb.patch`` and ``model.patch``, which
+make applies to a copy of the sources together with the RTL patch, and the
+patched generator writes the cases into that copy.
+
+Changes to the bench and the cases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The bench reads its cases from the folder named by the define
+  ``CASES_DIR``, ``tests/cases`` when it is not defined. The ECO's design
+  description points it at the patched copy's cases.
+- ``config.hex`` has a tenth word, the lanes that clamp in some output block
+  of the segment. Every segment also has ``clamps.hex``, one line per output
+  block, whose upper digit is the lanes that clamp in every channel and whose
+  lower digit is the lanes that clamp at all.
+- Every status read still compares the whole ring word, so bits 38:35 are
+  judged wherever the other status bits are. At the end of a segment they must
+  equal the tenth config word. Where ``saturation`` (bit 10) is not judged,
+  bits 38:35 are not judged either.
+- Among the 1.1 cases only saturate seg0 clamps in the requantizer, in all
+  four lanes. Every other run expects bits 38:35 to stay 0, the workload run
+  included.
+
+Case input_saturation
+~~~~~~~~~~~~~~~~~~~~~
+
+Every segment uses coefficient set A at ``requant_shift`` 0, except the
+output blocks of seg3. At shift 0 four signals place the clamps where we want
+them:
+
+- Noise from -4 to 3 clamps in no channel.
+- A full-scale chirp of period 64, whose spectrum is flat, clamps in every
+  channel.
+- A level of 8 for one block of samples, on I alone or on Q alone, clamps
+  that part of channel 0 in one block and nothing else.
+- Tones at the centres of channels 0 to 31 clamp in exactly those channels.
+  Channel m is written at position rev6(m) of its block, so these are the
+  even write positions.
+
+The generator checks with the model that each segment clamps where the table
+says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Segment
+     - Stream
+     - Clamps
+   * - seg0
+     - 72 blocks, restart
+     - each lane alone: lane 0 in Q of one block (n = 11), lane 1 in I of
+       one block (n = 27), lanes 2 and 3 in every channel of blocks 42 to 44
+       and 58 to 60
+   * - seg1
+     - 50 blocks, continues seg0
+     - lane 2 in every channel of six blocks, later in channels 0 to 31 alone
+       of 17 blocks. Lane 1 carries the chirp at a tenth of full scale,
+       which clamps nowhere and makes every word differ between shifts 0 and
+       7. A value at 127 or -128 occurs only where the lane clamps.
+   * - seg2
+     - 28 blocks, restart
+     - every lane in blocks 7 to 9, and lane 2 throughout, since it carries
+       the chirp in every sample
+   * - seg3
+     - 12 blocks, restart
+     - none in its output blocks (shift 7). Lane 2 carries the chirp in
+       samples 0 to 215, so its suppressed blocks clamp at shift 0.
+   * - seg4
+     - 44 blocks, continues seg3
+     - every lane in three blocks near its start, none after
+
+Seg3 needs the history that seg2 leaves. Seg2 is cut by ``rst_n`` after
+sample 1040, when every history row of lane 2 holds the chirp at its own index
+modulo 64. The suppressed blocks after the reset then read a chirp in their
+whole window, so the model can show that they clamp.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Run
+     - Checks
+   * - ``+test=input_saturation``
+     - Seg0: after each lane's clamps an update reads the status and carries
+       ``clear_status`` while the stream goes on. Each read must show that
+       lane's bit and bit 10 alone, so the clear before it worked in
+       mid-traffic. The blocks that lane 3 clamps are all dropped by holding
+       the block before them, and bit 38 must still be set, with
+       ``overflow`` and ``drop_count`` equal to the dropped blocks. Seg1:
+       ``clear_status`` in the cycle of a lone clamp of lane 2 (see below),
+       after which bit 37 and bit 10 must read 1, and a later
+       ``clear_status`` must clear them.
+   * - ``+test=input_saturation_reset``
+     - Seg2 sets every lane, which a read confirms, then ``rst_n`` alone at its
+       minimum length in mid-traffic. The update in the first cycle allowed
+       after it must load every core bit cleared. It also sets shift 0 for
+       seg3's suppressed blocks, and shift 7 follows before block 5, so seg3
+       must end with bits 38:35 and bit 10 clear. Seg4 sets every lane
+       again, then ``ring_rst_n`` alone in mid-traffic. The update in the
+       first cycle allowed after it must load all four bits still set. Last,
+       both resets together at their minimum length in mid-traffic, and the
+       update in the first allowed cycle must load them cleared. Seg4 runs at
+       the levels that a cleared ring loads, so its stream stays bit-exact
+       through the ring reset.
+
+Every delivered block is checked for its latency of 205 cycles, and word by
+word wherever it was requantized at the case's shift. After ``ring_rst_n`` the
+update comes before any shift, since the ring then holds zeros, which is why
+seg4 runs at shift 0 with no lane muted.
+
+Clear in the cycle of a clamp
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ports do not show the cycle in which ``clear_status`` acts, and a design
+in which the clear wins differs from a correct one only when the last clamp
+is written in that very cycle. We take the cycle from ``requant_shift``,
+which the same update carries. An update reaches ``clk`` in one cycle, in
+which its command acts, and its levels hold the new value from the next
+cycle. Requantization comes one cycle before the write (cycles 88 and 89 of
+the interface specification, section Fixed latency), so the first word
+written at a new shift follows the clear by two cycles.
+
+Seg1 runs in the bench's scoreboard mode 3. Since no word of the segment is
+the same at shifts 0 and 7, every written word tells which shift it was
+requantized at, and the bench records the write cycles at which the shift
+changes. The first update (``clear_status``, shift 7) comes in the middle of
+the blocks that clamp everywhere and gives the number of cycles from an
+update's edge to the first word at the new shift. Both clocks are run by the
+bench without jitter, so that number holds for every later update. A second
+update reads the outcome, clears and returns to shift 0. For the third
+(``clear_status``, shift 7) the bench picks the ``ring_clk`` edge after which
+the word written two cycles before the first new word clamps and the word
+after it does not. It then checks that the shift changed in the predicted
+cycle. On the patched sources the run prints:
+
+.. code-block:: text
+
+    input_saturation seg1: update edge in cycle 53504, first word at the new shift written in cycle 53517
+    input_saturation seg1: clear_status acts in cycle 54894, in which lanes 0100 clamp, and lanes 0000 clamp in the next
+
+Figures
+~~~~~~~
+
+Sign-off's bench in Verilator, on the patched sources:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Run
+     - Simulated
+     - Wall time
+   * - ``+test=input_saturation``
+     - 412 us
+     - 0.55 s
+   * - ``+test=input_saturation_reset``
+     - 371 us
+     - 0.56 s
+   * - all 12 runs
+     - 5.8 ms
+     - 8.4 s
+
+All 12 runs also pass in the four-state simulator, from a file list that names
+the patched copy and defines ``CASES_DIR``.
+
+``signoff run`` with ``--only bench,mutants,coverage`` on the 1.2
+configuration, which CI runs as ``make test-signoff-eco``, gives 100% of lines
+(820 of 820) and of branches (349 of 349). It catches 29 of 30 mutants over
+all modules and 18 of 20 in control logic. One mutant of the draw falls in the
+new logic (``clamped[0]`` inverted in the setting of ``input_saturation``) and
+is caught. The survivors are the three that the Mutants section gives for 1.1:
+the root gate held open in ``u_part0``, ``start`` inverted in the logic of
+``sweep_first_output`` and ``capture_first`` without its reset.
+
+Seen failing
+~~~~~~~~~~~~
+
+We ran the bench on scratch copies of the patched RTL, each with one fault,
+and on a scratch copy of the model. None of them is kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Fault
+     - Caught by
+   * - ``clear_status`` wins over a clamp in bits 38:35
+     - ``input_saturation``: bit 37 reads 0 after the lone clamp
+   * - ``clear_status`` wins over a clamp in bit 10
+     - ``input_saturation``: bit 10 reads 0 after the lone clamp
+   * - lanes 1 and 2 swapped in the status (a clamp of lane 2 sets bit 36)
+     - ``input_saturation``: the reads of lanes 1 and 2 in seg0 and both
+       reads after lane 2 clamps in seg1
+   * - bits 38:35 without the core reset
+     - ``input_saturation_reset`` and ``reset_core``
+   * - bits 38:35 set by a clamp in a word that is not written
+     - ``input_saturation`` (the first read of seg0 shows every lane) and
+       ``input_saturation_reset`` (seg3 ends with bit 37 set)
+   * - a clamp of I alone, or of Q alone, does not set bits 38:35
+     - ``input_saturation``: the read after lane 1 (I alone) or lane 0
+       (Q alone) in seg0
+   * - ``clear_status`` does not clear bits 38:35
+     - ``input_saturation``: the reads of lanes 1 to 3 in seg0
+   * - model: clamps credited to the neighbouring lane, or Q clamps ignored
+     - the model's self-check
+
+Limits
+~~~~~~
+
+- The lone-clamp check rests on the reading above, that a level which an
+  update carries is first used in the cycle after its command acts. A design
+  that used the new shift one cycle earlier would fail the check although its
+  clear is correct. The run prints the cycles, so such a failure can be told
+  apart.
+- The clamps of a dropped block are tried for lane 3 alone.
+- ``ring_rst_n`` is not started in each cycle of a handshake here, since the
+  1.1 ``reset_ring`` run does that and the new bits are carried by the same
+  snapshot.
