@@ -36,3 +36,22 @@ pfb_top,setup_slack_ns,0.749165
 pfb_top,synth_cells,5493
 pfb_top,timed_endpoints,9160
 pfb_top,wire_length_um,916130
+pfb_top_input_saturation,bench_block_latency_cycles,205
+pfb_top_input_saturation,bench_channel_msps,140.056
+pfb_top_input_saturation,bench_latency_spread_cycles,0
+pfb_top_input_saturation,bench_stream_from_ns,318862
+pfb_top_input_saturation,bench_stream_to_ns,333484
+pfb_top_input_saturation,block_latency_run_spread_cycles,0
+pfb_top_input_saturation,cell_area_um2,193250
+pfb_top_input_saturation,core_area_um2,5.93076e+06
+pfb_top_input_saturation,die_area_um2,5.967e+06
+pfb_top_input_saturation,excepted_endpoints,796
+pfb_top_input_saturation,exceptions,9
+pfb_top_input_saturation,hold_slack_ns,0.060136
+pfb_top_input_saturation,max_delays_ns,57.14
+pfb_top_input_saturation,period_ns,7.14
+pfb_top_input_saturation,power_mw,256.006
+pfb_top_input_saturation,setup_slack_ns,0.740661
+pfb_top_input_saturation,synth_cells,5527
+pfb_top_input_saturation,timed_endpoints,9224
+pfb_top_input_saturation,wire_length_um,957306
