@@ -8,8 +8,11 @@ valid/ready link. A host sets it up and reads its status through a serial
 register ring on its own clock. The outline is 2,925 x 2,040 um, and the
 placement of its parts is in the plan (Floorplan).
 
-Every figure below comes from the release 1.1 build of commit 14413ed unless
-it says otherwise. Sign-off passed on both levels of that build, and so did
+Release 1.2 (commit fb2f5a9) adds the per-input saturation bits to the top by
+a functional ECO. The figures of the 1.2 layout that moved against 1.1 are in
+its release record (runs/release_1_2.rst), and ``make handoff`` packages the
+1.2 top. Every figure below comes from the release 1.1 build of commit 14413ed
+unless it says otherwise. Sign-off passed on both levels of that build, and so did
 every project check. Release 1.1 differs from release 1.0 (commit 9fe2290)
 only in the top's supply straps (see Power), so the timing figures are those
 of both releases.

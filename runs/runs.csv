@@ -31,3 +31,4 @@ run,block,stage,outline_um,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,ce
 30,pfb_part,route,2415 x 460,1.166,0.000,0.077,0,0,373307,55.61,20221,9fe2290 (release build),release.rst
 31,pfb_top,route,2925 x 2040,0.769,0.000,0.079,0,0,188106,82.19,9441,9fe2290 (release build),release.rst
 32,pfb_top,eco,2925 x 2040,0.769,0.000,0.079,0,0,188106,82.19,9441,14413ed (release 1.1 build),release_1_1.rst
+33,pfb_top,eco_input_saturation,2925 x 2040,0.766,0.000,0.077,0,0,190060,82.23,9584,bdba276 (release 1.2 build),release_1_2.rst
