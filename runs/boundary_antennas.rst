@@ -181,3 +181,47 @@ On the 1.1 top even the diode-free layout passes both checks, because every
 switching partition pin has had a ``sg13g2_buf_4`` beside it since the
 boundary buffers were added, so no long top wire hangs on a gate at the edge.
 The partition's 112 input diodes were left in place in that run.
+
+Sign-off 1.6d tried a third time (release 1.2)
+----------------------------------------------
+
+The row rested on the abstract carrying no antenna figures. The abstract that
+the layout tool writes for the partition does carry them: each of its 112
+input pins has an ``ANTENNAGATEAREA``, an ``ANTENNADIFFAREA`` (the boundary
+diode, 2.0154 um²) and partial metal areas, and each of its 38 outputs a
+diffusion area. We ran sign-off's antenna check on the 1.2 main build's top
+(the 1.1 routed top, ``build/pfb_top/final.def``) with scratch copies of the
+configuration whose ``[[macro]]`` entry pointed at an altered copy of the
+partition's LEF, each with its own output folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition LEF given to sign-off
+     - Sign-off's antenna check
+   * - every ``ANTENNADIFFAREA`` taken out
+     - PASS, 0 nets, 23 s
+   * - ``rd_base[9]``: diffusion taken out, partial metal areas times 10,000
+     - PASS, 0 nets
+   * - ``rd_base[9]``: diffusion taken out, gate area 1e-6 um²
+     - FAIL, 4 nets, one for each partition copy
+
+The failing run reads::
+
+    fail nets: 4 nets break an antenna rule: boundary_in_net4057 on Metal3 at u_part0/rd_base[9]
+    (ratio 3485000.00, at most 68580.00), boundary_in_net4203 on Metal3 at u_part1/rd_base[9] ...
+
+Sign-off therefore judges the partition's input gates from the gate area in the
+abstract, with the top's own wires on the pin's net. In the passing runs every
+such net is short and protected by the diffusion of the ``sg13g2_buf_4`` that
+drives it beside the pin (cumulative ratio 19.3 for ``u_part0`` ``rd_base[9]``
+on Metal3, against 68,580 allowed with that driver). The partial metal areas
+inside the partition did not change the top's ratio, and the wires inside the
+partition are judged by the partition's own sign-off, where the boundary diode
+sits in the layout. The 1.1 probe above took the partition's diodes out of its
+GDS but not out of its abstract, which still declared them, so sign-off's pass
+there followed the abstract as it should.
+
+The 'tool:' row is withdrawn. ``make antenna-check`` stays in ``make signoff``
+as an extra check: its deck is stricter than the kit's and than sign-off's
+rule, since it gives no credit to a driver that only a higher metal joins.
