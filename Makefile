@@ -228,5 +228,6 @@ include scripts/antenna.mk
 include scripts/channel_report.mk
 include scripts/handoff.mk
 include scripts/current_density.mk
+include scripts/power_breakdown.mk
 include eco/input_saturation/eco.mk
 include scripts/eco_checks.mk
