@@ -6,7 +6,14 @@ module reset_x_tb;
     localparam real RING_PERIOD = 50.0;
     localparam real RING_PHASE = 17.3;
     localparam real RESET_NS = 3 * RING_PERIOD;   // minimum low time of both resets
-    localparam int WATCH_CYCLES = 200;
+    localparam int LATENCY = 205;                 // last sample to last channel
+    localparam int SWEEP_LAST = 65;               // last sweep position after a block's last sample
+    localparam int DRAIN_LIMIT = 256;             // partition clocks after the last sample or sweep
+
+    // A partition's clock may run until 65 + 256 cycles after a block's last sample, and whatever it moves
+    // reaches the outputs within the fixed latency. The watch covers both, so that an unknown left anywhere in
+    // the datapath shows at the outputs before it ends.
+    localparam int WATCH_CYCLES = SWEEP_LAST + DRAIN_LIMIT + LATENCY;
 
     logic clk = 1'b0;
     logic ring_clk = 1'b0;
