@@ -415,20 +415,33 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >>
 # CLOCK SINKS
 # The arrival of the active edge at every register and SRAM clock pin of both levels, early and late, from
 # the clock's own edge. Clock gates are no sinks, and the SRAMs' BIST clock pins are tied off.
+# Latches count as sinks too, at the edge that opens them, so that storage built from latches is held to the
+# same insertion and skew as flops. A latch that drives a clock belongs to a clock gate and is left out.
 set out [open $out_dir/clock_sinks.tsv w]
 set sinks {}
+set latches 0
 foreach clock [all_clocks] {
     set name [get_name $clock]
     lassign [lmap time [$clock waveform] {sta::time_sta_ui $time}] rise fall
     foreach {edge time} [list rise $rise fall $fall] {
-        foreach pin [all_registers -${edge}_clock $clock -edge_triggered -clock_pins] {
-            set early [get_property $pin arrival_min_$edge]
-            set late [get_property $pin arrival_max_$edge]
-            if {$early eq "" || $late eq ""} {
-                error "no $edge arrival of $name at [get_full_name $pin]"
+        foreach kind {edge_triggered level_sensitive} {
+            foreach pin [all_registers -${edge}_clock $clock -$kind -clock_pins] {
+                set cell [$pin instance]
+                if {$kind eq "level_sensitive" &&
+                    1 in [lmap output [get_pins -of_objects $cell -filter "direction == output"] {sta::is_clock $output}]} {
+                    continue
+                }
+                set early [get_property $pin arrival_min_$edge]
+                set late [get_property $pin arrival_max_$edge]
+                if {$early eq "" || $late eq ""} {
+                    error "no $edge arrival of $name at [get_full_name $pin]"
+                }
+                dict set sinks [get_full_name $pin] 1
+                if {$kind eq "level_sensitive"} {
+                    incr latches
+                }
+                puts $out [format "%s\t%s\t%.4f\t%.4f" $name [get_full_name $pin] [expr {$early - $time}] [expr {$late - $time}]]
             }
-            dict set sinks [get_full_name $pin] 1
-            puts $out [format "%s\t%s\t%.4f\t%.4f" $name [get_full_name $pin] [expr {$early - $time}] [expr {$late - $time}]]
         }
     }
 }
@@ -445,4 +458,4 @@ foreach sram $srams {
         }
     }
 }
-puts "FLAT TIMING $mode $corner: [dict size $sinks] clock sinks, [llength $srams] SRAMs, written to $out_dir"
+puts "FLAT TIMING $mode $corner: [dict size $sinks] clock sinks ($latches latches), [llength $srams] SRAMs, written to $out_dir"
