@@ -31,8 +31,10 @@ def read_log(path):
 
 # WINDOW
 # The workload is measured over its stream of words. The idle window is the longest stretch of in_valid
-# low inside the idle run's stream, from 256 cycles after its start to its end. The interface
-# specification (Data path, Idle) lets the partitions' clocks run that long after the last sample.
+# low inside the idle run's stream, up to its end. The interface specification (Data path, Idle) lets a
+# partition's clock run until 256 cycles after the later of its last sample and its last sweep, and a sweep
+# ends 65 cycles after the sample that ends its block (Fixed latency). The window therefore starts 321 cycles
+# into the stretch, so that no design within that allowance is measured while it drains.
 def window(args):
     figures, idles = read_log(args.log)
     start = figures["stream_from_ns"]
@@ -42,7 +44,7 @@ def window(args):
         if not inside:
             fail(f"{args.log}: no stretch of in_valid low inside the stream window")
         low_from, low_to = max(inside, key=lambda stretch: stretch[1] - stretch[0])
-        start = low_from + args.drain_cycles * args.period_ns
+        start = low_from + (args.sweep_cycles + args.drain_cycles) * args.period_ns
         stop = low_to
         cycles = (stop - start) / args.period_ns
         if cycles < args.least_cycles:
@@ -117,6 +119,7 @@ def main():
     window_command.add_argument("log")
     window_command.add_argument("--idle", action="store_true")
     window_command.add_argument("--period-ns", type=float, default=7.14)
+    window_command.add_argument("--sweep-cycles", type=int, default=65)
     window_command.add_argument("--drain-cycles", type=int, default=256)
     window_command.add_argument("--least-cycles", type=int, default=400)
     trim_command = commands.add_parser("trim")
