@@ -455,8 +455,9 @@ module pfb_tb;
 
     // GATED CLOCKS
     // A partition's clock must stop at most DRAIN_LIMIT cycles after the last sample or the end of the last
-    // sweep, and its first edge after the idle must end cycle 2 of the next sample. The clock-gate model
-    // counts the edges, so where the simulator has another model of the cell the run says it is not judged.
+    // sweep, and its first edge after the idle must end cycle 2 of the next sample. Both are judged on the
+    // partition's root gate, the one in its clock unit, and gates below it may stop more often. The clock-gate
+    // model counts the edges, so where the simulator has another model of the cell the run says it is not judged.
     localparam int DRAIN_LIMIT = 256;
     localparam int SWEEP_LAST = 65;         // last sweep position issued, after the block's last sample
 
@@ -479,36 +480,59 @@ module pfb_tb;
             watch_edges[part] = gate_watch_pkg::edges[part_gate[part]];
     endtask
 
-    // A gate is a partition's when its path holds u_partN, and a partition has its root gate alone.
+    // ROOT GATES
+    // A gate is in partition N when its path holds u_partN., and is the root gate when u_clock. follows. A flat
+    // netlist escapes the rest of the path (u_partN.\u_clock.u_gate.u_gate ), so a backslash may come first.
+
+    function automatic int find_text(input string text, input string pattern);
+        for (int at = 0; at + pattern.len() <= text.len(); at++)
+            if (text.substr(at, at + pattern.len() - 1) == pattern)
+                return at;
+        return -1;
+    endfunction
+
+    function automatic bit starts_with(input string text, input int at, input string pattern);
+        if (at + pattern.len() > text.len())
+            return 1'b0;
+        return text.substr(at, at + pattern.len() - 1) == pattern;
+    endfunction
+
+    function automatic bit in_clock_unit(input string path, input int at);
+        return starts_with(path, at, "u_clock.") || starts_with(path, at, "\\u_clock.");
+    endfunction
+
     task automatic find_part_gates();
         string name;
         string path;
-        int found;
-        int parts;
-        parts = 0;
-        for (int part = 0; part < 4; part++) begin
-            name = $sformatf("u_part%0d.", part);
-            found = 0;
-            foreach (gate_watch_pkg::where[g]) begin
-                path = gate_watch_pkg::where[g];
-                for (int at = 0; at + name.len() <= path.len(); at++)
-                    if (path.substr(at, at + name.len() - 1) == name) begin
-                        part_gate[part] = g;
-                        found++;
-                        break;
-                    end
-            end
-            if (found > 1)
-                finish_fail($sformatf("gated clocks: %0d clock gates in u_part%0d, expected its root gate alone", found, part));
-            parts += found;
-        end
-        if (parts == 0) begin
-            $display("gated clocks: NOT JUDGED, no clock-gate model inside the partitions counts its edges (%0d elsewhere)",
-                     gate_watch_pkg::where.size());
+        int at;
+        int roots;
+        int below;
+        if (gate_watch_pkg::where.size() == 0) begin
+            $display("gated clocks: NOT JUDGED, no clock-gate model counts its edges");
             return;
         end
-        if (parts != 4)
-            finish_fail($sformatf("gated clocks: a root gate in %0d of the 4 partitions", parts));
+        for (int part = 0; part < 4; part++) begin
+            name = $sformatf("u_part%0d.", part);
+            roots = 0;
+            below = 0;
+            foreach (gate_watch_pkg::where[g]) begin
+                path = gate_watch_pkg::where[g];
+                at = find_text(path, name);
+                if (at >= 0 && in_clock_unit(path, at + name.len())) begin
+                    part_gate[part] = g;
+                    roots++;
+                end else if (at >= 0) begin
+                    below++;
+                end
+            end
+            if (roots == 0)
+                finish_fail($sformatf("gated clocks: no root gate in u_part%0d", part));
+            else if (roots > 1)
+                finish_fail($sformatf("gated clocks: %0d clock gates in u_part%0d.u_clock, expected the root gate alone", roots, part));
+            else
+                $display("gated clocks: u_part%0d root gate %s, %0d gate%s below it", part, gate_watch_pkg::where[part_gate[part]],
+                         below, below == 1 ? "" : "s");
+        end
         watch_on = 1'b1;
     endtask
 

@@ -1,6 +1,6 @@
 # CONTINUOUS INTEGRATION
 # make test runs every step below, goes on past a failing one, and ends on a count of both.
-TEST_STEPS = test-model test-cases test-bench test-signoff-top test-signoff-eco test-signoff-part test-place test-early
+TEST_STEPS = test-model test-cases test-bench test-bench-faults test-signoff-top test-signoff-eco test-signoff-part test-place test-early
 SIGNOFF_OUT = $(BUILD)/signoff/ci
 BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(a.split()[0].split("=")[1] for a in json.load(open("designs/pfb_top.json"))["bench"]["plusargs"]))')
 
@@ -22,7 +22,7 @@ test-model:
 test-cases:
 	rm -rf $(BUILD)/cases
 	python3 model/make_cases.py --out $(BUILD)/cases
-	diff -r tests/cases $(BUILD)/cases
+	diff -r -x faults tests/cases $(BUILD)/cases
 
 # Every bench run in the four-state simulator; sign-off runs the same bench in Verilator.
 test-bench:
@@ -34,6 +34,48 @@ test-bench:
 	  || { echo "the idle run did not judge the partitions' gated clocks"; exit 1; }
 bench-run:
 	$(call bench,$(BUILD)/bench/$(RUN),$(ARGS))
+
+# The bench on faulty copies of the RTL, each a patch in tests/cases/faults applied to its own copy. A root
+# gate held open or removed must fail the idle run with its message, and a gate below the root must pass the
+# idle and workload runs with the gated clocks judged.
+FAULTS = $(BUILD)/faults
+FAULT_DIR = $(FAULTS)/$(FAULT)
+.PHONY: fault-copy fault-run
+
+test-bench-faults:
+	$(call fault_fails,root_gate_held_open,^ERROR .*u_part[0-3]: [0-9]* gated clock edges from cycle [0-9]* to .*after the drain limit)
+	$(call fault_fails,root_gate_removed,^BENCH FAIL: gated clocks: no root gate in u_part0$$)
+	@$(MAKE) --no-print-directory fault-copy FAULT=gate_below_root
+	@for run in idle workload; do \
+	  $(MAKE) --no-print-directory fault-run FAULT=gate_below_root RUN=$$run || exit 1; \
+	  echo "gate_below_root: $$run passed"; \
+	done
+	@test "$$(grep -c '^gated clocks: u_part[0-3] root gate .*u_clock.*, 1 gate below it$$' \
+	  $(FAULTS)/gate_below_root/idle/run.log)" -eq 4 || { echo "gate_below_root: not every partition shows its extra gate"; exit 1; }
+	@grep "^gated clocks: [1-9]" $(FAULTS)/gate_below_root/idle/run.log \
+	  || { echo "gate_below_root: the idle run did not judge the partitions' gated clocks"; exit 1; }
+
+# $(call fault_fails,FAULT,MESSAGE): the idle run on the copy fails, and its log holds MESSAGE
+define fault_fails
+	@$(MAKE) --no-print-directory fault-copy FAULT=$(1)
+	@if $(MAKE) --no-print-directory fault-run FAULT=$(1) RUN=idle > $(FAULTS)/$(1)/idle.out 2>&1; then \
+	  echo "$(1): the idle run passed"; exit 1; fi
+	@grep -m 1 "$(2)" $(FAULTS)/$(1)/idle/run.log \
+	  || { tail -5 $(FAULTS)/$(1)/idle/run.log; echo "$(1): the idle run failed without the expected message"; exit 1; }
+	@grep -q "^BENCH FAIL" $(FAULTS)/$(1)/idle/run.log || { echo "$(1): the idle run did not end in a bench failure"; exit 1; }
+	@echo "$(1): the idle run failed as expected"
+endef
+
+fault-copy:
+	rm -rf $(FAULT_DIR) && mkdir -p $(FAULT_DIR)
+	cp -r rtl $(FAULT_DIR)/
+	patch -d $(FAULT_DIR) -p1 --fuzz=0 --no-backup-if-mismatch < tests/cases/faults/$(FAULT).patch
+	sed 's|rtl$$|$(FAULT_DIR)/rtl|' tb/pfb_tb.f > $(FAULT_DIR)/bench.f
+	@test "$$(grep -c '$(FAULT_DIR)/rtl$$' $(FAULT_DIR)/bench.f)" -eq 2 || { echo "tb/pfb_tb.f names the RTL otherwise"; exit 1; }
+
+fault-run:
+	$(call simulate,$(FAULT_DIR)/bench.f,pfb_tb,$(FAULT_DIR)/$(RUN)/run.log,+test=$(RUN))
+	@tail -1 $(FAULT_DIR)/$(RUN)/run.log | grep -qx "BENCH PASS" || { tail -20 $(FAULT_DIR)/$(RUN)/run.log; exit 1; }
 
 # Sign-off's function checks on the sources. Mutants are drawn over all the RTL at the top level, and coverage
 # runs from the RTL freeze on.
