@@ -145,7 +145,7 @@
          mute = '0;
          if (sb_mute_allowed) begin
              for (int lane = 0; lane < 4; lane++) begin
-@@ -617,13 +670,15 @@
+@@ -641,13 +694,15 @@
          return control(6'd0, 48'd0, 1'b0, level_shift, 1'b0, 1'b0, level_mute, 4'd0);
      endfunction
  
@@ -162,7 +162,7 @@
          ring[66:48] = bist_fail;
          ring[47] = bist_done;
          ring[46] = bist_busy;
-@@ -645,7 +700,9 @@
+@@ -669,7 +724,9 @@
      function automatic string status_fields(input logic [91:0] wrong);
          string text;
          text = "";
@@ -173,7 +173,7 @@
          if (wrong[66:48] !== '0) text = {text, " bist_fail"};
          if (wrong[47] !== 1'b0) text = {text, " bist_done"};
          if (wrong[46] !== 1'b0) text = {text, " bist_busy"};
-@@ -850,11 +907,11 @@
+@@ -874,11 +931,11 @@
          while (play_on)
              @(posedge clk);
          deadline = line_cycle[block_line(block_count - 1)] + LATENCY + 20 + total_stall();
@@ -187,7 +187,7 @@
              fail($sformatf("%s seg%0d: %0d of %0d blocks delivered", case_name, segment, sb_next, block_count));
          if (mode == 2)
              sb_missing += block_count - sb_next;
-@@ -911,7 +968,7 @@
+@@ -935,7 +992,7 @@
      endtask
  
      function automatic logic [91:0] segment_status();
@@ -196,7 +196,7 @@
                             config_saturation, config_overrun, sb_missing > 0, 8'(sb_missing), {4{expect_refused}},
                             config_fft, config_filter);
      endfunction
-@@ -922,6 +979,11 @@
+@@ -946,6 +1003,11 @@
          check_status(status, segment_status(), care, $sformatf("%s seg%0d end", case_name, segment));
      endtask
  
@@ -208,7 +208,7 @@
      function automatic logic [91:0] lane_flags();
          logic [91:0] mask;
          mask = '0;
-@@ -1109,7 +1171,7 @@
+@@ -1133,7 +1195,7 @@
          $display("skipped block ends in cycle %0d, the update edge follows %0.1f ns later", start + gap + 54,
                   last_update_edge - event_time);
          ring_shift_word(idle_control(), status);
@@ -217,7 +217,7 @@
  
          // An update too soon after another
          wait_cycles(400);
-@@ -1244,8 +1306,8 @@
+@@ -1268,8 +1330,8 @@
          run_bist(BIST_BURST, 1'b0, 0, -1, status);
          sram_fault_pkg::armed = 1'b0;
          expect_fail = fail_mask;
@@ -228,7 +228,7 @@
  
          // Without faults: the next start clears the result, and a coefficient write is rejected. The filler runs
          // from mid-run on, and the first block after the run tells the cycle of its first sample.
-@@ -1255,8 +1317,8 @@
+@@ -1279,8 +1341,8 @@
          started = bist_start_ring;
          first_sample_after_bist(first_taken);
          expect_fail = '0;
@@ -239,7 +239,7 @@
          wait_cycles(600);
  
          // The same faults after a passing run. It starts a whole number of common clock periods after the run before,
-@@ -1273,8 +1335,8 @@
+@@ -1297,8 +1359,8 @@
          sram_fault_pkg::armed = 1'b0;
          read_status(status);
          expect_fail = fail_mask;
@@ -250,7 +250,7 @@
  
          // The rest of bist seg1 after the coefficients are loaded again, with its suppressed blocks
          prepare_segment("bist", 1);
-@@ -1302,7 +1364,7 @@
+@@ -1326,7 +1388,7 @@
  
      // The status that an update loads while the core is in reset or has just left it: every core bit cleared.
      function automatic logic [91:0] reset_status();
@@ -259,7 +259,7 @@
      endfunction
  
      // Two updates during rst_n, both refused. The second comes more than 8 ring_clk cycles into the reset, so
-@@ -1567,7 +1629,278 @@
+@@ -1591,7 +1653,278 @@
          for (int b = block; b < block_count; b++)
              if (block_mute[b] !== mute_of[state])
                  fail($sformatf("block n = %0d has lanes %b muted, expected %b", blocks[b][31:16], block_mute[b], mute_of[state]));
@@ -539,7 +539,7 @@
      endtask
  
      // MAIN
-@@ -1603,6 +1936,10 @@
+@@ -1627,6 +1960,10 @@
              test_reset_both();
          else if (test_name == "saturate")
              test_saturate();
