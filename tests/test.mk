@@ -36,8 +36,8 @@ bench-run:
 	$(call bench,$(BUILD)/bench/$(RUN),$(ARGS))
 
 # The bench on faulty copies of the RTL, each a patch in tests/cases/faults applied to its own copy. A root
-# gate held open or removed must fail the idle run with its message, and a gate below the root must pass the
-# idle and workload runs with the gated clocks judged.
+# gate held open, removed or opened a cycle late must fail the idle run with its message, and a gate below the
+# root must pass the idle and workload runs with the gated clocks judged.
 FAULTS = $(BUILD)/faults
 FAULT_DIR = $(FAULTS)/$(FAULT)
 .PHONY: fault-copy fault-run
@@ -45,6 +45,7 @@ FAULT_DIR = $(FAULTS)/$(FAULT)
 test-bench-faults:
 	$(call fault_fails,root_gate_held_open,^ERROR .*u_part[0-3]: [0-9]* gated clock edges from cycle [0-9]* to .*after the drain limit)
 	$(call fault_fails,root_gate_removed,^BENCH FAIL: gated clocks: no root gate in u_part0$$)
+	$(call fault_fails,root_gate_late,^ERROR .*u_part[0-3]: 0 gated clock edges at the end of cycle [0-9]*, expected 1 for the sample)
 	@$(MAKE) --no-print-directory fault-copy FAULT=gate_below_root
 	@for run in idle workload; do \
 	  $(MAKE) --no-print-directory fault-run FAULT=gate_below_root RUN=$$run || exit 1; \
