@@ -235,9 +235,14 @@ its root at most 256 cycles after the last valid sample or sweep, and restarts
 it in time to capture the first sample after the idle. That first edge ends
 cycle 2 of the sample (section Latency). Neither is seen at the ports, so the
 idle run counts the edges of each partition's root gate through the
-clock-gate model. The root gate of partition i is the only counting gate whose
-instance path holds ``u_part<i>.``, and a run with more than one there, or
-with gates in some partitions only, fails.
+clock-gate model. The root gate of partition i is the counting gate in its
+clock unit, whose instance path holds ``u_part<i>.u_clock.`` (``\u_clock.``
+in a flat netlist). Any number of gates may sit elsewhere in the partition,
+below the root, since the specification asks only that the clock stop at its
+root. The run fails when a partition has no gate in its clock unit or more
+than one there, and prints once for each partition its root gate's path and
+the number of gates below it. Every idle rule is judged on the root gate's
+edges alone.
 
 We take a sweep to end with its last position, issued 65 cycles after its
 block's last sample. In each idle, the watch starts in the cycle 257 cycles
@@ -264,7 +269,54 @@ sample, so the watch starts later and the RTL passes with at least 2 cycles to
 spare. The same run with a limit of 253 cycles fails.
 
 The check is judged only where the simulator runs the bench's model of the
-cell. Elsewhere the run prints ``gated clocks: NOT JUDGED`` and goes on.
+cell. Where no gate at all is counted, the run prints ``gated clocks: NOT
+JUDGED`` and goes on. A run that counts the top's gates but finds none in a
+partition's clock unit fails.
+
+``make test-bench-faults`` runs the bench on four faulty copies of the RTL,
+each a patch in ``tests/cases/faults`` applied to a copy under the build
+folder. It passes only when each copy gives the expected result:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 40 35
+
+   * - Copy
+     - Change
+     - Idle run
+   * - ``root_gate_held_open``
+     - root gate's enable tied high
+     - fails: ``u_part0: 81 gated clock edges from cycle 45030 to 45111,
+       after the drain limit``
+   * - ``root_gate_removed``
+     - ``gclk`` wired to ``clk``
+     - fails: ``gated clocks: no root gate in u_part0``
+   * - ``root_gate_late``
+     - root gate held shut one more cycle after 511 cycles of
+       ``ctl_run`` low
+     - fails: ``u_part0: 0 gated clock edges at the end of cycle 46590,
+       expected 1 for the sample in cycle 46588``
+   * - ``gate_below_root``
+     - the history's write pin registers on a gate of their own below the
+       root, enabled by ``smp_valid``
+     - passes, with ``1 gate below it`` for each partition; the workload
+       run passes too (140.056 MS/s, latency 205 cycles)
+
+The write pin registers of ``gate_below_root`` load on every edge in the RTL.
+They are read only under ``write_valid``, the registered ``smp_valid``, so
+loading them with a valid sample alone keeps every output and the latency.
+The bench of release 1.2 rejects that copy with ``gated clocks: 2 clock gates
+in u_part0, expected its root gate alone``, and passes the removed root gate,
+since it then counted no partition gate and printed NOT JUDGED. The
+``root_gate_late`` copy keeps the short idles exact, so the idle run reaches
+its second long idle and fails there on the resume rule.
+
+By hand we also ran a copy with a second gate beside the root in
+``part_clock`` (fails, ``2 clock gates in u_part0.u_clock, expected the root
+gate alone``), the bench with the kit's model of the cell (NOT JUDGED, passes),
+and the final netlists of both levels with the bench's model of the cell,
+where the simulator prints the escaped root gate as
+``pfb_tb.dut.u_part0.u_clock.u_gate.u_gate`` and every run passes.
 
 .. list-table::
    :header-rows: 1
@@ -356,6 +408,11 @@ design,bench,mutants,coverage`` on ``pfb_top`` and ``--only
 design,bench,mutants`` on ``pfb_part``. Coverage stays at 100% of lines and
 branches. The last column is the same run on a copy of the project whose two
 sign-off configurations name the bench's clock-gate model (see Gated clocks).
+
+Once the bench found root gates by their clock unit (commit 0249cf9), the same
+checks on ``pfb_part``, ``pfb_top`` and ``pfb_top_input_saturation`` gave the
+same counts (28 of 30 and 19 of 20, 29 of 30 and 18 of 20, 29 of 30 and 18 of
+20), the same survivors and 100% of lines and branches.
 
 The root gate held open (the partition's run register stuck at 1, and in the
 top's draw the same at the gate pin of ``u_part0``) is caught by the idle run
@@ -612,3 +669,121 @@ Limits
 - ``ring_rst_n`` is not started in each cycle of a handshake here, since the
   1.1 ``reset_ring`` run does that and the new bits are carried by the same
   snapshot.
+
+Checks and a changed partition
+------------------------------
+
+A later release may cut power inside ``pfb_part`` while its ports, its outputs
+and the 205-cycle latency stay as they are: delay lines as addressed buffers,
+clock gates below the root gate, fewer flops or latches. We read the bench and
+the project's own checks for figures that such a change could move although
+the interface specification does not. Where the specification fixes a figure
+(the latency, the drain limit, the ports' timing, the reset length, the chain
+count and clocks) it stays. Where the figure came from today's partition, the
+check now takes it from the specification or from the built layout.
+
+Changed
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Check
+     - Before
+     - Now
+   * - Four-state reset (``tb/reset_x_tb.sv``)
+     - 200 cycles watched after release. This was enough only because the
+       partition stops its clock at the first edge after the reset, so
+       nothing inside it moves.
+     - 526 cycles: the drain allowance after a sweep (65 + 256 cycles,
+       interface specification, Fixed latency and Idle) and then the fixed
+       latency of 205 cycles. An unknown that a partition's clock can still
+       move reaches a control output inside the watch.
+   * - Clock insertion and skew (``scripts/flat_timing.tcl``)
+     - Sinks were the edge-triggered registers and SRAM clock pins.
+     - Latches count too, at the edge that opens them, so that storage built
+       from latches is held to 5.1 ns and 0.7 ns. Latches inside clock gates
+       stay out. Each session prints its number of latch sinks.
+   * - Idle power (``scripts/idle_power.py``)
+     - The idle window started 256 cycles after the last sample, which is
+       the drain of today's RTL.
+     - It starts 321 cycles into the idle. The specification lets a
+       partition's clock run until 256 cycles after the later of its last
+       sample and its last sweep, and a sweep ends 65 cycles after the sample
+       that ends its block.
+
+Each change was seen to fail on a bad input:
+
+- A stand-in top whose ``out_valid`` turns unknown 300 cycles after the core
+  reset fails ``make check-reset-x`` with ``RESET X FAIL: a control output was
+  unknown in 227 of 527 checks``. The previous testbench passed it in 201
+  checks.
+- The new sink query, run on a small netlist with a clock gate, a flop and two
+  latches, lists the flop and both latch enables but not the gate. The
+  previous query listed the flop alone. A sink table with one latch 1 ns later
+  than the latest flop fails with ``MISS: clk sinks spread over 1.216 ns in
+  func_slow, over 0.7 ns``. No flat session was run on a netlist that holds a
+  latch, since neither routed level has one.
+- An idle run whose longest idle is 700 cycles fails the window with ``379
+  idle cycles after the drain, fewer than 400``. The previous rule took it.
+
+On the 1.2 layout every figure stays as the release recorded it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Check
+     - Release 1.2
+     - After the change
+   * - four-state reset, RTL and netlists
+     - pass, 201 checks
+     - pass, 527 checks
+   * - flat timing, func slow setup / func fast hold
+     - +0.752 / +0.055 ns
+     - +0.752 / +0.055 ns
+   * - clock insertion at slow / window
+     - 2.195 to 2.473 ns / 0.278 ns
+     - the same, 15,244 sinks and no latch
+   * - partition budgets
+     - pass
+     - pass, the same pin table
+   * - idle power
+     - 4.11%
+     - 4.11% (idle window 679 cycles instead of 744)
+
+Scan shift was run again unchanged and gave the same chains.
+
+Found elsewhere
+~~~~~~~~~~~~~~~
+
+- The bench's gated-clock check took the only clock gate in a partition as
+  its root gate and failed with ``expected its root gate alone`` when there
+  was another. It now finds the root gate in the partition's clock unit (see
+  Gated clocks).
+- The floorplan check holds each chain within 10% of a planned length typed in
+  from today's layout (partition 1,664, 1,665 and 22 flops, top chains 0 to 8
+  from 1,771 to 255). The FFT delay lines hold 1,764 of the partition's 3,353
+  flops, so a change to them moves every chain on ``clk``. The planned
+  lengths should come from the placed design: the scan flops on a clock shared
+  among its chains in the partition, and each top chain as its own segment
+  plus the partition chain from the partition's chain file. The exact match
+  with the chain file and the rule that every scan flop is on a chain already
+  follow the layout. The check belongs to the layout scripts, which this
+  change leaves as they are, so it stays open for the release that changes
+  the partition.
+- The floorplan check's scan rule looks at flops only, so a latch array would
+  pass it unseen. The specification asks for full mux-D scan, so a latch
+  outside a clock gate should be a miss unless the plan lets it stay off the
+  chains. This is open with the item above.
+- The ``bist`` run names its faults by instance paths inside the partition
+  (``u_partN.*u_history.u_bankB.``). A path that matches nothing arms no
+  fault, and the run then fails on its expected fail bits, so a renamed bank
+  shows at once.
+
+The 1.2 bench patch places its same-cycle clamp and clear from the first
+reorder write in cycle 89 and from a lag that it measures on the design. The
+cycle rests on ``fft_first`` 83 cycles after ``rd_first`` at the partition's
+pins, which the specification fixes, and the two cycles from a clear to the
+first word at a new shift lie in the top. It stays as it is.
