@@ -204,3 +204,42 @@ Notes
 
 The rows from the budget check on were added after the first table, each from
 the run that proved its check.
+
+Power breakdown
+---------------
+
+``make power-breakdown`` was run at commit 663cf4a with ``NAME=pfb_part`` on
+inputs made in ``build/checks/power_breakdown_bad``, each the partition's
+sign-off power report (``instances.tsv``) with one fault or no report at all,
+selected with ``SIGNOFF_REPORTS=build/checks/power_breakdown_bad/<case>``.
+For the stray cell the routed netlist was copied too and named with
+``POWER_NETLIST_pfb_part``. The script exits with status 1 and one line, and
+make with status 2. On the sign-off reports of the release 1.2 build all
+three levels pass and print the report's sum (53.642, 41.227 and 41.437 mW).
+The command lines::
+
+    make power-breakdown NAME=pfb_part SIGNOFF_REPORTS=build/checks/power_breakdown_bad/<case>
+    make power-breakdown NAME=pfb_part SIGNOFF_REPORTS=build/checks/power_breakdown_bad/stray \
+      POWER_NETLIST_pfb_part=build/checks/power_breakdown_bad/stray/pfb_part/final.v
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Line printed
+   * - no report at the path (``<case>`` = ``missing``)
+     - ``power breakdown: missing report build/checks/power_breakdown_bad/missing/pfb_part/power/instances.tsv``
+   * - the header line alone (``empty``)
+     - ``power breakdown: .../empty/pfb_part/power/instances.tsv: empty report, header only``
+   * - a file of no bytes (``blank``)
+     - ``power breakdown: .../blank/pfb_part/power/instances.tsv: empty report or unknown header``
+   * - an inverter ``_99999_`` on two nets of its own added to the netlist, and its line to
+       the report (``stray``)
+     - ``power breakdown: no rule places _99999_ (sg13g2_inv_1): no register,
+       SRAM or named cell in either of its cones``
+   * - ``n/a`` for the internal power of ``u_bist.addr[0]`` (``unparsed``)
+     - ``power breakdown: .../unparsed/pfb_part/power/instances.tsv line 56806:
+       not understood: u_bist.addr[0]$_DFF_P_ ...``
+   * - the same flop's ``total_w`` ten times its parts (``total``)
+     - ``power breakdown: .../total/pfb_part/power/instances.tsv line 56806:
+       total_w of u_bist.addr[0]$_DFF_P_ is not the sum of its parts``
