@@ -332,3 +332,41 @@ Not run
 - The CI dry run ran on bdba276; the model patch of fb2f5a9's parent only
   sharpens the input_saturation case, and the release run of the 1.2
   configuration on fb2f5a9 passed the same bench, coverage and mutant checks.
+
+After the release
+-----------------
+
+Two more clean checkouts were built with ``make signoff THREADS=8``, each
+from nothing, one at a time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Changes against fb2f5a9
+     - Wall time
+     - Result
+   * - f48a73f
+     - records and documents
+     - 6,830 s
+     - SIGNOFF PASS on ``pfb_part`` (30 passed), ``pfb_top`` (32) and
+       ``pfb_top_input_saturation`` (32); every project check passed;
+       hand-off built
+   * - 3594e21
+     - power breakdown, bench with root gates found by their clock unit,
+       three own checks that follow the specification, the pending row
+       withdrawn; no layout input
+     - 6,306 s
+     - SIGNOFF PASS on all three, with the same counts; every project check
+       passed; hand-off built (42 files)
+
+The 3594e21 run gives the figures of the release again: flat timing +0.752 ns
+setup (func, slow) and +0.055 ns hold (func, fast), idle power 4.11% (204.063
+and 8.384 mW of standard-cell power), worst current density 20.9%, antenna
+check 0 markers, scan shift through all 3 and 9 chains. The four-state reset
+check now watches 527 cycles of each run instead of 201 (doc/verification.rst,
+Checks and a changed partition). The sign-off power reports of both runs are
+byte for byte the same, and ``make power-breakdown`` gives 53.642, 41.227 and
+41.437 mW on each. signoff/pending is empty from 0cb27d2 on, since its
+'tool:' row was withdrawn (runs/boundary_antennas.rst), so the Pending row
+section above describes the release as it was built.
