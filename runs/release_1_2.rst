@@ -348,7 +348,7 @@ from nothing, one at a time:
      - Result
    * - f48a73f
      - records and documents
-     - 6,830 s
+     - 6,909 s
      - SIGNOFF PASS on ``pfb_part`` (30 passed), ``pfb_top`` (32) and
        ``pfb_top_input_saturation`` (32); every project check passed;
        hand-off built
