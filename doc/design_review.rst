@@ -158,3 +158,69 @@ project's floorplan check of the routed partition (55.6% utilization) and on
 the flat timing of both routed levels. R7 is closed by sign-off's timing checks
 on both levels (both signed off at commit 14788d7) and by the project's
 insertion and skew script.
+
+Release 2.0: addressed FFT delay lines
+--------------------------------------
+
+Release 2.0 changes only ``pfb_part``. The delay lines of FFT stages 0 to 3
+become addressed words behind their own clock gates, to cut the partition's
+power at the workload. The change was reviewed in one more pass, given the
+requirements, the plan with its release 2.0 changes and the run record Power
+by unit and class, release 1.2. The pass read it for ordinary operation, for
+limits and mode changes, and for the budgets, and found the two faults below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 8 26 20 6
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - Z1. Read tree and select fanout over the line's setup slack
+     - Stage 0 at the slow corner with the 5% derate. The 32:1 AND-OR tree
+       (``a22oi``, ``nand4``, ``or4`` into the adders) takes about 1.03 ns,
+       where about 0.5 ns had been counted. A select bit drives 28 tree inputs
+       and its word gate, so it needs a buffer stage of about 0.36 ns, and
+       the write data fanning out to the words take about 0.48 ns. The line's
+       input had 1.43 ns of setup slack, so a path from a select flop ends
+       near -0.44 ns and one from a word flop near -0.08 ns. Stage 1 ends
+       near -0.3 ns.
+     - high
+     - Stages 0 and 1 read one word ahead into a 28-bit output register. The
+       word that the select register moves to at an edge is not written at
+       that edge, so the register can load it then, and ``line_out`` is
+       unchanged cycle for cycle. The tree and the select fanout end at that
+       register, and only the write side stays on the butterfly's path, with
+       about 0.95 ns left. Stages 2 and 3 read directly, and read ahead too
+       only if placed timing calls for it. The two registers cost 56 flops
+       and an estimated 0.5 mW a partition.
+     - Placed and routed setup at the slow corner on the line paths of stages
+       0 to 3, with the worst path of each stage in the release 2.0 record,
+       and the bench on the RTL and on the netlist.
+     - open
+   * - Z2. After a core reset the line differs from a shift register for up
+       to D - 1 edges
+     - Stage 3 (D = 4) holds a, b, c, d with its select register at word 2
+       when ``rst_n`` falls. The root gate is open during reset, so a shift
+       register would fill with the inputs of the reset cycles. The select
+       register is held at word 0, and only word 0 is written. For three
+       gated edges after the release, ``line_out`` is not what a shift
+       register would give. No port shows it, because the stage's control
+       starts again on the first group, and every combine reads a word
+       written earlier in that group.
+     - low
+     - The claim is narrowed in the interface specification (FFT delay
+       lines). ``line_out`` equals a shift register's for every word that the
+       stage's control reads from the first group after the reset on, and in
+       every cycle across idles of the root gate. A comparison against a
+       shift register, such as a shadow model in the bench or an equivalence
+       proof, starts at the first group after the reset.
+     - ``+test=reset_core`` and ``+test=reset_both`` (core reset in
+       mid-stream, bit-exact after the reset) on the RTL and on the netlists
+       in sign-off, and the four-state reset run.
+     - open
+
+Both rows stay open until their runs have passed on the release 2.0 design.
