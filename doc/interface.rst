@@ -325,6 +325,69 @@ six bits of j. The partition puts a[0] to a[63] out in that order, one per
 cycle, so channels leave in bit-reversed order with ``fft_first`` on a[0]. The
 transform is scaled by 1/64 in all.
 
+FFT delay lines
+~~~~~~~~~~~~~~~
+
+The partition computes the transform in six butterfly stages (s = 0 to 5) of a
+single-path delay feedback pipeline. Each stage holds a delay line of D words
+of 2W bits (table below), whose output ``line_out`` is the word that entered D
+edges of the partition's gated clock earlier. From release 2.0 on, the lines of stages 0
+to 3 are addressed words, and those of stages 4 and 5 stay shift registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - D
+     - Line
+     - ``line_out`` from
+   * - 0
+     - 32
+     - addressed
+     - 2W-bit output register, loaded one word ahead
+   * - 1
+     - 16
+     - addressed
+     - 2W-bit output register, loaded one word ahead
+   * - 2
+     - 8
+     - addressed
+     - read tree
+   * - 3
+     - 4
+     - addressed
+     - read tree
+   * - 4
+     - 2
+     - shift register
+     - last word
+   * - 5
+     - 1
+     - shift register
+     - its one word
+
+In an addressed line a one-hot select register of D flops is reset to word 0
+and moves on by one word at every edge of the partition's gated clock. Each
+word has its own clock gate, a ``cell_clock_gate`` whose enable is the word's
+select bit and whose test enable is ``scan_en | scan_mode``, so in shift every
+word gate is open. The same select bit picks the word for ``line_out``
+through an AND-OR read tree. The word read is the one written D edges earlier,
+and it is written again at that edge. In stages 0 and 1 each edge loads the
+output register with the word that the select register moves to at that edge.
+That edge does not write the word, so the register gives ``line_out`` as a direct read would, cycle for
+cycle. The words have no reset and no enable multiplexer.
+
+A partition has 60 word gates. They sit below its root gate and stop with it.
+
+Because the select register stops with the words, ``line_out`` equals that of
+a D-word shift register in every cycle across idles of the root gate. After a
+core reset it equals the shift register's for every word that the stage's
+control reads, from the first group after the reset on (a group is 2D
+positions, and the first starts at a block's position 0). In the first D - 1
+edges after a reset the words not yet read may differ, which no port shows. A
+comparison against a shift register (a shadow model in the testbench, an
+equivalence proof) must therefore start at the first group after the reset.
+
 Requantization
 ~~~~~~~~~~~~~~
 
@@ -426,6 +489,8 @@ history keeps its contents, and output resumes with the next block, bit-exact,
 as if the idle had not been there. The partitions' clocks stop at their root
 once the datapath has drained, at most 256 cycles after the last valid sample
 or sweep, and restart in time to capture the first sample after the idle.
+These rules are judged on the root gate in each partition's clock unit
+(``part_clock``) alone.
 
 Register ring
 -------------

@@ -73,7 +73,9 @@ natural channel order and framed.
    * - partition
      - ``part_fft``
      - 64-point radix-2\ :sup:`2` single-path delay feedback FFT with two
-       twiddle multipliers
+       twiddle multipliers. From release 2.0 the delay lines of stages 0 to 3
+       are addressed words (``part_fft_line``), and stages 4 and 5 keep shift
+       registers.
    * - partition
      - ``part_bist``
      - expansion of the BIST commands to the banks, compare
@@ -227,6 +229,40 @@ requirements' 17,000 cells. The counts were 14,978 cells at W = 11, 15,801 at
 The reset value of ``requant_shift`` follows it as W - 8, which keeps the
 same output scale as 4 did at W = 12.
 
+FFT delay lines
+---------------
+
+Up to release 1.2 the six delay lines are shift registers of 63 words, 1,764
+flops or more than half of the partition's, and every one of them is clocked
+in every gated cycle. At the workload they draw 17.55 mW of the partition's
+53.64 mW, most of it in their clock pins (run record Power by unit and class,
+release 1.2).
+Release 2.0 changes only these lines, in ``part_fft_line``, and the interface
+specification (FFT delay lines) gives their structure and what they must
+show.
+
+- Stages 0 to 3 hold their 60 words (1,680 flops) behind one word gate each,
+  so in each cycle only the word being written and the select register are
+  clocked. The select registers add 60 flops.
+- The read tree and the select fanout do not fit the setup slack of the
+  butterfly's path into the line (design review, Z1). Stages 0 and 1 therefore
+  read one word ahead into a 28-bit output register each, which adds 56
+  flops. Stages 2 and 3 read through the tree directly, and read ahead too
+  only if placed timing calls for it.
+- Stages 4 and 5 keep shift registers (84 flops). With two words or one, the
+  gates, the select register and the tree would cost about what they save.
+- The word flops take no reset and no enable multiplexer, as before. The
+  write data go to every word of a line without copies per group.
+
+The function bit for bit, the 205-cycle latency, every port, the pin plan,
+the partition outline, the budget set and ``FFT_WIDTH`` stay as they are. The
+top's RTL does not change, and the top is built again around the new
+partition views. The new line has other state than the shift register, so the
+equivalence checker cannot map the 1.2 netlist onto it. The new RTL must be
+shown bit-exact against the model by the testbench, over idles and restarts
+of the gated clock and after core resets, and each netlist is proved equal to
+its own RTL as before.
+
 Planned sizes
 -------------
 
@@ -317,6 +353,12 @@ gate is a ``cell_clock_gate`` whose test enable is ``scan_mode`` or
   on this path. We build the partition tree first and give its insertion from
   the pin to the top's tree as the pin's latency, so the top balances the
   partition pins against its own registers and SRAMs.
+- From release 2.0 each partition has 60 word gates in its FFT delay lines,
+  below the root gate. The flops behind them are sinks like any other, so the
+  tree balances them with the root gate's other sinks inside the same window.
+  The history banks, the port registers and every other register stay on the
+  root gate's tree with no word gate, so the clock arrival at the partition's
+  pins and its budgets do not move.
 - SRAM clock pins may arrive up to 0.3 ns ahead of the registers within the
   window. The early clock adds to the read path and to the hold margin at the
   SRAM inputs, and costs setup only on the short paths into the SRAMs.
@@ -608,18 +650,47 @@ drained, and the four partition root gates close. The top's input, reorder,
 framer and BIST groups are gated too. What keeps running is the clock tree
 from the pin to the root gates, the ``in_valid`` register and the schedule,
 the ring nodes (the ``ring_clk`` side and the ungated core side with its
-status handshake), and leakage. The target is standard-cell power at most 15%
+status handshake), and leakage. The word gates of the FFT delay lines sit
+below the root gates and stop with them, and the idle rules judge the root
+gates alone. The target is standard-cell power at most 15%
 of the sustained workload's. Both figures are measured on the final netlist
 from the testbench's idle and workload activity by the project's own script.
+
+At the workload, release 1.2 draws 53.64 mW in each partition and 256.0 mW in
+the block in sign-off's power check (typical corner). Release 2.0 clocks only
+the written word of each addressed delay line, and its targets in the same
+check are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 2.0 target
+   * - ``pfb_part`` power
+     - 53.64 mW
+     - at most 42.0 mW
+   * - block power (``pfb_top``, and the configuration of the saturation ECO)
+     - 255.8 mW, 256.0 mW
+     - at most 210.0 mW
+   * - idle standard-cell power ratio
+     - 4.11%
+     - at most 15%
+
+The release 2.0 figures will stand in the release 2.0 record.
 
 Scan plan
 ---------
 
-Full mux-D scan, with chains as in the interface specification (Scan). At
-``FFT_WIDTH`` = 14 the partition has 3,351 scan flops. Chains 0 and 1 each
-take half of the 3,329 ``clk`` flops, split at the median x (1,664 and 1,665),
-and chain 2 takes the 22 ``ring_clk`` flops. No chain mixes clocks or ends on a
-synchronizer's first stage. The RTL ties the scan outputs low, so the scan
+Full mux-D scan, with chains as in the interface specification (Scan). Up to
+release 1.2, at ``FFT_WIDTH`` = 14, the partition has 3,351 scan flops. Chains 0
+and 1 each take half of the 3,329 ``clk`` flops, split at the median x (1,664
+and 1,665), and chain 2 takes the 22 ``ring_clk`` flops. Release 2.0 adds the
+60 select flops and 56 read-ahead flops of the FFT delay lines to the ``clk``
+flops, and its word flops replace the shift flops one for one. Every word
+gate is open in shift, so the chains pass through the words as through the
+shift registers before. No chain mixes clocks or ends on a synchronizer's
+first stage. The RTL ties the scan outputs low, so the scan
 flops are put in during layout and the chains are stitched by location after
 the first global placement by an odb script.
 ``scan_en`` gets its own buffer tree.
@@ -667,7 +738,10 @@ commit 6e36e2c, are:
 
 The longest chain sets the shift time, 2,067 cycles or 103 us at 20 MHz. The
 segments follow the placement, so the floorplan check holds each chain within
-10% of these lengths, about one average segment of 200 flops.
+10% of these lengths, about one average segment of 200 flops. The release 2.0
+flops add about 58 to each ``clk`` chain of a partition, and so to chains 0
+to 7 of the top. The lengths of the 2.0 build will stand in the release 2.0
+record.
 
 Sign-off plan
 -------------
