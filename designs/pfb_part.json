@@ -10,6 +10,7 @@
     "rtl/part_history.v",
     "rtl/part_filter.v",
     "rtl/part_fft_twiddle.v",
+    "rtl/part_fft_line.v",
     "rtl/part_fft_butterfly.v",
     "rtl/part_fft_rotator.v",
     "rtl/part_fft.v",

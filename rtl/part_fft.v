@@ -4,6 +4,7 @@ module part_fft #(
 ) (
     input  wire                   clk,
     input  wire                   rst_n,
+    input  wire                   test_enable,  // scan: opens the delay lines' word clock gates
     input  wire [2*FFT_WIDTH-1:0] data_in,
     input  wire                   first_in,
     output reg  [2*FFT_WIDTH-1:0] fft_data,
@@ -61,11 +62,14 @@ module part_fft #(
             wire [SPAN-1:0] result;
 
             part_fft_butterfly #(
-                .WIDTH (FFT_WIDTH),
-                .DELAY (DELAY)
+                .WIDTH      (FFT_WIDTH),
+                .DELAY      (DELAY),
+                .ADDRESSED  (DELAY >= 4),
+                .READ_AHEAD (DELAY >= 16)
             ) u_butterfly (
-                .clk      (clk),
-                .rst_n    (rst_n),
+                .clk         (clk),
+                .rst_n       (rst_n),
+                .test_enable (test_enable),
                 .data_in  (stage_data[s]),
                 .combine  (combine),
                 .rotate   (rotate),

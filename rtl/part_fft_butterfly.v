@@ -1,10 +1,13 @@
 // Radix-2 butterfly with its feedback delay line, one stage of the SDF FFT.
 module part_fft_butterfly #(
     parameter WIDTH = 12,
-    parameter DELAY = 32
+    parameter DELAY = 32,
+    parameter ADDRESSED  = 0,  // delay line as addressed words behind word clock gates
+    parameter READ_AHEAD = 0   // addressed line read one word ahead into an output register
 ) (
     input  wire               clk,
     input  wire               rst_n,
+    input  wire               test_enable,  // opens the word clock gates in scan
     input  wire [2*WIDTH-1:0] data_in,
     input  wire               combine,  // second half of a group: delay line meets its partner
     input  wire               rotate,   // multiply data_in by -j first
@@ -15,24 +18,42 @@ module part_fft_butterfly #(
     localparam SPAN = 2 * WIDTH;
 
     // DELAY LINE
+    // Either a shift register or an addressed line; both give at line_out what line_in was DELAY edges earlier.
 
-    reg  [SPAN*DELAY-1:0] line;
-    wire [SPAN-1:0]       line_in;
-    wire [SPAN-1:0]       line_out;
+    wire [SPAN-1:0] line_in;
+    wire [SPAN-1:0] line_out;
 
     generate
-        if (DELAY == 1) begin : single
-            always @(posedge clk) begin
-                line <= line_in;
+        if (ADDRESSED) begin : addressed
+            part_fft_line #(
+                .WIDTH      (SPAN),
+                .DELAY      (DELAY),
+                .READ_AHEAD (READ_AHEAD)
+            ) u_line (
+                .clk         (clk),
+                .rst_n       (rst_n),
+                .test_enable (test_enable),
+                .line_in     (line_in),
+                .line_out    (line_out)
+            );
+        end else begin : shift
+            reg [SPAN*DELAY-1:0] line;
+
+            if (DELAY == 1) begin : single
+                always @(posedge clk) begin
+                    line <= line_in;
+                end
+            end else begin : chain
+                always @(posedge clk) begin
+                    line <= {line[SPAN*(DELAY-1)-1:0], line_in};
+                end
             end
-        end else begin : chain
-            always @(posedge clk) begin
-                line <= {line[SPAN*(DELAY-1)-1:0], line_in};
-            end
+
+            assign line_out = line[SPAN*DELAY-1 -: SPAN];
+
+            wire unused_shift = &{1'b0, test_enable};
         end
     endgenerate
-
-    assign line_out = line[SPAN*DELAY-1 -: SPAN];
 
     // OPERANDS
 

@@ -125,14 +125,15 @@ module pfb_part #(
     part_fft #(
         .FFT_WIDTH (FFT_WIDTH)
     ) u_fft (
-        .clk       (gclk),
-        .rst_n     (rst_n),
-        .data_in   (fft_in),
-        .first_in  (fft_in_first),
-        .fft_data  (fft_data),
-        .fft_valid (fft_valid),
-        .fft_first (fft_first),
-        .clamp     (fft_clamp)
+        .clk         (gclk),
+        .rst_n       (rst_n),
+        .test_enable (scan_en | scan_mode),
+        .data_in     (fft_in),
+        .first_in    (fft_in_first),
+        .fft_data    (fft_data),
+        .fft_valid   (fft_valid),
+        .fft_first   (fft_first),
+        .clamp       (fft_clamp)
     );
 
     // RING

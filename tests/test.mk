@@ -37,7 +37,8 @@ bench-run:
 
 # The bench on faulty copies of the RTL, each a patch in tests/cases/faults applied to its own copy. A root
 # gate held open, removed or opened a cycle late must fail the idle run with its message, and a gate below the
-# root must pass the idle and workload runs with the gated clocks judged.
+# root must pass the idle and workload runs with the gated clocks judged, the extra gate counted against the
+# design's own idle run.
 FAULTS = $(BUILD)/faults
 FAULT_DIR = $(FAULTS)/$(FAULT)
 .PHONY: fault-copy fault-run
@@ -51,8 +52,13 @@ test-bench-faults:
 	  $(MAKE) --no-print-directory fault-run FAULT=gate_below_root RUN=$$run || exit 1; \
 	  echo "gate_below_root: $$run passed"; \
 	done
-	@test "$$(grep -c '^gated clocks: u_part[0-3] root gate .*u_clock.*, 1 gate below it$$' \
-	  $(FAULTS)/gate_below_root/idle/run.log)" -eq 4 || { echo "gate_below_root: not every partition shows its extra gate"; exit 1; }
+	@test -s $(BUILD)/bench/idle/run.log || { echo "gate_below_root: no idle run of the design to count its gates from"; exit 1; }
+	@for part in 0 1 2 3; do \
+	  design=$$(sed -n "s/^gated clocks: u_part$$part root gate .*u_clock.*, \([0-9]*\) gates\? below it$$/\1/p" $(BUILD)/bench/idle/run.log); \
+	  copy=$$(sed -n "s/^gated clocks: u_part$$part root gate .*u_clock.*, \([0-9]*\) gates\? below it$$/\1/p" $(FAULTS)/gate_below_root/idle/run.log); \
+	  test -n "$$design" -a -n "$$copy" && test "$$copy" -eq $$((design + 1)) \
+	    || { echo "gate_below_root: u_part$$part shows '$$copy' gates below its root, the design '$$design'"; exit 1; }; \
+	done
 	@grep "^gated clocks: [1-9]" $(FAULTS)/gate_below_root/idle/run.log \
 	  || { echo "gate_below_root: the idle run did not judge the partitions' gated clocks"; exit 1; }
 

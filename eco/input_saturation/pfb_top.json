@@ -10,6 +10,7 @@
     "build/input_saturation/src/rtl/part_history.v",
     "build/input_saturation/src/rtl/part_filter.v",
     "build/input_saturation/src/rtl/part_fft_twiddle.v",
+    "build/input_saturation/src/rtl/part_fft_line.v",
     "build/input_saturation/src/rtl/part_fft_butterfly.v",
     "build/input_saturation/src/rtl/part_fft_rotator.v",
     "build/input_saturation/src/rtl/part_fft.v",
