@@ -69,3 +69,8 @@ reason = "control held in ring_clk and loaded into clk only once its request tog
 workload = "test=workload"
 from_ns = "stream_from_ns"
 to_ns = "stream_to_ns"
+
+# Release 2.0 target for each partition at the workload, with addressed FFT delay lines in the partition.
+[[goal]]
+figure = "power_mw"
+max = 42.0

@@ -77,6 +77,11 @@ workload = "test=workload"
 from_ns = "stream_from_ns"
 to_ns = "stream_to_ns"
 
+# Release 2.0 target for the block at the workload, with addressed FFT delay lines in the partition.
+[[goal]]
+figure = "power_mw"
+max = 210.0
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0, "u_part*/scan_in" = 0 }
