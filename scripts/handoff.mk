@@ -55,7 +55,7 @@ HANDOFF_FILES = layout/pfb_top.gds layout/pfb_top.lef \
 # RELEASE
 # Release 1.1 is the top that make builds. A later release is packaged by a make of its own, with the CHECK_
 # variables of its top, which its make include gives as HANDOFF_SETTINGS_<release>.
-HANDOFF_RELEASE ?= 1.2
+HANDOFF_RELEASE ?= 2.0
 ifeq ($(HANDOFF_RELEASE),1.1)
 handoff: handoff-package
 else

@@ -22,7 +22,7 @@ PART_RULES = [
     (r"u_history\.", "u_history other"),
     (r"u_filter\.tap\[", "u_filter taps"),
     (r"u_filter\.", "u_filter other"),
-    (r"u_fft\.stage\[(\d)\]\.u_butterfly\.line", r"u_fft stage \1 line"),
+    (r"u_fft\.stage\[(\d)\]\.u_butterfly\.(line|addressed\.u_line\.|shift\.line)", r"u_fft stage \1 line"),
     (r"u_fft\.stage\[(\d)\]\.u_butterfly\.", r"u_fft stage \1 butterfly"),
     (r"u_fft\.stage\[(\d)\]\.twiddle\.u_rotator\.(u_twiddle|cos_q|sin_q)", r"u_fft stage \1 twiddle"),
     (r"u_fft\.stage\[(\d)\]\.twiddle\.u_rotator\.", r"u_fft stage \1 rotator"),

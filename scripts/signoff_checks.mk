@@ -98,6 +98,14 @@ floorplan-routed-top:
 	LEVEL=pfb_top LEF_FILES="$(TECH_LEF) $(TOP_LEFS)" DEF_FILE=$(CHECK_TOP)/final.def \
 	  timeout $(CHECK_TIME_LIMIT) openroad -exit -no_splash -no_init flow/check_floorplan.tcl
 
+# LINE PATHS
+# The partition's addressed delay lines at the slow corner with max RC: the worst setup path into each stage's
+# words, out of its words and select register, and out of its read-ahead register.
+.PHONY: line-paths
+line-paths: $(RC_DIR)/pfb_part_max.spef
+	$(call layout_check,scripts/line_paths.tcl,$(LAYOUT_CHECKS_DIR)/line_paths.log,PART_NETLIST=$(PART)/final.v \
+	  RC_DIR=$(RC_DIR) OUT_DIR=$(LAYOUT_CHECKS_DIR)/line_paths)
+
 # WORST PATHS
 # The top's five worst setup paths at the slow corner and hold paths at the fast one, over both modes, from its
 # sign-off reports, for the release record.
