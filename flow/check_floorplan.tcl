@@ -10,7 +10,7 @@ switch $level {
         set supply_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
         set bank_master RM_IHPSG13_2P_256x16_c2_bm_bist
         set chains {0 clk 1 clk 2 ring_clk}             ;# chain and its clock
-        set chain_lengths {0 1664 1 1665 2 22}          ;# flops at FFT_WIDTH 14
+        set chain_spread 10.0           ;# percent a chain's own flops may stray from an even share of its clock's
         set pin_sides {
             west  {ctl_run smp_* rd_* coef_data* bist_*}
             east  {fft_*}
@@ -24,7 +24,7 @@ switch $level {
         set supply_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
         set part_master pfb_part
         set chains {0 clk 1 clk 2 clk 3 clk 4 clk 5 clk 6 clk 7 clk 8 ring_clk}
-        set chain_lengths {0 1771 1 1708 2 1989 3 2067 4 1949 5 1978 6 1737 7 1717 8 255}
+        set chain_spread 100.0          ;# one average top segment
         set chain_parts {
             0 {u_part0 0} 1 {u_part0 1} 2 {u_part1 0} 3 {u_part1 1} 4 {u_part2 0} 5 {u_part2 1}
             6 {u_part3 0} 7 {u_part3 1} 8 {u_part0 2 u_part1 2 u_part2 2 u_part3 2}
@@ -322,37 +322,14 @@ if {![regexp {set_routing_layers -signal (\S+)-(\S+) -clock (\S+)-(\S+)} $settin
     }
 }
 
-# SCAN FLOPS
-# Every flop is a scan flop but the reset sources, which stay plain (flow/lib/scan.tcl).
-source flow/lib/scan.tcl
-set reset_sources [reset_source_flops [ord::get_db_block]]
-set scan 0
-foreach cell $cells {
-    set master [[$cell getMaster] getName]
-    set source [dict exists $reset_sources [$cell getName]]
-    if {[string match sg13g2_sdf* $master]} {
-        incr scan
-        if {$source} {
-            miss "[$cell getName] makes a reset but is a scan flop ($master)"
-        }
-    } elseif {[string match sg13g2_df* $master] && !$source} {
-        miss "[$cell getName] is a plain flop ($master)"
-    }
-}
-puts "reset source flops [dict size $reset_sources]"
-
-puts "scan flops $scan"
-if {!$scan} {
-    miss "no scan flops"
-}
-
 # SCAN CHAINS
 # Each chain is traced in the layout from its scan output back to its scan input: a scan flop's Q is reached
 # from the next flop's SCD, through any buffers and inverters that placement put in, and at the top a
 # partition's scan output leads on to the same partition's scan input.
-# The top's segments follow the placement, which can move flops between chains. The tolerance is about one
-# average top segment (1,600 clk flops in eight segments) against a top chain of 2,000.
-set chain_tolerance 10.0                ;# percent of the planned length
+# The flops that a chain holds in the level are held to an even share of the level's scan flops on its clock.
+# The partition splits its clk flops at the median x. At the top each clk flop joins the segment of the
+# partition nearest in height, so a segment may stray from its share by one average segment, about 10% of a
+# top chain. The partition's part of a top chain is held by the partition's own check.
 set chain_dir [file dirname $::env(DEF_FILE)]
 
 proc cannot_check_chains {text} {
@@ -422,6 +399,71 @@ proc clock_port {iterm} {
         }
     }
     return "no port"
+}
+
+# SEQUENTIAL CELLS
+# A cell is sequential when its master has a clock or latch enable pin, and a scan flop when it also has a scan
+# input. The latch inside a clock gate (a master with GCLK) is part of the gate and needs no chain. Every other
+# sequential cell is a scan flop but the reset sources, which stay plain and off the chains (flow/lib/scan.tcl).
+source flow/lib/scan.tcl
+set reset_sources [reset_source_flops $block]
+set scan_flops {}
+set plain_flops {}
+set latches {}
+set clock_gates 0
+foreach cell $cells {
+    set master [$cell getMaster]
+    if {[$master findMTerm GCLK] ne "NULL"} {
+        incr clock_gates
+    } elseif {[$master findMTerm GATE] ne "NULL" || [$master findMTerm GATE_N] ne "NULL"} {
+        lappend latches $cell
+    } elseif {[$master findMTerm CLK] ne "NULL"} {
+        if {[$master findMTerm SCD] ne "NULL"} {
+            lappend scan_flops $cell
+        } else {
+            lappend plain_flops $cell
+        }
+    }
+}
+puts "sequential cells [expr {[llength $scan_flops] + [llength $plain_flops] + [llength $latches]}]:\
+    [llength $scan_flops] scan flops, [llength $plain_flops] plain flops, [llength $latches] latches;\
+    $clock_gates clock gates"
+puts "reset source flops [dict size $reset_sources]"
+if {![llength $scan_flops]} {
+    miss "no scan flops"
+}
+
+foreach cell $scan_flops {
+    if {[dict exists $reset_sources [$cell getName]]} {
+        miss "[$cell getName] makes a reset but is a scan flop ([[$cell getMaster] getName])"
+    }
+}
+foreach cell $plain_flops {
+    if {[dict exists $reset_sources [$cell getName]]} {
+        puts "off the chains: [$cell getName] ([[$cell getMaster] getName]), reset source"
+    } else {
+        miss "[$cell getName] is a plain flop ([[$cell getMaster] getName]) on no chain"
+    }
+}
+foreach cell $latches {
+    miss "[$cell getName] is a latch ([[$cell getMaster] getName]) on no chain"
+}
+
+# Clock domains
+# Each scan flop's clock is traced to its port. The even share of a chain is the level's scan flops on its clock
+# over the chains on that clock.
+set flop_clocks {}
+set domains {}
+foreach cell $scan_flops {
+    set port [clock_port [$cell findITerm CLK]]
+    dict set flop_clocks [$cell getName] $port
+    dict lappend domains $port [$cell getName]
+}
+dict for {port members} $domains {
+    puts "scan flops on $port [llength $members]"
+    if {$port ni [dict values $chains]} {
+        miss "[llength $members] scan flops are clocked from $port, which has no chain, such as [lindex $members 0]"
+    }
 }
 
 # Synchronizer first stages, named by the instances of the synchronizer wrappers in the RTL.
@@ -512,7 +554,7 @@ dict for {chain clock} $chains {
         set inst [$from getInst]
         set master [$inst getMaster]
         set pin [[$from getMTerm] getName]
-        if {[string match sg13g2_sdf* [$master getName]] && $pin eq "Q"} {
+        if {[dict exists $flop_clocks [$inst getName]] && $pin eq "Q"} {
             if {[dict exists $on_chain [$inst getName]]} {
                 set broken "[$inst getName] is already on chain [dict get $on_chain [$inst getName]]"
                 break
@@ -541,7 +583,7 @@ dict for {chain clock} $chains {
         miss "chain $chain starts at $input, not scan_in\[$chain\]"
     }
 
-    # Length, clocks and the order that the chain file gives.
+    # Length, share, clocks and the order that the chain file gives.
     set length 0
     set flops 0
     set names {}
@@ -553,7 +595,7 @@ dict for {chain clock} $chains {
             incr length
             incr flops
             lappend names [$inst getName]
-            dict lappend clocks [clock_port [$inst findITerm CLK]] [$inst getName]
+            dict lappend clocks [dict get $flop_clocks [$inst getName]] [$inst getName]
         } else {
             lassign $link - part inner
             lappend parts $part $inner
@@ -570,12 +612,17 @@ dict for {chain clock} $chains {
             dict lappend clocks [clock_port $inner_clock] "$part chain $inner"
         }
     }
-    set planned [dict get $chain_lengths $chain]
-    set off [expr {100.0 * ($length - $planned) / $planned}]
-    puts [format "chain %d: %d flops (%d in this level), planned %d (%+.1f%%), clock %s" $chain $length $flops \
-        $planned $off [join [dict keys $clocks] ", "]]
-    if {abs($off) > $chain_tolerance} {
-        miss [format "chain %d holds %d flops, %+.1f%% off the planned %d" $chain $length $off $planned]
+    set clock_chains [llength [lmap {other other_clock} $chains {expr {$other_clock eq $clock ? $other : [continue]}}]]
+    set domain [expr {[dict exists $domains $clock] ? [llength [dict get $domains $clock]] : 0}]
+    set share [expr {double($domain) / $clock_chains}]
+    set off [expr {$domain ? 100.0 * ($flops - $share) / $share : 0.0}]
+    puts [format "chain %d: %d flops, %d in this level against a share of %.1f (%+.1f%%), clock %s" $chain $length \
+        $flops $share $off [join [dict keys $clocks] ", "]]
+    if {!$domain} {
+        miss "chain $chain is on $clock, which clocks no scan flop of the level"
+    } elseif {abs($off) > $chain_spread} {
+        miss [format "chain %d holds %d of the level's %d scan flops on %s, %+.1f%% off an even share of %.1f" \
+            $chain $flops $domain $clock $off $share]
     }
     dict for {port members} $clocks {
         if {$port ne $clock} {
@@ -618,7 +665,6 @@ dict for {chain clock} $chains {
 
 puts "synchronizer first stages on a chain $held_stages"
 
-set scan_flops [lmap cell $cells {expr {[string match sg13g2_sdf* [[$cell getMaster] getName]] ? $cell : [continue]}}]
 puts "scan flops on a chain [dict size $on_chain] of [llength $scan_flops]"
 if {[dict size $on_chain] != [llength $scan_flops]} {
     set off_chain [lmap cell $scan_flops {expr {[dict exists $on_chain [$cell getName]] ? [continue] : [$cell getName]}}]
