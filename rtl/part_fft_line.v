@@ -13,7 +13,8 @@
 module part_fft_line #(
     parameter WIDTH      = 28,
     parameter DELAY      = 32,
-    parameter READ_AHEAD = 0
+    parameter READ_AHEAD = 0,
+    parameter GROUP_WORDS = 8   // words that share one copy of the write data
 ) (
     input  wire             clk,
     input  wire             rst_n,
@@ -33,6 +34,37 @@ module part_fft_line #(
         else
             select <= select_next;
     end
+
+    // WRITE GROUPS
+    // Each group of words takes the write data through a copy that is held low while another group is written,
+    // because a flop's data pin draws power even with its clock stopped. The group register moves with the
+    // select register and names the group of the word being written.
+
+    localparam GROUPS = DELAY > GROUP_WORDS ? DELAY / GROUP_WORDS : 1;
+
+    wire [WIDTH*GROUPS-1:0] group_data;
+
+    genvar g;
+    generate
+        if (GROUPS > 1) begin : grouped
+            reg  [GROUPS-1:0] group_select;
+            wire [GROUPS-1:0] group_next;
+
+            for (g = 0; g < GROUPS; g = g + 1) begin : group
+                assign group_next[g] = |select_next[g*GROUP_WORDS +: GROUP_WORDS];
+                assign group_data[g*WIDTH +: WIDTH] = line_in & {WIDTH{group_select[g]}};
+            end
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    group_select <= {{(GROUPS-1){1'b0}}, 1'b1};
+                else
+                    group_select <= group_next;
+            end
+        end else begin : shared
+            assign group_data = line_in;
+        end
+    endgenerate
 
     // WORDS
     // The words take no reset and no enable: each is clocked only at the edge that writes it. Bit b of every
@@ -54,7 +86,7 @@ module part_fft_line #(
             );
 
             always @(posedge word_clk) begin
-                value <= line_in;
+                value <= group_data[(GROUPS > 1 ? w / GROUP_WORDS : 0)*WIDTH +: WIDTH];
             end
 
             for (b = 0; b < WIDTH; b = b + 1) begin : bit_of
