@@ -762,21 +762,27 @@ Found elsewhere
   its root gate and failed with ``expected its root gate alone`` when there
   was another. It now finds the root gate in the partition's clock unit (see
   Gated clocks).
-- The floorplan check holds each chain within 10% of a planned length typed in
-  from today's layout (partition 1,664, 1,665 and 22 flops, top chains 0 to 8
-  from 1,771 to 255). The FFT delay lines hold 1,764 of the partition's 3,353
-  flops, so a change to them moves every chain on ``clk``. The planned
-  lengths should come from the placed design: the scan flops on a clock shared
-  among its chains in the partition, and each top chain as its own segment
-  plus the partition chain from the partition's chain file. The exact match
-  with the chain file and the rule that every scan flop is on a chain already
-  follow the layout. The check belongs to the layout scripts, which this
-  change leaves as they are, so it stays open for the release that changes
-  the partition.
-- The floorplan check's scan rule looks at flops only, so a latch array would
-  pass it unseen. The specification asks for full mux-D scan, so a latch
-  outside a clock gate should be a miss unless the plan lets it stay off the
-  chains. This is open with the item above.
+- The floorplan check held each chain within 10% of a length typed in from
+  the 1.2 layout, and its scan rule looked at flops only, so a latch array
+  would have passed it. It now takes its figures from the layout. A cell whose
+  master has a clock or latch enable pin is sequential, except a clock gate,
+  and every such cell must be a scan flop on exactly one chain or a reset
+  source, which stays plain and is listed as left off the chains (2 in the
+  partition, 16 at the top). A latch is therefore a miss. The clock of every
+  scan flop is traced to its port, and the flops that a chain holds in its
+  own level are held to an even share of the level's scan flops on its clock
+  (the scan flops of the clock over its chains). A partition chain may differ
+  from its share by 10%. A top segment may differ by 100%, one average
+  segment, because each top flop joins the segment of the partition nearest
+  in height, and the partition's part of the chain is held by the partition's
+  own check. The chain count and clocks, the order in the chain file, the
+  single clock of a chain and the synchronizer rule stay as they were. On the
+  1.2 layouts the partition's chains hold 1,664, 1,665 and 22 flops against
+  shares of 1,664.5 and 22, and the top segments 48 to 398 flops against 200,
+  so top chain 3 lies 2 flops inside its limit. The 2.0 placed partition has
+  3,451 ``clk`` and 22 ``ring_clk`` scan flops and 61 clock gates, with
+  chains of 1,725, 1,726 and 22 flops. The bad inputs that fail each rule are
+  in runs/own_checks_failing.rst.
 - The ``bist`` run names its faults by instance paths inside the partition
   (``u_partN.*u_history.u_bankB.``). A path that matches nothing arms no
   fault, and the run then fails on its expected fail bits, so a renamed bank

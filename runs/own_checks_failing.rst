@@ -122,6 +122,58 @@ recipe's own status of 1. Every good input exits with 0.
        u_ring.u_link.ctl_ack$_DFF_PN0_``
      - 1
      -
+   * - Scan chain rules of the floorplan check, shares of a clock, at 4708466
+     - 1.2 partition DEF with the first 300 flops of chain 1 moved to the end
+       of chain 0
+     - ``MISS: chain 0 holds 1964 of the level's 3329 scan flops on clk,
+       +18.0% off an even share of 1664.5``, the same for chain 1 at -18.0%,
+       then ``FLOORPLAN CHECK FAILED: pfb_part, 2 misses``
+     - 1
+     - ``FLOORPLAN CHECK PASSED: pfb_part``, chains of 1,664, 1,665 and 22
+       flops against shares of 1,664.5 and 22
+   * - Scan chain rules, a top segment too long
+     - 1.2 top DEF with the 47 top flops ahead of ``u_part3`` on chain 7 moved
+       into chain 3 ahead of ``u_part1``
+     - ``MISS: chain 3 holds 445 of the level's 1600 scan flops on clk,
+       +122.5% off an even share of 200.0``
+     - 1
+     - ``FLOORPLAN CHECK PASSED: pfb_top``, segments of 48 to 398 flops
+       against 200
+   * - Scan chain rules, a flop taken off its chain
+     - partition DEF with flop 832 of chain 1 (``u_fft.fft_data[16]``) left
+       out, its successor's scan input on its predecessor's output
+     - ``MISS: 1 scan flops are on no chain, such as
+       u_fft.fft_data\[16\]$_DFF_P_``
+     - 1
+     -
+   * - Scan chain rules, a chain on two clocks, with clocks traced once per
+       flop
+     - partition DEF with one chain-0 flop's CLK moved to ``ring_clk``
+     - ``MISS: chain 0 is on clk, but 1 of its links are on ring_clk, such as
+       u_fft.stage\[1\].u_butterfly.line\[171\]$_DFF_P_``
+     - 1
+     -
+   * - Scan chain rules, a scan flop on a clock without chains
+     - partition DEF with one chain-0 flop's CLK on the ``scan_en`` net
+     - ``MISS: 1 scan flops are clocked from scan_en, which has no chain, such
+       as u_fft.stage\[0\].u_butterfly.line\[805\]$_DFF_P_``, then the
+       two-clock line for chain 0
+     - 1
+     -
+   * - Scan chain rules, latches
+     - partition DEF with four ``sg13g2_dlhq_1`` (``u_fft.spare_word[0]`` to
+       ``[3]``) enabled by ``clk``
+     - ``MISS: u_fft.spare_word\[0\] is a latch (sg13g2_dlhq_1) on no chain``
+       and three more, then ``FLOORPLAN CHECK FAILED: pfb_part, 4 misses``
+     - 1
+     - the check of 0c99a19 passed the same DEF
+   * - Scan chain rules, a broken chain, with scan flops found by their pins
+     - partition DEF with the SCD pin of flop 500 of chain 0
+       (``u_filter.scaled_i[1]``) cut
+     - ``MISS: chain 0 is broken: an input of u_filter.scaled_i\[1\]$_DFF_P_
+       is not connected``, then ``MISS: 499 scan flops are on no chain``
+     - 1
+     -
    * - IR drop from the workload (``make ir-drop``), at 0fa25e2
      - activity dump with every second ``$var`` renamed
      - ``... half.vcd under pfb_tb/dut/u_part0 sets 50.0% of the pins of
@@ -201,6 +253,12 @@ Notes
   partition's ``power.txt`` was also deleted, so that its session ran again.
 - Flat timing. The cut period fails only the func mode, at both corners. The
   shift mode has its own SDC with a 50 ns period.
+- Floorplan check at 4708466. Each bad input was made from the released 1.2
+  placed DEF of its level by an odb script in a scratch folder, which wrote
+  the DEF back with its chain file changed to match, so that the fault is the
+  only difference. The same script with no fault gives a copy that passes.
+  The check ran as ``make check-floorplan`` and ``make floorplan-routed-top``
+  run it, with the 1.2 partition abstract beside the top.
 
 The rows from the budget check on were added after the first table, each from
 the run that proved its check.
