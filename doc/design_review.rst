@@ -182,12 +182,13 @@ limits and mode changes, and for the budgets, and found the two faults below.
    * - Z1. Read tree and select fanout over the line's setup slack
      - Stage 0 at the slow corner with the 5% derate. The 32:1 AND-OR tree
        (``a22oi``, ``nand4``, ``or4`` into the adders) takes about 1.03 ns,
-       where about 0.5 ns had been counted. A select bit drives 28 tree inputs
-       and its word gate, so it needs a buffer stage of about 0.36 ns, and
-       the write data fanning out to the words take about 0.48 ns. The line's
-       input had 1.43 ns of setup slack, so a path from a select flop ends
-       near -0.44 ns and one from a word flop near -0.08 ns. Stage 1 ends
-       near -0.3 ns.
+       where about 0.5 ns had been counted. A select bit drives 28 tree inputs,
+       its word gate and the input of its group register, so it needs a
+       buffer stage of about 0.36 ns, and the write data fanning out to the
+       group copies and their words take about 0.48 ns. The line's input had
+       1.43 ns of setup slack, so a path from a select flop ends near
+       -0.44 ns and one from a word flop near -0.08 ns. Stage 1 ends near
+       -0.3 ns.
      - high
      - Stages 0 and 1 read one word ahead into a 28-bit output register. The
        word that the select register moves to at an edge is not written at
@@ -196,7 +197,9 @@ limits and mode changes, and for the budgets, and found the two faults below.
        register, and only the write side stays on the butterfly's path, with
        about 0.95 ns left. Stages 2 and 3 read directly, and read ahead too
        only if placed timing calls for it. The two registers cost 56 flops
-       and an estimated 0.5 mW a partition.
+       and an estimated 0.5 mW a partition. The group copies and the group
+       register are in stages 0 and 1, on the write side, and their AND gate
+       adds one cell to the write path.
      - Placed and routed setup at the slow corner on the line paths of stages
        0 to 3, with the worst path of each stage in the release 2.0 record,
        and the bench on the RTL and on the netlist.

@@ -377,6 +377,12 @@ output register with the word that the select register moves to at that edge.
 That edge does not write the word, so the register gives ``line_out`` as a direct read would, cycle for
 cycle. The words have no reset and no enable multiplexer.
 
+In stages 0 and 1 each write group of eight words takes ``line_in`` through
+its own copy, gated by one bit of a one-hot group register that moves with the
+select register and held low while another group is written, whereas stages 2
+and 3 feed their words directly. The write groups change nothing at the ports
+or at ``line_out``.
+
 A partition has 60 word gates. They sit below its root gate and stop with it.
 
 Because the select register stops with the words, ``line_out`` equals that of

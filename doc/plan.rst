@@ -251,8 +251,18 @@ show.
   only if placed timing calls for it.
 - Stages 4 and 5 keep shift registers (84 flops). With two words or one, the
   gates, the select register and the tree would cost about what they save.
-- The word flops take no reset and no enable multiplexer, as before. The
-  write data go to every word of a line without copies per group.
+- The word flops take no reset and no enable multiplexer, as before.
+- A flop's data pin draws power even while its clock is stopped, so in stages
+  0 and 1 the write data do not go to every word. Each group of eight words
+  takes them through its own copy, an AND with one bit of a one-hot group
+  register, and a group's copy is held low while another group is written.
+  The group register moves with the select register, names the group of the
+  word being written and is reset to group 0. It adds 6 flops (4 in stage 0,
+  2 in stage 1). Stages 2 and 3 hold a single group (8 and 4 words) and feed
+  their words directly.
+- In sign-off's power check on the build of d544613 the partition drew
+  43.24 mW with the words fed directly and 41.06 mW with the write groups,
+  against the target of 42.0 mW (53.64 mW in release 1.2).
 
 The function bit for bit, the 205-cycle latency, every port, the pin plan,
 the partition outline, the budget set and ``FFT_WIDTH`` stay as they are. The
@@ -685,12 +695,16 @@ Scan plan
 Full mux-D scan, with chains as in the interface specification (Scan). Up to
 release 1.2, at ``FFT_WIDTH`` = 14, the partition has 3,351 scan flops. Chains 0
 and 1 each take half of the 3,329 ``clk`` flops, split at the median x (1,664
-and 1,665), and chain 2 takes the 22 ``ring_clk`` flops. Release 2.0 adds the
-60 select flops and 56 read-ahead flops of the FFT delay lines to the ``clk``
-flops, and its word flops replace the shift flops one for one. Every word
-gate is open in shift, so the chains pass through the words as through the
-shift registers before. No chain mixes clocks or ends on a synchronizer's
-first stage. The RTL ties the scan outputs low, so the scan
+and 1,665), and chain 2 takes the 22 ``ring_clk`` flops.
+
+Release 2.0 adds 122 ``clk`` flops in the FFT delay lines (60 select, 56
+read-ahead and 6 group flops), and its word flops replace the shift flops one
+for one. The partition then has 3,473 scan flops, 3,451 on ``clk`` and 22 on
+``ring_clk``, so chains 0 and 1 hold about 1,725 flops each. In both releases
+the 2 reset-source flops stay plain and off the chains. Every word gate is
+open in shift, so the chains pass through the words as through the shift
+registers before. No chain mixes clocks or ends on a synchronizer's first
+stage. The RTL ties the scan outputs low, so the scan
 flops are put in during layout and the chains are stitched by location after
 the first global placement by an odb script.
 ``scan_en`` gets its own buffer tree.
@@ -699,8 +713,8 @@ At the top, chain c (0 to 7) runs through a segment of top flops near
 ``u_part(c/2)``, the partition's chain c mod 2, and one top flop beside the
 scan outputs, so that a partition's scan output is captured in the top within
 its own budget. Chain 8 runs through the top's 167 ``ring_clk`` flops and
-chain 2 of every partition in turn. The planned lengths, from the build of
-commit 6e36e2c, are:
+chain 2 of every partition in turn. The lengths planned for release 1.2,
+from the build of commit 6e36e2c, are:
 
 .. list-table::
    :header-rows: 1
@@ -736,12 +750,24 @@ commit 6e36e2c, are:
      - 1,717
      - 255
 
-The longest chain sets the shift time, 2,067 cycles or 103 us at 20 MHz. The
-segments follow the placement, so the floorplan check holds each chain within
-10% of these lengths, about one average segment of 200 flops. The release 2.0
-flops add about 58 to each ``clk`` chain of a partition, and so to chains 0
-to 7 of the top. The lengths of the 2.0 build will stand in the release 2.0
-record.
+In release 1.2 the longest chain sets the shift time, 2,067 cycles or 103 us
+at 20 MHz. The release 2.0 flops add about 61 to each ``clk`` chain of a
+partition, and so to chains 0 to 7 of the top. The lengths of the 2.0 build
+will stand in the release 2.0 record.
+
+The floorplan check takes no typed lengths. It traces each chain in the
+layout and the clock of each scan flop to its port, and holds the flops that
+a chain holds in its own level to an even share of that level's scan flops
+on its clock:
+
+- A partition chain must be within 10% of its share.
+- At the top each ``clk`` flop joins the segment of the partition nearest in
+  height, so a top segment may differ from its even share of 200 flops by
+  one average segment (100%). The partition's part of a top chain is held by
+  the partition's own check.
+- Every sequential cell, latches included, must be a scan flop on exactly one
+  chain or a listed reset source. The latch inside a clock gate belongs to
+  the gate.
 
 Sign-off plan
 -------------
@@ -774,11 +800,16 @@ Until a run passes, each miss stands in ``signoff/pending`` with its figure.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 913e064, the last commit that changed rtl/. With
+The RTL is frozen at commit 913e064, the last commit before release 2.0 that
+changed rtl/. With
 this RTL the bench passes every run with coverage of 99.5% of lines and 99.4%
 of branches, the mutant draws pass at both levels, both levels go to GDS, and
 the partition signs off. From here an RTL change needs a reason from a
 report, a review or a failing test, and the change names it.
+
+Release 2.0 changes the partition's RTL in two commits, for the partition's
+power target: the addressed delay lines (8b11cdc) and their write groups
+(d544613). The top's RTL is unchanged since the freeze.
 
 The last changes before the freeze each came from a run: reset-aware
 assertions and the pin-cleared reset distribution from gate simulation from
