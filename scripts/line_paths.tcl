@@ -63,7 +63,7 @@ foreach stage {0 1 2 3} {
         error "stage $stage: no addressed line found"
     }
     set kinds [list write [list -to [get_pins -of_objects $words -filter "direction == input"]] \
-        read [list -from [concat $words $select]]]
+        read [list -from [concat $words $select] -to [all_registers -data_pins]]]
     if {[llength $ahead]} {
         lappend kinds ahead [list -from $ahead]
     }
