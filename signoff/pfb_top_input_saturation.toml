@@ -18,8 +18,12 @@ gds = "build/pfb_top_input_saturation/final.gds"
 [frozen]
 start = "build/pfb_top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["_06363_", "_06364_", "_06366_", "_06367_", "_06369_", "_06370_", "_06371_", "_06372_"]
-reason = "the eight gates _06363_ to _06372_ formed the update value of segment bits 35 to 38, which the patch replaces (they read 0 before)"
+# The names are those of the top's synthesis in the build, as the patch's record (build/pfb_top_input_saturation/
+# patch.txt, "cells removed") lists them. The top's synthesis reads the partition's slow Liberty view, so a new
+# partition layout renumbers the top's gates: release 1.2 removed _06363_ to _06372_, release 2.0 the same four
+# a22oi and inv pairs as _06397_ to _06404_.
+except = ["_06397_", "_06398_", "_06399_", "_06400_", "_06401_", "_06402_", "_06403_", "_06404_"]
+reason = "the eight gates _06397_ to _06404_ formed the update value of segment bits 35 to 38, which the patch replaces (they read 0 before)"
 
 # ECO TARGETS
 # No 1.1 cell moves, and only the eight that the patch replaces are removed. Cells added: the patch's 98 (12
