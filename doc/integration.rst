@@ -8,14 +8,49 @@ valid/ready link. A host sets it up and reads its status through a serial
 register ring on its own clock. The outline is 2,925 x 2,040 um, and the
 placement of its parts is in the plan (Floorplan).
 
-Release 1.2 (commit fb2f5a9) adds the per-input saturation bits to the top by
-a functional ECO. The figures of the 1.2 layout that moved against 1.1 are in
-its release record (runs/release_1_2.rst), and ``make handoff`` packages the
-1.2 top. Every figure below comes from the release 1.1 build of commit 14413ed
-unless it says otherwise. Sign-off passed on both levels of that build, and so did
-every project check. Release 1.1 differs from release 1.0 (commit 9fe2290)
-only in the top's supply straps (see Power), so the timing figures are those
-of both releases.
+Release 2.0 is commit 2436bcc. Every figure below comes from its build, a
+clean ``make signoff THREADS=8`` (runs/release_2_0.rst), unless it says
+otherwise. The top that is handed off is the layout of the saturation ECO
+(``pfb_top_input_saturation``), the functional ECO of release 1.2 (commit
+fb2f5a9) that adds the per-input saturation bits to the top's status. The
+project's checks below ran on that layout.
+
+Release 2.0
+-----------
+
+Release 2.0 lays the partition out again to cut its power at the workload.
+FFT stages 0 to 3 keep their delay lines as addressed words, each behind a
+clock gate of its own, instead of shift registers (plan, FFT delay lines).
+Function, latency and every port behave as in release 1.2. The top, its
+strap ECO and the saturation ECO were built again around the new partition
+views by the same scripts. For the chip this means:
+
+- The pins, the pin plan, the outline, the partition budgets and the
+  constraints are those of release 1.2. The pin plan generated from the 2.0
+  routed DEFs differs only in the commit that it names.
+- The GDS is new.
+- The Liberty views of the top and of the partition are new. Their timing
+  arcs and clock insertion have moved (see Insertion delay and Timing at the
+  pins).
+- Power has dropped. The views hold no power tables, so the figures are given
+  here, from sign-off's power check at the testbench's sustained workload and
+  the typical corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Power (mW)
+     - 1.2
+     - 2.0
+   * - ``pfb_part``, each of the four copies
+     - 53.64
+     - 41.06
+   * - block, with the saturation ECO (handed off)
+     - 256.0
+     - 206.23
+   * - block, ``pfb_top`` without the ECO
+     - 255.8
+     - 206.07
 
 Ports and clocks
 ----------------
@@ -165,8 +200,8 @@ Insertion delay
 
 The table gives the arrival of the active edge at every register and SRAM
 clock pin of both levels, counted from the edge at the clock pin, in ns. The
-``clk`` sinks are 1,612 in the top and 3,337 in each partition, and the
-``ring_clk`` sinks are 176 in the top and 24 in each partition.
+``clk`` sinks are 1,620 in the top and 3,459 in each partition, and the
+``ring_clk`` sinks are 180 in the top and 24 in each partition.
 
 .. list-table::
    :header-rows: 1
@@ -177,28 +212,28 @@ clock pin of both levels, counted from the edge at the clock pin, in ns. The
      - Partitions, min / mean / max
    * - ``clk``
      - slow
-     - 2.254 / 2.378 / 2.470
-     - 2.186 / 2.294 / 2.409
+     - 2.371 / 2.436 / 2.560
+     - 2.326 / 2.405 / 2.484
    * - ``clk``
      - typical
-     - 1.405 / 1.491 / 1.524
-     - 1.373 / 1.470 / 1.526
+     - 1.493 / 1.536 / 1.579
+     - 1.462 / 1.528 / 1.585
    * - ``clk``
      - fast
-     - 0.928 / 0.990 / 1.014
-     - 0.922 / 1.000 / 1.036
+     - 1.000 / 1.032 / 1.054
+     - 0.974 / 1.030 / 1.073
    * - ``ring_clk``
      - slow
-     - 0.909 / 0.936 / 0.968
-     - 0.885 / 0.908 / 0.936
+     - 1.578 / 1.597 / 1.656
+     - 1.520 / 1.579 / 1.650
    * - ``ring_clk``
      - typical
-     - 0.586 / 0.599 / 0.609
-     - 0.591 / 0.595 / 0.601
+     - 0.999 / 1.017 / 1.038
+     - 0.949 / 0.998 / 1.034
    * - ``ring_clk``
      - fast
-     - 0.398 / 0.409 / 0.417
-     - 0.411 / 0.421 / 0.430
+     - 0.679 / 0.694 / 0.710
+     - 0.637 / 0.676 / 0.698
 
 - All three corners come from the flat timing sessions of
   ``make clock-insertion`` (see Flat timing below), in mode ``func``, which
@@ -207,10 +242,9 @@ clock pin of both levels, counted from the edge at the clock pin, in ns. The
   the same arrivals. The typical session uses the nominal RC and is judged
   only for insertion and skew.
 - The flat figures are late arrivals. They include the 5% late derate and the
-  ``sg13g2_buf_4`` driver that the constraints put at every input. That
-  driver and the wire behind the ``clk`` pin take 0.119 ns at slow, 0.076 ns
-  at typical and 0.051 ns at fast up to the first clock buffer, derated.
-  Divided by 1.05 the figures give the arrival without derate.
+  ``sg13g2_buf_4`` driver that the constraints put at every input, with the
+  wire behind the clock pin up to the first clock buffer. Divided by 1.05 the
+  figures give the arrival without derate.
 - The timing views, which are what a chip's tools read, hold the insertion as
   the min and max clock tree path arcs of each clock pin, with neither derate
   nor driver. Each corner's view is written with that corner's own RC
@@ -227,33 +261,33 @@ clock pin of both levels, counted from the edge at the clock pin, in ns. The
      - Max arc
    * - ``clk``
      - slow
-     - 1.918
-     - 2.188
+     - 2.097
+     - 2.319
    * - ``clk``
      - typical
-     - 1.216
-     - 1.363
+     - 1.326
+     - 1.443
    * - ``clk``
      - fast
-     - 0.829
-     - 0.938
+     - 0.892
+     - 0.986
    * - ``ring_clk``
      - slow
-     - 0.793
-     - 0.870
+     - 1.414
+     - 1.543
    * - ``ring_clk``
      - typical
-     - 0.527
-     - 0.549
+     - 0.885
+     - 0.968
    * - ``ring_clk``
      - fast
-     - 0.360
-     - 0.392
+     - 0.596
+     - 0.664
 
 The hand-off also checks every clock-to-output arc of each view against the
-mean clock arrival at the top's registers. The fastest, ``out_data[39]`` on
-``clk`` and ``scan_out[8]`` on ``ring_clk``, are 2.609 ns and 2.398 ns at
-slow, against mean arrivals of 2.265 ns and 0.891 ns.
+mean clock arrival at the top's registers. The fastest, ``out_data[10]`` on
+``clk`` and ``scan_out[8]`` on ``ring_clk``, are 2.738 ns and 3.469 ns at
+slow, against mean arrivals of 2.320 ns and 1.521 ns.
 
 Power
 -----
@@ -316,9 +350,8 @@ Static IR drop
 The limit is 3% of the supply per rail (36 mV) for the block, and it is
 shared between the levels because their drops add. The chip's own drop up to
 the ends of the straps comes on top of it. Every figure uses the testbench's
-sustained workload at sign-off's power (255.8 mW for the block, 53.6 mW for
-each partition copy) and gives the worse rail. The figures come from the
-release 1.1 build (runs/release_1_1.rst).
+sustained workload at sign-off's power (206.2 mW for the block with the
+saturation ECO, 41.06 mW for each partition copy) and gives the worse rail.
 
 .. list-table::
    :header-rows: 1
@@ -331,41 +364,43 @@ release 1.1 build (runs/release_1_1.rst).
    * - ``pfb_part``
      - 1.5% (18 mV)
      - its TopMetal1 pins
-     - 0.046% (0.55 mV, VDD)
-     - 0.064% (0.77 mV, VSS)
+     - 0.049% (0.591 mV, VSS)
+     - 0.064% (0.762 mV, VSS)
    * - ``pfb_top``
      - 1.5% (18 mV)
      - both ends of its TopMetal2 straps
-     - 0.210% (2.52 mV, VSS)
-     - 0.361% (4.33 mV, VSS, at the pins of ``u_part1``)
+     - 0.164% (1.963 mV, VSS)
+     - 0.279% (3.345 mV, VSS, at the pins of ``u_part1``)
    * - both levels together
      - 3% (36 mV)
      - both ends of the top's straps
      - not judged
-     - 0.425% (5.10 mV, VSS, a cell of ``u_part1``)
+     - 0.342% (4.107 mV, VSS, a cell of ``u_part1``)
    * - ``pfb_top``, west ends alone
      - 
      - the west ends of its straps
-     - 0.545% (6.54 mV, VSS)
-     - 1.397% (16.8 mV, VSS)
+     - not run for release 2.0
+     - not run for release 2.0
 
 - The drop along the straps to their ends is in both columns now. In release
   1.0 sign-off fed the top over the whole of each strap, which gave 0.107%
   and left that drop out, and the integration notes estimated it by hand
   (0.31% fed at both ends).
-- A chip that can join only one side of the block pays about three times the
-  drop: 1.4% in the project's check, within the top's 1.5% share by only
-  1.2 mV. That row is a figure for planning, not a sign-off; sign-off ran it
-  with ``-D feed=west`` and an output folder of its own.
+- The west-only feed was not run for release 2.0. In release 1.1 a chip that
+  could join only one side of the block paid about three times the drop of
+  both ends: 1.397% (16.8 mV) in the project's check, within the top's 1.5%
+  share by only 1.2 mV. A chip that joins one side only must have that case
+  run again on this layout. It is a figure for planning, not a sign-off, and
+  sign-off runs it with ``-D feed=west`` and an output folder of its own.
 - The project's check (``make ir-drop``) solves each level with sign-off's
   power of every instance, fed at the same points. Each partition copy draws
   the partition's own sign-off power at its pins in the top, and a partition
   cell sees the top's drop at its copy's pins plus the partition's own.
-- Sign-off reads the top's drop at about half the check's. Its solver draws a
-  partition copy's current through the TopVia2 arrays at the copy's west and
-  east edges, as if the copy's supply pins were one node, while the check
-  draws it evenly over all of them, as the north-south pins carry it. We take
-  the check's figure as the block's.
+- Sign-off reads the top's drop lower than the check does (1.963 mV against
+  3.345 mV). Its solver draws a partition copy's current through the TopVia2
+  arrays at the copy's west and east edges, as if the copy's supply pins were
+  one node, while the check draws it evenly over all of them, as the
+  north-south pins carry it. We take the check's figure as the block's.
 
 Current density
 ~~~~~~~~~~~~~~~
@@ -392,24 +427,25 @@ without derating. No element of either level is over its limit.
      - 20.8%
    * - partition supply pins
      - TopMetal1 pin of ``u_part1``
-     - 2.76
-     - 6.1%
+     - 2.122
+     - 4.7%
    * - strap ends
      - TopMetal2 at a west end (y = 773.78 um)
-     - 3.03
-     - 3.2%
+     - 2.435
+     - 2.5%
    * - SRAM hookups
      - Metal4 pin of ``u_reorder.u_buffer0``
-     - 0.246
-     - 4.4%
+     - 0.207
+     - 3.7%
    * - the partition alone
-     - a Metal1 cell pin stub
-     - 0.030
-     - 11.5%
+     - a Metal1 rail, 0.44 um
+     - 0.065
+     - 14.7%
 
-The west-only feed stays within the limits as well (12.6% at the partition
-pins, 6.0% at the strap ends). The check leaves out signal nets, AC, RMS and
-peak current, the currents inside cells and macros, and self-heating.
+The west-only feed was not run for release 2.0. In release 1.1 it stayed
+within the limits (12.6% at the partition pins, 6.0% at the strap ends). The
+check leaves out signal nets, AC, RMS and peak current, the currents inside
+cells and macros, and self-heating.
 
 Timing at the pins
 ------------------
@@ -452,8 +488,8 @@ hold time outside every output are 0, at the clock edge.
 
 In ``shift`` both clocks run at 50 ns, and every port has 40% of that period.
 The mean ``clk`` arrival at the top's registers, from which these budgets
-count, is 2.265 ns at slow, 1.420 ns at typical and 0.943 ns at fast in
-sign-off's timing of the top.
+count, is 2.320 ns at slow, 1.463 ns at typical and 0.983 ns at fast in
+sign-off's timing of the handed-off top.
 
 Partition budgets
 ~~~~~~~~~~~~~~~~~
@@ -478,59 +514,58 @@ worst late and early margin of each copy over both corners, in ns.
    * - ``clk`` inputs
      - ``func``
      - 3.57 / 0
-     - 0.124 / 0.087
-     - 0.713 / 0.142
-     - 1.669 / 0.132
-     - 0.513 / 0.125
+     - 2.134 / 0.140
+     - 2.565 / 0.142
+     - 2.576 / 0.136
+     - 2.026 / 0.146
    * - ``clk`` outputs
      - ``func``
      - 3.57 / 0
-     - 1.188 / 0.263
-     - 2.168 / 0.326
-     - 2.279 / 0.116
-     - 2.240 / 0.149
+     - 1.177 / 0.088
+     - 2.626 / 0.094
+     - 2.319 / 0.089
+     - 2.472 / 0.082
    * - resets
      - ``func``
      - 3.57 (``rst_n``), 25 (``ring_rst_n``) / 0
-     - 0.731 / 0.609
-     - 1.650 / 0.458
-     - 2.100 / 0.302
-     - 1.864 / 0.375
+     - 0.215 / 0.201
+     - 2.326 / 0.277
+     - 2.414 / 0.275
+     - 1.927 / 0.401
    * - scan
      - ``func``
      - 3.57 (``clk``), 25 (``ring_clk``) / 0
-     - 1.555 / 0.243
-     - 0.250 / 0.233
-     - 0.963 / 0.204
-     - 1.568 / 0.204
+     - 1.746 / 0.295
+     - 0.486 / 0.182
+     - 1.690 / 0.203
+     - 1.698 / 0.195
    * - ``clk`` inputs and outputs, resets, scan
      - ``shift``
      - 25 / 0
-     - 21.554 / 0.087
-     - 21.680 / 0.142
-     - 22.292 / 0.116
-     - 3.846 / 0.125
+     - 21.645 / 0.088
+     - 21.916 / 0.094
+     - 23.120 / 0.089
+     - 3.392 / 0.082
    * - ``ring_clk`` inputs
      - both
      - 25 / 0
-     - 21.725 / 0.601
-     - 23.044 / 0.346
-     - 21.503 / 0.338
-     - 20.846 / 0.345
+     - 22.360 / 0.540
+     - 22.578 / 0.410
+     - 20.765 / 0.305
+     - 20.721 / 0.379
    * - ``ring_so``
      - both
      - 25 / 0
-     - 24.024 / 0.279
-     - 23.962 / 0.269
-     - 24.016 / 0.277
-     - 2.184 / 0.876
+     - 23.800 / 0.338
+     - 23.990 / 0.226
+     - 23.863 / 0.304
+     - 2.498 / 0.744
 
 - The late margins of ``u_part3``'s ``ring_so`` and, in ``shift``, its
   ``scan_out[2]`` are small because both run to ports of the top, whose
   output delay of 20 ns takes most of the partition's outside half.
-- The least late margin in ``func`` is that of ``u_part0``'s ``bist_write``
-  at slow, 0.124 ns, and the next is ``u_part1``'s ``scan_in[1]`` at
-  0.250 ns.
+- The least late margin in ``func`` is that of ``u_part0``'s ``rst_n`` at
+  slow, 0.215 ns, and the next is ``u_part1``'s ``scan_in[0]`` at 0.486 ns.
 - ``scan_en`` and ``scan_mode`` are constant in each mode and are not timed.
   ``fft_first`` and ``fft_valid`` of ``u_part1`` to ``u_part3`` drive nothing,
   since the top takes both from ``u_part0``.
@@ -539,9 +574,9 @@ worst late and early margin of each copy over both corners, in ns.
   net between them. The partition is signed off with each input driven by a
   ``sg13g2_buf_4`` fed by an edge of 1.0 ns with 5 fF outside the pin, and
   each output loaded with 20 fF. In the four contexts every input transition
-  stays within what the partition saw alone (the least margin is 0.008 ns,
-  at ``rd_base[2]`` of ``u_part3``), and no output carries more than
-  10.1 fF.
+  stays within what the partition saw alone, and no output carries more
+  than 11.9 fF (``bist_fail[3]`` of ``u_part1``). The least transition margin
+  is 0.0005 ns, at ``scan_in[2]`` of ``u_part0`` at slow.
 
 Constraints
 -----------
@@ -571,20 +606,20 @@ release build all 12 files do, with TNS 0 in every run.
      - Hold WNS, fast
    * - ``pfb_part``
      - ``func``
-     - +1.116
-     - +0.055
+     - +1.114
+     - +0.061
    * - ``pfb_part``
      - ``shift``
-     - +22.824
-     - +0.055
+     - +22.620
+     - +0.061
    * - ``pfb_top``
      - ``func``
-     - +0.749
-     - +0.062
+     - +0.841
+     - +0.032
    * - ``pfb_top``
      - ``shift``
-     - +26.184
-     - +0.062
+     - +26.287
+     - +0.032
 
 Flat timing
 -----------
@@ -626,40 +661,46 @@ Results in ns:
      - Hold WNS
    * - ``func``
      - slow
-     - +0.755
-     - +0.202
+     - +0.841
+     - +0.176
    * - ``func``
      - fast
-     - +2.481
-     - +0.055
+     - +2.508
+     - +0.032
    * - ``shift``
      - slow
-     - +26.116
-     - +0.202
+     - +26.291
+     - +0.176
    * - ``shift``
      - fast
-     - +28.450
-     - +0.055
+     - +28.461
+     - +0.032
 
 No path has negative slack, and TNS is 0 in every session. The session at
 the typical corner behind the insertion table (``make clock-insertion``)
-gives setup +2.052 ns and hold +0.128 ns in ``func``. Over the same sessions the ``clk`` sinks arrive from
-2.186 to 2.470 ns at slow, a window of 0.285 ns, and from 0.922 to 1.036 ns
-at fast, a window of 0.114 ns (``make clock-insertion``). Each level alone,
-sign-off gives setup +1.116 ns for the partition and +0.749 ns for the top at
-slow, and hold +0.055 ns and +0.062 ns at fast. The top's setup figure is a
-recovery check from the ``rst_n`` port, and its worst path to a data pin has
-+0.762 ns.
+gives setup +2.035 ns and hold +0.105 ns in ``func``. Over the same sessions
+the ``clk`` sinks arrive from 2.326 to 2.560 ns at slow, a window of
+0.234 ns, and from 0.974 to 1.073 ns at fast, a window of 0.099 ns
+(``make clock-insertion``). Each level alone, sign-off gives setup +1.114 ns
+for the partition and +0.841 ns for the top at slow, and hold +0.061 ns and
++0.032 ns at fast.
+
+The top's worst paths are the same in the flat run and in its own sign-off.
+At slow it is the read of the reorder buffer ``u_reorder.u_buffer1`` into
+its capture register (``u_reorder.read_data[36]``). At fast it is the hold
+of the read address of ``u_reorder.u_buffer0`` from its register
+(``u_reorder.read_address[5]``), which has little margin left.
 
 Hand-off
 --------
 
 ``make handoff`` collects what integration takes in ``build/handoff``, with a
 manifest of each file's SHA-256 and size. A missing, empty or unlisted file
-stops it. The readback compares with the sign-off reports, so
-``make signoff`` builds the package after both sign-off runs. The package of
-the release 1.1 build holds 41 files besides its manifest, which names commit
-14413ed.
+stops it. The readback compares with the sign-off reports and runs only when
+the report of the handed-off top says PASS, so ``make signoff`` builds the
+package after the sign-off runs of all three configurations. The package of
+the release 2.0 build holds 41 files besides its manifest, which names
+commit 2436bcc.
 
 .. list-table::
    :header-rows: 1
@@ -698,6 +739,10 @@ Open points
   told by ``update_refused``. After any core reset the host repeats the
   updates that it issued in the 8 ``ring_clk`` cycles before it, and reloads
   the control levels.
+- The Liberty views of the top and of the partition hold timing only, with
+  no power tables. A chip's power tool must take the sign-off figures under
+  Release 2.0, which hold for the testbench's sustained workload at the
+  typical corner.
 
 What was not run, or rests on an estimate:
 
@@ -707,3 +752,5 @@ What was not run, or rests on an estimate:
   partition copy's current onto its edge vias (see Static IR drop). Those
   vias are therefore judged at more than their share, and the pins between
   them at less.
+- The IR drop and current density with the straps fed at their west ends
+  alone were not run for release 2.0.
