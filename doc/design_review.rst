@@ -200,10 +200,12 @@ limits and mode changes, and for the budgets, and found the two faults below.
        and an estimated 0.5 mW a partition. The group copies and the group
        register are in stages 0 and 1, on the write side, and their AND gate
        adds one cell to the write path.
-     - Placed and routed setup at the slow corner on the line paths of stages
-       0 to 3, with the worst path of each stage in the release 2.0 record,
-       and the bench on the RTL and on the netlist.
-     - open
+     - ``make line-paths`` on the routed partition of the release 2.0 build:
+       the worst slow-corner setup path into, out of and after each line of
+       stages 0 to 3 keeps at least 1.113 ns (release 2.0 record, Line
+       paths). The bench on the RTL and sign-off's gate-level runs on both
+       levels' netlists passed in the release runs.
+     - closed
    * - Z2. After a core reset the line differs from a shift register for up
        to D - 1 edges
      - Stage 3 (D = 4) holds a, b, c, d with its select register at word 2
@@ -224,6 +226,7 @@ limits and mode changes, and for the budgets, and found the two faults below.
      - ``+test=reset_core`` and ``+test=reset_both`` (core reset in
        mid-stream, bit-exact after the reset) on the RTL and on the netlists
        in sign-off, and the four-state reset run.
-     - open
+     - closed
 
-Both rows stay open until their runs have passed on the release 2.0 design.
+Both rows were closed by the release 2.0 build and its sign-off runs
+(runs/release_2_0.rst).

@@ -442,15 +442,18 @@ that a stated requirement can see:
   first edge of a reset it copies ``u_part0``'s ``fft_first``, which the
   partition's reset clears at the same time.
 
-On the release 2.0 partition (the working build of commit d544613, sign-off's
-whole run on ``pfb_part``), the bench caught 27 of 30 mutants over all modules
-and 19 of 20 in control logic. The survivors are the three above and one new:
-the test enable of stage 0's word gates held at 0. In shift that gate stays
-closed, so its word drops out of the chain, but the bench never shifts scan
-and sees nothing. The project's scan shift check would fail on such a netlist,
-yet it runs on the built netlists and not on sign-off's RTL mutants. The bench
-is locked for release 2.0, so this weakness stays listed. The mutants of the
-top configurations were not run on the 2.0 layouts.
+In the release 2.0 build (commit 2436bcc, ``make signoff``), the bench
+caught 27 of 30 mutants over all modules and 19 of 20 in control logic on
+``pfb_part``, and 29 of 30 and 18 of 20 on each top configuration. The
+partition's survivors are the root gate held open, the two reset survivors
+above and one new: the test enable of stage 0's word gates held at 0. In
+shift that gate stays closed, so its word drops out of the chain, but the
+bench never shifts scan and sees nothing. The project's scan shift check
+would fail on such a netlist, yet it runs on the built netlists and not on
+sign-off's RTL mutants. The tops' draws hold the same new survivor in
+``u_part3``, and ``start`` inverted in the logic of ``sweep_first_output`` and
+``capture_first`` without its reset, as above. The bench is locked for
+release 2.0, so the new survivor stays listed.
 
 Release 1.2: input saturation
 -----------------------------
