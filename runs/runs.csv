@@ -32,3 +32,7 @@ run,block,stage,outline_um,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,ce
 31,pfb_top,route,2925 x 2040,0.769,0.000,0.079,0,0,188106,82.19,9441,9fe2290 (release build),release.rst
 32,pfb_top,eco,2925 x 2040,0.769,0.000,0.079,0,0,188106,82.19,9441,14413ed (release 1.1 build),release_1_1.rst
 33,pfb_top,eco_input_saturation,2925 x 2040,0.766,0.000,0.077,0,0,190060,82.23,9584,bdba276 (release 1.2 build),release_1_2.rst
+34,pfb_part,route,2415 x 460,1.136,0.000,0.078,0,0,406997,58.72,22895,2436bcc (release 2.0 build),release_2_0.rst
+35,pfb_top,route,2925 x 2040,0.851,0.000,0.074,0,0,187368,82.18,9322,2436bcc (release 2.0 build),release_2_0.rst
+36,pfb_top,eco,2925 x 2040,0.851,0.000,0.074,0,0,187368,82.18,9322,2436bcc (release 2.0 build),release_2_0.rst
+37,pfb_top,eco_input_saturation,2925 x 2040,0.852,0.000,0.075,0,0,189200,82.21,9440,2436bcc (release 2.0 build),release_2_0.rst
