@@ -202,10 +202,10 @@ equiv-part: $(PART)/4_place.odb
 	$(call equivalence,$(PART_EQ),pfb_part,$(PART_LIBS),in/stages,clk ring_clk,scan_en: 0)
 
 # SIGN-OFF
-# Both levels and the 1.2 ECO are built again from nothing and judged whole: the partition first, since the
-# tops' checks of their levels read its report, then the 1.1 top and the 1.2 ECO layout. The project's checks
-# and the hand-off are of the 1.2 layout. They follow the runs, because they read their reports, and every one
-# runs even where another fails.
+# Both levels and the saturation ECO are built again from nothing and judged whole: the partition first, since
+# the tops' checks of their levels read its report, then the top and the ECO layout. The project's checks and the
+# hand-off are of the ECO layout. They follow the runs, because they read their reports, and every one runs even
+# where another fails.
 signoff:
 	rm -rf $(PART) $(TOP) $(ECO_TOP) $(ECO_BUILD)
 	$(MAKE) part top eco power-sources-check
