@@ -96,7 +96,9 @@
       "+test=reset_core",
       "+test=reset_ring",
       "+test=reset_both",
-      "+test=saturate"
+      "+test=saturate",
+      "+test=input_saturation",
+      "+test=input_saturation_reset"
     ]
   },
   "flow": {

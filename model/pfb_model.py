@@ -238,6 +238,14 @@ class BlockResult:
     fft_sat: int
     butterfly_clamped: bool
     mute_clamped: bool
+    clamps: list            # by channel, bit i set when the requantization clamped lane i's I or Q
+
+    @property
+    def input_saturation(self):
+        mask = 0
+        for lanes in self.clamps:
+            mask |= lanes
+        return mask
 
 
 def pack_lane(real, imag):
@@ -250,7 +258,7 @@ def output_block(samples, coefs, number, cycle, requant_shift, lane_mute, width=
     samples has shape (count, LANES, 2): I and Q of every lane by sample index.
     """
     words = [0] * POINTS
-    saturation = False
+    clamps = [0] * POINTS
     filter_sat = 0
     fft_sat = 0
     butterfly_clamped = False
@@ -265,9 +273,10 @@ def output_block(samples, coefs, number, cycle, requant_shift, lane_mute, width=
         for channel, (real, imag) in enumerate(result.channels):
             real, real_clamped = requantize(real, requant_shift)
             imag, imag_clamped = requantize(imag, requant_shift)
-            saturation |= real_clamped or imag_clamped
+            clamps[channel] |= (real_clamped or imag_clamped) << lane
             words[channel] |= pack_lane(real, imag) << (16 * lane)
-    return BlockResult(number, cycle, words, saturation, filter_sat, fft_sat, butterfly_clamped, mute_clamped)
+    saturation = any(clamps)
+    return BlockResult(number, cycle, words, saturation, filter_sat, fft_sat, butterfly_clamped, mute_clamped, clamps)
 
 
 # STREAM
@@ -281,6 +290,13 @@ class SegmentResult:
     @property
     def saturation(self):
         return any(block.saturation for block in self.blocks)
+
+    @property
+    def input_saturation(self):
+        mask = 0
+        for block in self.blocks:
+            mask |= block.input_saturation
+        return mask
 
     @property
     def filter_sat(self):

@@ -164,6 +164,38 @@ def test_requantize():
     assert model.requantize(2047, 5) == (64, False)
 
 
+def test_input_saturation_marks_the_clamping_lane():
+    samples = np.zeros((model.ADVANCE * 6, model.LANES, 2), dtype=int)
+    samples[:, 1, 0] = 127
+    coefs = np.full(model.WINDOW, 100)
+    block = model.output_block(samples, coefs, 5, 0, requant_shift=0, lane_mute=0)
+    assert block.clamps[0] == 0b0010 and not any(block.clamps[1:])
+    assert block.input_saturation == 0b0010 and block.saturation
+    muted = model.output_block(samples, coefs, 5, 0, requant_shift=0, lane_mute=0b0010)
+    assert muted.input_saturation == 0 and not muted.saturation
+    shifted = model.output_block(samples, coefs, 5, 0, requant_shift=7, lane_mute=0)
+    assert shifted.input_saturation == 0 and not shifted.saturation
+
+
+def test_input_saturation_follows_requantization():
+    rng = np.random.default_rng(7)
+    samples = rng.integers(-128, 128, size=(700, model.LANES, 2))
+    coefs = rng.integers(-600, 600, size=model.WINDOW)
+    blocks = []
+    for number in (5, 9, 12):
+        block = model.output_block(samples, coefs, number, 0, requant_shift=2, lane_mute=0)
+        for lane in range(model.LANES):
+            channels = model.partition_block(samples[:, lane, :], coefs, number).channels
+            for channel, pair in enumerate(channels):
+                clamped = any(model.requantize(value, 2)[1] for value in pair)
+                assert (block.clamps[channel] >> lane & 1) == clamped
+        assert block.saturation == (block.input_saturation != 0)
+        blocks.append(block)
+    segment = model.SegmentResult(blocks, False, [])
+    assert segment.input_saturation == blocks[0].input_saturation | blocks[1].input_saturation | blocks[2].input_saturation
+    assert 0 < segment.input_saturation
+
+
 def test_paced_stream_ends_blocks_every_64_cycles():
     valid = [(c + 1) * 27 // 32 > c * 27 // 32 for c in range(32 * 40)]
     ends = model.block_ends(valid)

@@ -61,6 +61,7 @@ module pfb_top #(
     wire [18:0] bist_fail;
     wire        bist_discard;
     wire        saturation;
+    wire [3:0]  input_saturation;
     wire        overrun;
     wire        overflow;
     wire [7:0]  drop_count;
@@ -330,7 +331,8 @@ module pfb_top #(
         .shift_valid   (shift_valid),
         .word          (word),
         .word_write    (word_write),
-        .saturation    (saturation)
+        .saturation    (saturation),
+        .input_saturation (input_saturation)
     );
 
     // REORDER
@@ -437,7 +439,7 @@ module pfb_top #(
         .segment_out     (segment_out),
         .datapath_busy   (schedule_busy | reorder_busy),
         .bist_busy       (bist_busy),
-        .status          ({bist_fail, bist_done, bist_busy, cmd_rejected, bist_discard,
+        .status          ({input_saturation, bist_fail, bist_done, bist_busy, cmd_rejected, bist_discard,
                            saturation, overrun, overflow, drop_count}),
         .requant_shift   (requant_shift),
         .coef_write_go   (coef_write_go),

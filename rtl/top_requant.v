@@ -18,7 +18,8 @@ module top_requant #(
     output reg                      shift_valid,
     output wire [63:0]              word,
     input  wire                     word_write,     // the word in the shift stage is written
-    output reg                      saturation
+    output reg                      saturation,
+    output reg  [3:0]               input_saturation // per input: lane i is partition i's I and Q
 );
 
     localparam W = FFT_WIDTH;
@@ -88,6 +89,21 @@ module top_requant #(
             saturation <= 1'b1;
         else if (clear_status)
             saturation <= 1'b0;
+    end
+
+    // Items 2i (Q) and 2i + 1 (I) are lane i, which carries input i. As for the summary bit, a clamp in a
+    // written word wins over clear_status in the same cycle.
+    integer lane;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            input_saturation <= 4'd0;
+        else
+            for (lane = 0; lane < 4; lane = lane + 1)
+                if (word_write & (clamped[2*lane] | clamped[2*lane+1]))
+                    input_saturation[lane] <= 1'b1;
+                else if (clear_status)
+                    input_saturation[lane] <= 1'b0;
     end
 
 endmodule

@@ -19,7 +19,7 @@ module top_ring #(
     // core side
     input  wire        datapath_busy,
     input  wire        bist_busy,
-    input  wire [33:0] status,
+    input  wire [37:0] status,
     output reg  [2:0]  requant_shift,
     output wire        coef_write_go,
     output wire [5:0]  coef_write_addr,
@@ -52,13 +52,13 @@ module top_ring #(
     reg  [59:0] segment;
     reg         update_refused;
     wire        refused;
-    wire [33:0] snapshot;
+    wire [37:0] snapshot;
 
     always @(posedge ring_clk or negedge ring_rst_n) begin
         if (!ring_rst_n)
             segment <= 60'd0;
         else if (node_update)
-            segment <= {25'd0, snapshot[33:13], update_refused, snapshot[12:0]};
+            segment <= {21'd0, snapshot[37:13], update_refused, snapshot[12:0]};
         else if (node_shift)
             segment <= {ring_si_in, segment[59:1]};
     end
@@ -79,7 +79,7 @@ module top_ring #(
 
     ring_link #(
         .CTL_W  (60),
-        .STAT_W (34)
+        .STAT_W (38)
     ) u_link (
         .ring_clk        (ring_clk),
         .ring_rst_n      (ring_rst_n),
