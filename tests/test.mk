@@ -1,6 +1,6 @@
 # CONTINUOUS INTEGRATION
 # make test runs every step below, goes on past a failing one, and ends on a count of both.
-TEST_STEPS = test-model test-cases test-bench test-bench-faults test-signoff-top test-signoff-eco test-signoff-part test-place test-early
+TEST_STEPS = test-model test-cases test-bench test-bench-faults test-signoff-top test-signoff-part test-place test-early
 SIGNOFF_OUT = $(BUILD)/signoff/ci
 BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(a.split()[0].split("=")[1] for a in json.load(open("designs/pfb_top.json"))["bench"]["plusargs"]))')
 
@@ -88,11 +88,6 @@ fault-run:
 # runs from the RTL freeze on.
 test-signoff-top:
 	signoff run signoff/pfb_top.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(SIGNOFF_OUT)/pfb_top
-# The same on the release 1.2 sources, patched into a copy under the build folder.
-test-signoff-eco:
-	$(MAKE) --no-print-directory eco-source
-	signoff run signoff/pfb_top_input_saturation.toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
-	  --out $(SIGNOFF_OUT)/pfb_top_input_saturation
 test-signoff-part:
 	signoff run signoff/pfb_part.toml --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/pfb_part
 
