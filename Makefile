@@ -17,7 +17,7 @@ LAYER_MAP = $(PLATFORM_DIR)/sg13g2.map
 include tools/tools.mk
 
 .PHONY: all part top signoff synth-part floorplan-part pdn-part place-part cts-part route-part views-part synth-top \
-	floorplan-top pdn-top place-top cts-top route-top eco-top images check-floorplan equiv-part clean FORCE
+	floorplan-top pdn-top place-top cts-top route-top images check-floorplan equiv-part clean FORCE
 all: part top check-floorplan images
 
 # CONTENT STAMPS
@@ -127,7 +127,6 @@ pdn-top: $(TOP)/3_pdn.odb
 place-top: $(TOP)/4_place.odb
 cts-top: $(TOP)/5_cts.odb
 route-top: $(TOP)/6_route.odb
-eco-top: $(TOP)/7_eco.odb
 top: $(TOP)/final.gds
 
 $(TOP)/synth.sum: $(TOP_RTL) $(TOP_SDC) $(PART_VIEWS) tools/synth.tcl FORCE
@@ -160,14 +159,7 @@ $(TOP)/route.sum: $(TOP)/5_cts.odb $(PART_VIEWS) $(TOP_FLOW) flow/pfb_top/route.
 $(TOP)/6_route.odb: $(TOP)/route.sum
 	$(call layout,flow/pfb_top/route.tcl,$(TOP),6_route,$(TOP_SETTINGS))
 
-# ECO
-# Release 1.1 changes the routed top by a metal-only ECO (flow/pfb_top/eco.tcl): the stages above stay as
-# released, and the ECO's database gives the final DEF and netlist, which it writes over the routing stage's.
-$(TOP)/eco.sum: $(TOP)/6_route.odb $(PART_VIEWS) $(TOP_FLOW) flow/pfb_top/eco.tcl $(TOP_SDC) FORCE
-	$(stamp)
-$(TOP)/7_eco.odb: $(TOP)/eco.sum
-	$(call layout,flow/pfb_top/eco.tcl,$(TOP),7_eco,$(TOP_SETTINGS))
-$(TOP)/final.def: $(TOP)/7_eco.odb ;
+$(TOP)/final.def $(TOP)/final.v: $(TOP)/6_route.odb ;
 
 $(TOP)/final.gds: $(TOP)/final.def $(PART)/final.gds flow/merge_gds.py
 	$(call merge_gds,$<,$(TECH_LEF) $(TOP_LEFS),$(CELL_GDS) $(foreach macro,$(TOP_MACROS),$(SRAM_DIR)/gds/$(macro).gds) $(PART)/final.gds,$@)
@@ -202,17 +194,16 @@ equiv-part: $(PART)/4_place.odb
 	$(call equivalence,$(PART_EQ),pfb_part,$(PART_LIBS),in/stages,clk ring_clk,scan_en: 0)
 
 # SIGN-OFF
-# Both levels and the saturation ECO are built again from nothing and judged whole: the partition first, since
-# the tops' checks of their levels read its report, then the top and the ECO layout. The project's checks and the
-# hand-off are of the ECO layout. They follow the runs, because they read their reports, and every one runs even
-# where another fails.
+# Both levels are built again from nothing and judged whole, the partition first, since the top's checks of its
+# level read its report. The project's checks and the hand-off follow, because they read the sign-off reports,
+# and every one runs even where another fails. SIGNOFF_FLAGS=--release applies the release bars.
+SIGNOFF_FLAGS ?=
 signoff:
-	rm -rf $(PART) $(TOP) $(ECO_TOP) $(ECO_BUILD)
-	$(MAKE) part top eco power-sources-check
-	signoff run signoff/pfb_part.toml -j $(THREADS)
-	signoff run signoff/pfb_top.toml -j $(THREADS)
-	signoff run signoff/pfb_top_input_saturation.toml -j $(THREADS)
-	$(MAKE) -k handoff eco-checks
+	rm -rf $(PART) $(TOP)
+	$(MAKE) part top power-sources-check
+	signoff run signoff/pfb_part.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/pfb_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) -k handoff release-checks
 
 clean:
 	rm -rf $(PART) $(TOP)
@@ -229,5 +220,4 @@ include scripts/channel_report.mk
 include scripts/handoff.mk
 include scripts/current_density.mk
 include scripts/power_breakdown.mk
-include eco/input_saturation/eco.mk
-include scripts/eco_checks.mk
+include scripts/release_checks.mk

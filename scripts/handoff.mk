@@ -52,17 +52,7 @@ HANDOFF_FILES = layout/pfb_top.gds layout/pfb_top.lef \
 	flat_timing/summary.txt flat_timing/clock_insertion.txt flat_timing/partition_budgets.txt \
 	flat_timing/partition_budgets.tsv $(foreach run,$(FLAT_RUNS),flat_timing/paths_$(run).rpt)
 
-# RELEASE
-# Release 1.1 is the top that make builds. A later release is packaged by a make of its own, with the CHECK_
-# variables of its top, which its make include gives as HANDOFF_SETTINGS_<release>.
-HANDOFF_RELEASE ?= 2.0
-ifeq ($(HANDOFF_RELEASE),1.1)
 handoff: handoff-package
-else
-handoff:
-	$(if $(HANDOFF_SETTINGS_$(HANDOFF_RELEASE)),,$(error no hand-off settings for release $(HANDOFF_RELEASE)))
-	$(MAKE) --no-print-directory handoff-package $(HANDOFF_SETTINGS_$(HANDOFF_RELEASE))
-endif
 
 # PACKAGE
 # The partition budget check may fail on misses of its own, which the package records with their margins. Only a

@@ -5,10 +5,9 @@
 # and routed netlist. Cells without a hierarchical name are placed by their connections in the netlist.
 # Only a NAME given on the command line selects the levels, so that a NAME in the environment cannot.
 POWER_BREAKDOWN_DIR = $(BUILD)/checks/power_breakdown
-POWER_BREAKDOWN_LEVELS = $(if $(filter command line,$(origin NAME)),$(NAME),pfb_part pfb_top pfb_top_input_saturation)
+POWER_BREAKDOWN_LEVELS = $(if $(filter command line,$(origin NAME)),$(NAME),pfb_part pfb_top)
 POWER_NETLIST_pfb_part = $(PART)/final.v
 POWER_NETLIST_pfb_top = $(TOP)/final.v
-POWER_NETLIST_pfb_top_input_saturation = $(ECO_TOP)/final.v
 
 # $(call power_breakdown,LEVEL)
 define power_breakdown

@@ -1,12 +1,11 @@
 include tools/layout_checks.mk
 
 # TOP UNDER CHECK
-# By default the top that make builds. A later layout of it, such as an ECO's, is named here with its last
-# stage, its sign-off report folder and the copy of the sources that it was built from. Make only requires
-# such a layout's files to exist and never builds them for a check.
-# The 1.1 ECO stage redrew one supply strap alone, so the routing stage's parasitics stand for it.
+# By default the top that make builds. Another layout of it is named here with its last stage, its sign-off
+# report folder and the copy of the sources that it was built from. Make only requires such a layout's files
+# to exist and never builds them for a check.
 CHECK_TOP ?= $(TOP)
-CHECK_TOP_STAGE ?= 7_eco
+CHECK_TOP_STAGE ?= 6_route
 CHECK_TOP_NAME ?= pfb_top
 CHECK_TOP_SPEF ?= $(CHECK_TOP)/6_route.spef
 CHECK_SRC ?= .

@@ -13,35 +13,6 @@ synth = "build/pfb_top/1_synth.v"
 def = "build/pfb_top/final.def"
 gds = "build/pfb_top/final.gds"
 
-# ECO
-# Release 1.1 changes the routed 1.0 top by a metal-only ECO (flow/pfb_top/eco.tcl) that redraws one VDD
-# TopMetal2 strap to the die edges, adds TopVia2 under it and moves its pin shape. Everything below TopMetal2
-# and TopVia2 is held to the routed database before the ECO.
-[frozen]
-start = "build/pfb_top/6_route.def"
-keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"]
-except = ["VDD"]
-reason = "release 1.1 is a metal-only ECO on TopMetal2 and TopVia2 of the released, routed top; VDD is excepted because the new TopVia2 arrays under the redrawn strap are counted on TopMetal1, their bottom layer, where they land on existing VDD straps without changing any TopMetal1 wire"
-
-# ECO TARGETS
-# The metal-only ECO adds, removes and moves no cell, and reroutes only the supply net of the redrawn strap.
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 1
-
 # MODES
 [[mode]]
 name = "func"

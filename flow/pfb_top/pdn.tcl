@@ -17,6 +17,11 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 3.0 -pitch 50.4 -offset 12.6
 add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -pitch 40.0 -offset 10.0
+
+# The straps every 40 um leave the north margin's TopMetal1 straps without a VDD strap above them, and the
+# generator would mend that with a strap that ends inside the outline, where the chip cannot join it. One VDD
+# strap is laid there across the whole core instead, at y = 2,026 um.
+add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -nets VDD -offset 2022.22 -pitch 40.0 -number_of_straps 1
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

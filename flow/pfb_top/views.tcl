@@ -16,7 +16,7 @@ file mkdir $views_dir
 
 read_views_lef $macros $blocks
 read_corners $macros $blocks [list $corner]
-set stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "7_eco"}]
+set stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "6_route"}]
 read_db [stage_file $stage odb]
 proc set_driving_cell {args} {}
 set ::clock_tree_built 1
