@@ -61,6 +61,61 @@ endef
 comma := ,
 space := $(empty) $(empty)
 
+# $(call boxed_reference,TOP,FILES,LIBS,OUTPUT,BOXES)
+# As reference, with the modules in BOXES kept as black boxes of their ports.
+define boxed_reference
+	@mkdir -p $(dir $(4))
+	$(SYNTH_TOOL) ref --top $(1) $(foreach lib,$(3),--lib $(lib)) $(foreach box,$(5),--blackbox $(box)) \
+	  --findings $(4).findings -o $(4) $(2) > $(4).log 2>&1 || { tail -20 $(4).log; exit 1; }
+endef
+
+# $(call reference_equivalence,WORK_DIR,TOP,LIBS,CLOCKS,CONSTANTS)
+# RTL against RTL: in/golden.v and in/candidate.v are reference netlists of boxed_reference, registers paired by
+# name. The checker takes word-level cells in the golden only, so Yosys lowers the candidate to one-bit cells
+# (its x constants to 0), and the lowering is proved against the candidate's own reference before the golden is
+# compared with it. A golden x stays free, so an x that any output can see fails both jobs.
+define reference_equivalence
+	cd -P $(1) && { cmp -s in/golden.v.boxes in/candidate.v.boxes \
+	  || { echo "The black boxes of the two sides differ:"; diff in/golden.v.boxes in/candidate.v.boxes; exit 1; }; }
+	cd -P $(1) && yosys -q -p "read_verilog -lib in/candidate.v.boxes; read_verilog -icells in/candidate.v; \
+	  hierarchy -top $(2); techmap; setundef -zero; opt_clean; write_verilog -noattr -noexpr in/lowered.v" \
+	  > in/lowered.v.log 2>&1 || { tail -20 in/lowered.v.log; exit 1; }
+	$(call reference_job,$(1),$(2),candidate,lowering,$(3),$(4),$(5))
+	$(call reference_job,$(1),$(2),golden,equivalence,$(3),$(4),$(5))
+endef
+
+# $(call reference_job,WORK_DIR,TOP,GOLDEN,JOB,LIBS,CLOCKS,CONSTANTS): in/GOLDEN.v against in/lowered.v
+define reference_job
+	cd -P $(1) && { \
+	  echo "input_paths:"; \
+	  echo "  - ['in/$(3).v', 'in/$(3).v.boxes']"; \
+	  echo "  - ['in/lowered.v', 'in/candidate.v.boxes']"; \
+	  echo "verilog_design1_top: '$(2)'"; \
+	  echo "verilog_design2_top: '$(2)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(5)))]"; \
+	  echo "registers: paired"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "fine_cells: both"; \
+	  echo "clock: [$(subst $(space),$(comma) ,$(strip $(6)))]"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {$(7)}"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 1800"; \
+	  echo "report_json: $(4).json"; \
+	} > $(4).yaml && $(EQUIVALENCE_TOOL) --config $(4).yaml > $(4).log 2>&1; \
+	status=$$?; sed -n -e 's/.*\] Verdict: /$(4): /p' -e 's/.*\] diagnosis: \(points that differ\)/$(4): \1/p' $(4).log; \
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); points = report["comparison"]; \
+	  registers = report.get("registers"); \
+	  print("%s: %d of %d points compared (%d outputs, %d box pins), %s, %d differences" % (sys.argv[2], \
+	  points["compare_points_compared"], points["compare_points_comparable"], report["counted"]["outputs_compared"], \
+	  report["counted"]["box_pins_compared"], "%d registers paired" % registers["paired"] if registers else "registers not paired", \
+	  points["differences_found"])); \
+	  report["why"] and print("%s: %s" % (sys.argv[2], report["why"]))' \
+	  $(4).json $(4) 2>/dev/null; \
+	exit $$status
+endef
+
 # $(call bench,RUN_FOLDER,PLUSARGS)
 # The testbench in the four-state simulator, one run per call; it exits non-zero on an error or assertion.
 SIM_TOOL = poppy
