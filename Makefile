@@ -221,3 +221,4 @@ include scripts/handoff.mk
 include scripts/current_density.mk
 include scripts/power_breakdown.mk
 include scripts/release_checks.mk
+include scripts/fold_proof.mk
