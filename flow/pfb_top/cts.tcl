@@ -10,14 +10,103 @@ estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size 8 {*}$::env(TREE_OPTIONS)
 set ::clock_tree_built 1
 
+# SRAM CLOCK LEAD
+# The builder balances the SRAM clock pins with the registers, and the routes into the SRAMs' pin edges then
+# make them late: at release 2.0 a reorder SRAM was clocked 73 ps after its address register. Each SRAM clock pin
+# is therefore hung on the latest net of its own branch that reaches it 0.10 to 0.25 ns ahead of the mean arrival
+# at its unit's registers at the slow corner, which the plan's allowance of 0.3 ns covers. Only nets of the
+# leaf's polarity are taken, and a leaf buffer left without loads is removed.
+estimate_parasitics -placement
+set block [ord::get_db_block]
+set lead_min 0.10
+set lead_max 0.25
+proc input_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getSigType] in {SIGNAL CLOCK}} {
+            return $iterm
+        }
+    }
+    return ""
+}
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            return $iterm
+        }
+    }
+    return ""
+}
+proc late_arrival {iterm} {
+    return [get_property [get_pins [$iterm getName /]] arrival_max_rise]
+}
+foreach {unit pins} {
+    u_reorder {u_reorder.u_buffer0.u_macro/A_CLK u_reorder.u_buffer0.u_macro/B_CLK
+               u_reorder.u_buffer1.u_macro/A_CLK u_reorder.u_buffer1.u_macro/B_CLK}
+    u_coef    {u_coef.u_store.u_macro/A_CLK}
+} {
+    set arrivals {}
+    foreach inst [$block getInsts] {
+        if {[string match "$unit.*" [$inst getName]] && [[$inst getMaster] isSequential]} {
+            set clock [$inst findITerm CLK]
+            if {$clock ne "NULL" && $clock ne ""} {
+                lappend arrivals [late_arrival $clock]
+            }
+        }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    foreach pin $pins {
+        lassign [split $pin /] name term
+        set sram [[$block findInst $name] findITerm $term]
+        set leaf [$sram getNet]
+        set net $leaf
+        set inverted 0
+        set chosen ""
+        while {1} {
+            set driver [net_driver $net]
+            if {$driver eq ""} break
+            if {!$inverted} {
+                set lead [expr {$mean - [late_arrival $driver]}]
+                if {$lead >= $lead_min} {
+                    if {$lead <= $lead_max || $chosen eq ""} {
+                        set chosen [list $net $lead]
+                    }
+                    break
+                }
+                set chosen [list $net $lead]
+            }
+            set cell [$driver getInst]
+            if {[string match *inv* [[$cell getMaster] getName]]} {
+                set inverted [expr {!$inverted}]
+            }
+            set net [[input_iterm $cell] getNet]
+        }
+        lassign $chosen net lead
+        if {$net ne $leaf} {
+            $sram disconnect
+            $sram connect $net
+            set old_driver [net_driver $leaf]
+            if {$old_driver ne "" && [llength [$leaf getITerms]] == 1} {
+                set old_buffer [$old_driver getInst]
+                [input_iterm $old_buffer] disconnect
+                $old_driver disconnect
+                odb::dbInst_destroy $old_buffer
+                odb::dbNet_destroy $leaf
+            }
+        }
+        puts [format "SRAM CLOCK %s on %s, lead %.3f ns over the mean of %d registers of %s (slow, placed)" \
+            $pin [$net getName] $lead [llength $arrivals] $unit]
+    }
+}
+
 # TIMING REPAIR
 # The SDC is read again behind the tree, so that the port budgets count from the mean clock arrival. Hold is
-# repaired at the fast corner with 0.1 ns in hand, which the SRAM inputs need.
+# repaired at the fast corner with 0.15 ns in hand: sign-off extracts the fast corner at minimum RC, where the
+# flow's one extraction is nominal, and at release 2.0 read the worst path 0.043 ns lower than the flow.
 read_constraints
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 0.1
+repair_timing -hold -hold_margin 0.15
 detailed_placement
 
 global_connect

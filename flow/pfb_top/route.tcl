@@ -16,7 +16,7 @@ global_route -congestion_report_file $reports_dir/6_route.congestion -verbose
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 0.1
+repair_timing -hold -hold_margin 0.15
 buffer_bare_inputs sg13g2_buf_4 {clk ring_clk}
 detailed_placement
 global_route -start_incremental
