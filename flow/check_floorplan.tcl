@@ -24,7 +24,7 @@ switch $level {
         set supply_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
         set part_master pfb_part
         set chains {0 clk 1 clk 2 clk 3 clk 4 clk 5 clk 6 clk 7 clk 8 ring_clk}
-        set chain_spread 100.0          ;# one average top segment
+        set chain_spread 10.0           ;# percent, as in the partition
         set chain_parts {
             0 {u_part0 0} 1 {u_part0 1} 2 {u_part1 0} 3 {u_part1 1} 4 {u_part2 0} 5 {u_part2 1}
             6 {u_part3 0} 7 {u_part3 1} 8 {u_part0 2 u_part1 2 u_part2 2 u_part3 2}
@@ -327,9 +327,8 @@ if {![regexp {set_routing_layers -signal (\S+)-(\S+) -clock (\S+)-(\S+)} $settin
 # from the next flop's SCD, through any buffers and inverters that placement put in, and at the top a
 # partition's scan output leads on to the same partition's scan input.
 # The flops that a chain holds in the level are held to an even share of the level's scan flops on its clock.
-# The partition splits its clk flops at the median x. At the top each clk flop joins the segment of the
-# partition nearest in height, so a segment may stray from its share by one average segment, about 10% of a
-# top chain. The partition's part of a top chain is held by the partition's own check.
+# Both levels split their clk flops by count, so each chain's own flops must lie within 10% of an even share.
+# The partition's part of a top chain is held by the partition's own check.
 set chain_dir [file dirname $::env(DEF_FILE)]
 
 proc cannot_check_chains {text} {

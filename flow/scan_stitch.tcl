@@ -235,15 +235,8 @@ switch $design {
     pfb_top {
         # TOP
         # Chain c (0 to 7) is a top segment on clk ahead of chain c mod 2 of u_part(c/2) and one top flop after it,
-        # and chain 8 the top's ring_clk segment ahead of chain 2 of every partition in turn. Each clk flop joins
-        # the segment of the partition nearest in height, the even chain west of the middle of the die and the odd
-        # one east of it. The segments end at the partition's scan input, which the netlist already links to the
-        # top's.
-        set die_middle [ord::dbu_to_microns [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]]
-        set heights {}
-        foreach index {0 1 2 3} {
-            lappend heights [lindex [centre [$block findInst u_part$index]] 1]
-        }
+        # and chain 8 the top's ring_clk segment ahead of chain 2 of every partition in turn. The segments end at
+        # the partition's scan input, which the netlist already links to the top's.
         # Each clk chain ends on a top flop beside the scan outputs. A partition's scan output is then captured in
         # the top, within the partition's own output budget, and does not run across the die to a port.
         set port_xs {}
@@ -263,13 +256,38 @@ switch $design {
         }
         set tails [lmap entry [lrange [lsort -real -index 0 $candidates] 0 7] {lindex $entry 1}]
 
+        # The other clk flops are split into four bands of equal count by height, south to north as the partitions
+        # are stacked, and each band at its median x into a west (even) and an east (odd) segment, so that every
+        # chain holds an even share of the top's flops. A synchronizer's first stage joins its second stage.
+        set by_height [lsort -real -index 0 [lmap inst [scan_flops clk] {
+            expr {$inst in $tails ? [continue] : [list [lindex [centre $inst] 1] $inst]}}]]
+        set count [llength $by_height]
         set segments [dict create]
-        foreach inst [scan_flops clk] {
-            if {$inst in $tails} continue
-            lassign [centre $inst] x y
-            set distances [lmap height $heights {expr {abs($y - $height)}}]
-            set nearest [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]
-            dict lappend segments [expr {2 * $nearest + ($x < $die_middle ? 0 : 1)}] $inst
+        foreach band {0 1 2 3} {
+            set first [expr {$band * $count / 4}]
+            set last [expr {($band + 1) * $count / 4 - 1}]
+            set by_x [lsort -real -index 0 [lmap entry [lrange $by_height $first $last] {
+                list [lindex [centre [lindex $entry 1]] 0] [lindex $entry 1]}]]
+            set half [expr {[llength $by_x] / 2}]
+            dict set segments [expr {2 * $band}] [lmap entry [lrange $by_x 0 [expr {$half - 1}]] {lindex $entry 1}]
+            dict set segments [expr {2 * $band + 1}] [lmap entry [lrange $by_x $half end] {lindex $entry 1}]
+        }
+        set segment_of [dict create]
+        dict for {segment members} $segments {
+            foreach inst $members {
+                dict set segment_of [$inst getName] $segment
+            }
+        }
+        dict for {name segment} $segment_of {
+            if {![regexp {^(.*)\.stage1(\$.*)$} $name -> prefix suffix]} continue
+            if {![dict exists $segment_of "$prefix.stage2$suffix"]} {
+                error "scan stitch: $name has no second stage among the top's segments"
+            }
+            set second [dict get $segment_of "$prefix.stage2$suffix"]
+            if {$second == $segment} continue
+            set inst [$block findInst $name]
+            dict set segments $segment [lsearch -all -inline -not -exact [dict get $segments $segment] $inst]
+            dict lappend segments $second $inst
         }
 
         set part_chains {}
