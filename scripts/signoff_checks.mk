@@ -116,3 +116,15 @@ worst-paths:
 	python3 scripts/worst_paths.py --count 5 $(SIGNOFF_REPORTS)/$(CHECK_TOP_NAME)/timing/*/fast_1p32V_m40C/hold.rpt \
 	  > $(LAYOUT_CHECKS_DIR)/worst_hold.rst || { cat $(LAYOUT_CHECKS_DIR)/worst_hold.rst; exit 1; }
 	@cat $(LAYOUT_CHECKS_DIR)/worst_setup.rst $(LAYOUT_CHECKS_DIR)/worst_hold.rst
+
+# SRAM PATHS
+# The top's SRAMs at the slow corner with max RC and the fast one with min RC: worst setup and hold into each
+# SRAM and out of it, and the lead of each SRAM clock pin over the registers of its unit, for the release record.
+.PHONY: sram-paths
+SRAM_PATH_DIR = $(LAYOUT_CHECKS_DIR)/sram_paths
+sram-paths: $(RC_DIR)/pfb_top_max.spef
+	$(call layout_check,scripts/sram_paths.tcl,$(SRAM_PATH_DIR)/slow.log,CORNER=slow TOP_NETLIST=$(CHECK_TOP)/final.v \
+	  RC_DIR=$(RC_DIR) PART_VIEWS=$(PART)/views OUT_DIR=$(SRAM_PATH_DIR))
+	$(call layout_check,scripts/sram_paths.tcl,$(SRAM_PATH_DIR)/fast.log,CORNER=fast TOP_NETLIST=$(CHECK_TOP)/final.v \
+	  RC_DIR=$(RC_DIR) PART_VIEWS=$(PART)/views OUT_DIR=$(SRAM_PATH_DIR))
+	@column -t -s '	' $(SRAM_PATH_DIR)/sram_paths_slow.tsv $(SRAM_PATH_DIR)/sram_paths_fast.tsv
