@@ -230,3 +230,100 @@ limits and mode changes, and for the budgets, and found the two faults below.
 
 Both rows were closed by the release 2.0 build and its sign-off runs
 (runs/release_2_0.rst).
+
+Release 2.1: the top built again from one RTL and one set of scripts
+--------------------------------------------------------------------
+
+Release 2.1 changes only ``pfb_top``. The saturation status of release 1.2
+goes into the top's RTL as ordinary source, the power grid script lays the
+straps that the 1.1 ECO drew, and one make run gives the handed-off top with
+no ECO stage. The change was reviewed in one more pass, given the
+requirements, the whole plan with its release 2.1 changes and read access to
+the released project. The pass read it for what breaks between the parts at
+limits, at mode changes and against the budgets, and found the four faults
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 8 26 20 6
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - A1. A scan-mode run with ``scan_en`` asserted cannot pass on the
+       final netlists
+     - With ``scan_en`` high, the mux-D flops of the final netlist load their
+       chain predecessors and ``scan_out`` toggles, while the RTL and the
+       synthesized netlist load functional data and tie ``scan_out`` low. A
+       port check in such a run passes on the RTL and fails on the final
+       netlist. The gates are also forced open while ``ctl_run`` is low, so
+       each partition's FFT counters and select registers move while the
+       top's schedule does not, and ``fft_first`` no longer lines up with the
+       top's tags afterwards.
+     - high
+     - The run asserts ``scan_mode`` alone, with ``scan_en`` low, so every
+       netlist still takes functional data. It judges only the gated clocks
+       and checks no port while ``scan_mode`` is high, and it ends with a core
+       reset of the specified minimum length before checked traffic resumes.
+       The interface specification (Scan) states that reset. The ``scan_en``
+       leg stays with the scan shift simulation.
+     - ``+test=scan_mode`` passing on the RTL and, in sign-off, on both
+       netlists of both levels.
+     - open
+   * - A2. A check that each gate passed some clock edge misses the 2.0
+       survivor
+     - The survivor is entry 0 of stage 0 with its test enable held at 0. Its
+       gate opens on ``select[0]``, which the reset sets and which returns
+       every 32 edges, so the gate passes edges in any run from reset and in
+       any run of 32 edges or more. A copy with every gate of stage 0 held at
+       0 is caught only by a run shorter than 32 cycles, and the real
+       survivor not at all.
+     - medium
+     - While ``scan_mode`` is asserted, every gate's output must follow its
+       clock in every cycle, so that its edge count equals that of the root
+       clock. It is judged at the project's gate wrapper, so that the check
+       also holds where sign-off supplies the kit cell's model. The faulty
+       copies gain one with entry 0 alone held at 0, run from reset.
+     - ``make test-bench-faults`` (the new copy must fail
+       ``+test=scan_mode``), and sign-off's mutants on both levels at 2.1.
+     - open
+   * - A3. The hold target is out of the repair's reach while the SRAM's
+       clock lags its address register
+     - At 2.0 the routing stage's hold repair stopped at +0.074 ns, short of
+       its 0.1 ns margin, and sign-off read the worst path
+       (``u_reorder.read_address[5]`` to B_ADDR[5] of
+       ``u_reorder.u_buffer0``) lower still, at +0.032 ns. With that gap,
+       +0.060 ns in sign-off needs more than +0.10 ns in the flow. The SRAM's
+       clock leaf also arrives 73 ps after the launching register, where the
+       plan lets SRAM clock pins lead the registers by up to 0.3 ns.
+     - high
+     - Each reorder and coefficient SRAM clock pin is hung on the latest net
+       of its own branch that reaches it 0.10 to 0.25 ns ahead of the mean
+       arrival at its unit's registers (slow corner, placed estimate). The
+       gap comes from parasitics alone. Sign-off extracts the fast corner at
+       minimum RC, where the flow has one nominal extraction, and timing the
+       2.0 routed top with sign-off's parasitics per corner gives the same
+       +0.0317 ns. The hold margin of the tree and routing stages goes from
+       0.1 to 0.2 ns, to cover that gap and what detailed routing takes from
+       the global routing estimate.
+     - Sign-off's hold on ``pfb_top`` at 2.1 (at least +0.060 ns), the worst
+       SRAM input and read paths at both corners in the release record
+       (``make sram-paths``), and the project's insertion and skew check.
+     - open
+   * - A4. Dropping ``[frozen]`` leaves the ECO goals without figures
+     - signoff/pfb_top.toml holds goals on ``cells_added``,
+       ``cells_removed``, ``cells_moved`` and ``nets_rerouted``, which only
+       the frozen check measures. Once the table is gone these goals have no
+       figure, and the goals check fails.
+     - low
+     - The four ECO goals and their comments leave with ``[frozen]``. The
+       rows of ``pfb_top`` in runs/signoff.csv are written again from the 2.1
+       build.
+     - SIGNOFF PASS on ``pfb_top`` at 2.1, with its goals and record checks.
+     - open
+
+The four rows stay open until the release 2.1 build and its sign-off runs
+have passed.
