@@ -741,6 +741,24 @@ Full mux-D scan, stitched in the layout. In ``pfb_part``, chains 0 and 1 are
 on ``clk`` and chain 2 on ``ring_clk``. In ``pfb_top``, chain c (0 to 7) is a
 top segment followed by chain c mod 2 of partition c / 2, and chain 8 is the
 top's ``ring_clk`` segment followed by chain 2 of partitions 0 to 3 in order.
-Every clock gate has its test enable driven by ``scan_en`` or ``scan_mode``. In
-the RTL the scan outputs are tied low, and the chains appear only in the
+In the RTL the scan outputs are tied low, and the chains appear only in the
 layout.
+
+Every clock gate of both levels is a ``cell_clock_gate`` whose test enable is
+``scan_en | scan_mode``. The top has five (input, reorder and BIST groups,
+framer skid and framer output), and each partition has its root gate and the
+60 word gates of its delay lines. While ``scan_mode`` is asserted every gate
+passes its clock whatever its enable, so the gate's output (``gclk`` of the
+wrapper) has exactly one rising edge in every ``clk`` cycle. ``scan_en``
+opens the gates as well and, in the layout's netlist, switches every scan
+flop to its chain input. In ``shift`` both are asserted.
+
+With ``scan_mode`` high and ``scan_en`` low the flops still take functional
+data, but the levels do not stay in step. In an idle, with the root gates
+otherwise closed, the partitions' FFT counters and select registers move at
+every edge while the top's schedule waits for samples, so the FFT output no
+longer lines up with the top's block tags. Nothing at the ports is specified
+while ``scan_mode`` is asserted. After ``scan_mode`` returns low, from
+``shift`` or not, ``rst_n`` must be held low for at least its minimum low time
+(Resets) before functional traffic resumes, and the first ``in_valid`` and
+ring access then follow the waits of that table.
