@@ -761,10 +761,11 @@ a chain holds in its own level to an even share of that level's scan flops
 on its clock:
 
 - A partition chain must be within 10% of its share.
-- At the top each ``clk`` flop joins the segment of the partition nearest in
-  height, so a top segment may differ from its even share of 200 flops by
-  one average segment (100%). The partition's part of a top chain is held by
-  the partition's own check.
+- Up to release 2.0 each top ``clk`` flop joins the segment of the partition
+  nearest in height, so a top segment may differ from its even share of 200
+  flops by one average segment (100%). From release 2.1 the top's segments
+  are balanced by count and held to 10% as well (Release 2.1, Scan). The
+  partition's part of a top chain is held by the partition's own check.
 - Every sequential cell, latches included, must be a scan flop on exactly one
   chain or a listed reset source. The latch inside a clock gate belongs to
   the gate.
@@ -809,10 +810,148 @@ report, a review or a failing test, and the change names it.
 
 Release 2.0 changes the partition's RTL in two commits, for the partition's
 power target: the addressed delay lines (8b11cdc) and their write groups
-(d544613). The top's RTL is unchanged since the freeze.
+(d544613). The top's RTL was unchanged from the freeze to release 2.0.
+Release 2.1 folds the saturation status of release 1.2 into it in one commit
+(175f140).
 
 The last changes before the freeze each came from a run: reset-aware
 assertions and the pin-cleared reset distribution from gate simulation from
 random starts, and the clock gates held open during reset from the same
 check. The scan chain fix that followed (reset sources kept out of the chains)
 is in the layout flow, not the RTL.
+
+Release 2.1
+-----------
+
+Release 2.0 (commit 2436bcc) hands off a top that is the frozen RTL with two
+ECOs on its routed database: the metal-only strap ECO of release 1.1 and the
+saturation ECO of release 1.2, each a stage of its own after routing.
+Release 2.1 builds the top again from RTL that holds the saturation status
+and from a grid script that lays the straps as the chip joins them, so one
+make run gives the handed-off top with no ECO stage. The partition does not
+change, and its 2.0 build is reused byte for byte. We took the chance to fix
+four things that the 2.0 top showed: the SRAMs' clock and the hold margin at
+their inputs, the depth of the ``ring_clk`` tree, the place of the reorder's
+control and the balance of the top's scan segments.
+
+Function and proof
+~~~~~~~~~~~~~~~~~~
+
+- The 1.2 patches go into ``rtl/``, ``model/`` and ``tb/`` as ordinary
+  source (commit 175f140). Status bits 38:35 (``input_saturation``) are
+  sticky per input, as the interface specification gives them.
+- ``make fold-proof`` proves the 2.1 top RTL equal to the 2.0 top RTL with
+  the saturation patch applied, with ``pfb_part`` a black box of the same
+  ports on both sides (runs/fold_proof.rst). An undecided proof fails.
+- ``signoff/pfb_top.toml`` keeps its limits, its outline goal and
+  ``power_mw`` at most 210.0 mW. It loses ``[frozen]`` and with it the four
+  ECO goals that only the frozen check measures (``cells_added``,
+  ``cells_removed``, ``cells_moved``, ``nets_rerouted``). The saturation
+  ECO's configuration and patches and both ECO stages leave main. Releases
+  1.1, 1.2 and 2.0 are built from their own commits.
+
+Power straps
+~~~~~~~~~~~~
+
+The TopMetal2 straps at a 40 um pitch leave the north margin's TopMetal1
+straps without a VDD strap above them. The grid generator would mend that with
+a strap that ends inside the outline, where the chip cannot join it, and the
+1.1 ECO drew that strap out to the die edges. From 2.1
+``flow/pfb_top/pdn.tcl`` lays that VDD strap itself, at y = 2,026 um across
+the whole core, ahead of the generator. Its TopMetal2 and TopVia2 shapes
+equal those that the ECO left, so every strap can be joined at both ends
+and the top's last stage is routing. The power-sources check and sign-off's
+IR drop, fed at both ends, run on the 2.1 top, and the project's IR run fed
+at the west ends only is repeated.
+
+SRAM clock and hold
+~~~~~~~~~~~~~~~~~~~
+
+At 2.0 the top's tree balanced the SRAM clock pins with the registers, and
+the routes into the SRAMs' pin edges then made them late. The clock of
+``u_reorder.u_buffer0`` arrived 73 ps after its address register, and the
+worst hold path of the top (``u_reorder.read_address[5]`` to B_ADDR[5] of
+that SRAM) ended at +0.0317 ns in sign-off against +0.0745 ns after the
+routing stage's repair (design review, A3).
+
+- After the tree is built, each reorder and coefficient SRAM clock pin is
+  hung on the latest net of its own branch that reaches it 0.10 to 0.25 ns
+  ahead of the mean arrival at its unit's registers, at the slow corner on
+  the placed estimate. That is within the 0.3 ns that Clocks, resets and
+  crossings allows. The lead adds hold at the SRAM inputs and time on the
+  read paths, and costs setup only on the short paths into the SRAMs.
+- In a development run the leads measured 0.126 to 0.215 ns at the slow
+  corner and 0.060 to 0.085 ns at the fast corner after routing.
+  ``make sram-paths`` gives the worst paths into and out of each top SRAM
+  and its clock lead, per corner.
+- The 0.043 ns between the flow's hold and sign-off's on that path comes
+  from parasitics alone. Timed with sign-off's parasitics per corner, the
+  2.0 routed database gives +0.0317 ns, as sign-off does. Sign-off extracts
+  the fast corner at minimum RC, where the flow has one nominal extraction.
+- Sign-off's worst hold at the top must be at least +0.060 ns, as at 1.2.
+  That needs about +0.103 ns at the flow's extraction, and detailed routing
+  takes a little more of what the global routing estimate promised. The
+  hold margin of the tree and routing stages therefore goes from 0.1 to
+  0.2 ns.
+
+``ring_clk`` tree
+~~~~~~~~~~~~~~~~~
+
+At 2.0 the top's ``ring_clk`` tree was 9 to 10 levels deep, with 1.42 to
+1.58 ns of latency in the tree builder's report, against 6 to 7 levels and
+0.82 to 0.98 ns at 1.2 with the same RTL and sinks. When the builder judges
+the ways to the registers unlike, it keeps every tree to one buffer family,
+and its message in the 2.0 clock tree log says so. The 1.2 tree had used
+inverters as well. Neither the new partition views nor the insertion delay
+set this off alone, only the 2.0 placement and views together. The clock tree
+script now names the tree cells, the kit's buffers and inverters, for the
+builder.
+
+Reorder control
+~~~~~~~~~~~~~~~
+
+At 2.0 the placer drew 28 flops of ``u_reorder`` into the west column, after
+the schedule and the BIST controller that start them, while the buffers, the
+write and read addresses and the datapath are east. The write position
+(``shift_position``) and the word strobe (``word_write``) feed only east
+logic, so the die was crossed by a 6-bit position and its strobes where one
+tag bit and its push would do.
+
+- A placement region in the east column beside the buffers holds 24 control
+  registers of the reorder (tag queue, write position, word strobe, block
+  flag, read position and BIST access) through global placement, and their
+  logic follows them.
+- The drop counter and ``overflow`` (9 flops) stay west, beside the status
+  that they feed. Only the tag push, the BIST access and the status then
+  cross the die.
+- In a development run the wire length after routing was 854 mm, against
+  945 mm at 2.0.
+
+Scan
+~~~~
+
+At 2.0 each top ``clk`` flop joined the segment of the partition nearest in
+height, so the segments held 51 to 380 flops against an even share of
+about 200. From 2.1 the top's ``clk`` flops are split into four bands of
+equal count by height, south to north as the partitions are stacked, and
+each band at its median x into a west and an east segment. Each of the
+eight segments then holds 201 of the top's 1,608 ``clk`` scan flops. The floorplan
+check holds the chains of both levels to 10% of their share, and it fails
+on the 2.0 top with 8 misses.
+
+Verification
+~~~~~~~~~~~~
+
+The bench, the cases and the model are not locked for this release. The
+bench gains a run with ``scan_mode`` high and ``scan_en`` low, in which every
+clock gate of both levels must follow its clock in every cycle, judged at
+``cell_clock_gate`` (interface specification, Scan). The run checks no port
+while ``scan_mode`` is high and ends with a core reset of the minimum length
+before checked traffic resumes (design review, A1 and A2). A faulty copy with
+the test enable of entry 0 of stage 0's word gates held at 0 must fail it.
+That gate still opens on ``select[0]`` once in 32 edges, so a check that each
+gate passed some edge would miss it.
+
+Every target of the requirements and every 2.0 figure is held, and the
+partition's figures stay those of its 2.0 build. The release 2.1 figures will
+stand in the release 2.1 record.
