@@ -6,8 +6,12 @@ set_top_layers
 # The partitions' clock pins are sinks with their own insertion, which their timing views give, so the tree
 # reaches each pin that much earlier than the top's registers and SRAMs. The cells' fanout limit of 8 binds
 # the tree too, and the skew bound keeps the builder from spending skew on timing.
+# When the builder judges the ways to the registers unlike, it keeps every tree to one buffer family unless
+# the cells are named. At release 2.0 that made ring_clk 9 to 10 levels deep (1.42 to 1.58 ns) where 1.2 had 6
+# to 7 with inverters (0.82 to 0.98 ns), so the buffers and inverters are named here.
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size 8 {*}$::env(TREE_OPTIONS)
+set tree_cells [lsort -unique [lmap cell [get_lib_cells {sg13g2_buf_* sg13g2_inv_*}] {get_name $cell}]]
+clock_tree_synthesis -sink_clustering_size 8 -buf_list $tree_cells {*}$::env(TREE_OPTIONS)
 set ::clock_tree_built 1
 
 # SRAM CLOCK LEAD
@@ -101,7 +105,7 @@ foreach {unit pins} {
 # TIMING REPAIR
 # The SDC is read again behind the tree, so that the port budgets count from the mean clock arrival. Hold is
 # repaired at the fast corner with 0.15 ns in hand: sign-off extracts the fast corner at minimum RC, where the
-# flow's one extraction is nominal, and at release 2.0 read the worst path 0.043 ns lower than the flow.
+# flow's one extraction is nominal, and read the 2.0 top's worst path 0.043 ns lower than the flow did.
 read_constraints
 estimate_parasitics -placement
 repair_design

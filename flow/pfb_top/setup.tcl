@@ -20,6 +20,15 @@ proc flow_constraints {} {
     unset_case_analysis [get_ports {scan_en scan_mode}]
     set_max_delay 50.0 -from [get_ports {scan_en scan_mode}]
     set_false_path -hold -from [get_ports {scan_en scan_mode}]
+
+    # Detailed routing takes up to 0.05 ns of the hold that the estimates promised on the short paths into the
+    # SRAMs, so the flow asks those paths for that much more than the others.
+    set sram_clocks [get_pins -quiet {u_reorder.u_buffer*.u_macro/A_CLK u_reorder.u_buffer*.u_macro/B_CLK
+        u_coef.u_store.u_macro/A_CLK}]
+    if {[llength $sram_clocks] != 5} {
+        error "flow constraints: [llength $sram_clocks] of the 5 SRAM clock pins found"
+    }
+    set_clock_uncertainty -hold 0.10 $sram_clocks
 }
 
 # ROUTING LAYERS
