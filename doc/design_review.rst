@@ -307,8 +307,10 @@ below.
        minimum RC, where the flow has one nominal extraction, and timing the
        2.0 routed top with sign-off's parasitics per corner gives the same
        +0.0317 ns. The hold margin of the tree and routing stages goes from
-       0.1 to 0.2 ns, to cover that gap and what detailed routing takes from
-       the global routing estimate.
+       0.1 to 0.15 ns to cover that gap. Detailed routing takes up to
+       0.05 ns more from the estimates on the paths into the SRAMs, so the
+       flow's constraints ask those paths for 0.05 ns more hold than the
+       others.
      - Sign-off's hold on ``pfb_top`` at 2.1 (at least +0.060 ns), the worst
        SRAM input and read paths at both corners in the release record
        (``make sram-paths``), and the project's insertion and skew check.
