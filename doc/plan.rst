@@ -889,10 +889,13 @@ routing stage's repair (design review, A3).
   2.0 routed database gives +0.0317 ns, as sign-off does. Sign-off extracts
   the fast corner at minimum RC, where the flow has one nominal extraction.
 - Sign-off's worst hold at the top must be at least +0.060 ns, as at 1.2.
-  That needs about +0.103 ns at the flow's extraction, and detailed routing
-  takes a little more of what the global routing estimate promised. The
-  hold margin of the tree and routing stages therefore goes from 0.1 to
-  0.2 ns.
+  That needs about +0.103 ns at the flow's extraction, so the hold margin of
+  the tree and routing stages goes from 0.1 to 0.15 ns.
+- Detailed routing takes up to 0.05 ns of the hold that the estimates
+  promised on the short paths into the SRAMs. The flow's constraints
+  therefore give the five SRAM clock pins a hold uncertainty of 0.10 ns,
+  0.05 ns above the others. A margin of 0.2 ns on every path did the same
+  at the cost of many more repair cells.
 
 ``ring_clk`` tree
 ~~~~~~~~~~~~~~~~~
