@@ -88,6 +88,12 @@ $(IR_DIR)/pfb_top/power.txt: $(IR_DIR)/pfb_part/power.txt
 	  DATABASE=$(CHECK_TOP)/$(CHECK_TOP_STAGE).odb INSTANCE_POWER=$(IR_TOP_POWER) PART_POWER=$(IR_PART_POWER) \
 	  PART_VIEWS=$(PART)/views SOURCES=$(IR_TOP_SOURCES) COPIES="$(IR_COPIES)" OUT_DIR=$(IR_DIR)/pfb_top)
 
+# The same with the top fed at the west ends of its straps alone, the case of a chip that joins one side only.
+# It gives a figure for the integration notes, in a folder of its own, and is not part of the release checks.
+.PHONY: ir-drop-west
+ir-drop-west:
+	$(MAKE) --no-print-directory ir-drop IR_TOP_SOURCES=signoff/pfb_top_west.sources.toml IR_DIR=$(IR_DIR)_west
+
 # ROUTED FLOORPLAN RULES
 floorplan-routed: floorplan-routed-part floorplan-routed-top
 floorplan-routed-part:
