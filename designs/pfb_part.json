@@ -94,7 +94,8 @@
       "+test=reset_core",
       "+test=reset_ring",
       "+test=reset_both",
-      "+test=saturate"
+      "+test=saturate",
+      "+test=scan_mode"
     ]
   },
   "flow": {

@@ -98,7 +98,7 @@
       "+test=reset_both",
       "+test=saturate",
       "+test=input_saturation",
-      "+test=input_saturation_reset"
+      "+test=scan_mode"
     ]
   },
   "flow": {

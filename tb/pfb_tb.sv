@@ -33,6 +33,7 @@ module pfb_tb;
     logic ring_si = 1'b0;
     logic ring_shift = 1'b0;
     logic ring_update = 1'b0;
+    logic scan_mode = 1'b0;
     wire [63:0] out_data;
     wire [5:0] out_channel;
     wire out_first;
@@ -57,7 +58,7 @@ module pfb_tb;
         .ring_update (ring_update),
         .ring_so     (ring_so),
         .scan_en     (1'b0),
-        .scan_mode   (1'b0),
+        .scan_mode   (scan_mode),
         .scan_in     (9'd0),
         .scan_out    (scan_out)
     );
@@ -470,11 +471,16 @@ module pfb_tb;
     endtask
 
     // MONITOR
+    bit ports_checked = 1'b1;
+
     always @(posedge clk)
         reset_low_cycles <= rst_n === 1'b1 ? 0 : reset_low_cycles + 1;
 
     always @(negedge clk) begin
-        if (rst_n !== 1'b1) begin
+        if (!ports_checked) begin
+            held = 1'b0;
+            sb_word = 0;
+        end else if (rst_n !== 1'b1) begin
             if (reset_low_cycles > 1 && out_valid !== 1'b0)
                 fail("out_valid is not low during the core reset");
             held = 1'b0;
@@ -1844,6 +1850,7 @@ module pfb_tb;
             fail($sformatf("input_saturation seg1: %0d shift changes, expected 3", switch_cycles.size()));
     endtask
 
+    // Run after test_input_saturation, from a new power-up, since sign-off takes twelve runs at most.
     // Every lane clamps, then rst_n alone in mid-traffic: the first update allowed after it must load the bits
     // cleared. Seg3 restarts with lane 2 clamping in its suppressed blocks alone, which must set nothing. Seg4
     // sets every lane again, then ring_rst_n alone keeps the bits and both resets at the minimum length clear them.
@@ -1927,6 +1934,178 @@ module pfb_tb;
         $display("input_saturation seg4: %0d blocks delivered before both resets", sb_delivered);
     endtask
 
+    // SCAN MODE
+    // scan_mode alone opens every clock gate, while the flops still take functional data. Every gate must pass
+    // every clk edge of the stretch, judged cycle by cycle at the gate's clock output, which is its wrapper's
+    // gclk. A word gate of stage 0 also opens on its own select bit once in 32 edges, so the stretch is longer
+    // than that and no cycle goes unjudged. The edges are those that the bench's clock-gate model counts (see
+    // GATED CLOCKS). Where the simulator has another model of the cell the gates are not judged and the run says
+    // so, but the core reset and the checked segment after the stretch still are.
+    localparam int SCAN_CYCLES = 100;
+    localparam int SCAN_STOPPED = 4;        // cycles without an edge that count a gate as stopped before the stretch
+    localparam int TOP_GATES = 5;           // input, reorder and BIST groups, framer skid and output
+    localparam int PART_GATES = 61;         // root gate and 60 word gates
+
+    bit scan_judged = 1'b0;
+    longint scan_marks [$];
+
+    // The wrapper holds the cell as u_gate, so the wrapper's own path is the cell's without its last name.
+    function automatic string gate_name(input string path);
+        for (int at = path.len() - 1; at > 0; at--)
+            if (path[at] == ".")
+                return path.substr(0, at - 1);
+        return path;
+    endfunction
+
+    // Partition 0 to 3, or 4 for the top
+    function automatic int gate_region(input string path);
+        for (int part = 0; part < 4; part++)
+            if (find_text(path, $sformatf(".u_part%0d.", part)) >= 0)
+                return part;
+        return 4;
+    endfunction
+
+    task automatic find_scan_gates();
+        int found [0:4];
+        int expected;
+        string counts;
+        if (gate_watch_pkg::where.size() == 0) begin
+            $display("scan mode: NOT JUDGED, no clock-gate model counts its edges");
+            return;
+        end
+        foreach (found[r])
+            found[r] = 0;
+        foreach (gate_watch_pkg::where[g])
+            found[gate_region(gate_watch_pkg::where[g])]++;
+        counts = "";
+        for (int r = 0; r < 5; r++) begin
+            expected = r == 4 ? TOP_GATES : PART_GATES;
+            counts = {counts, $sformatf(", %s %0d", r == 4 ? "top" : $sformatf("u_part%0d", r), found[r])};
+            if (found[r] < expected)
+                finish_fail($sformatf("scan mode: %0d clock gates found in %s, the design holds %0d", found[r],
+                                      r == 4 ? "the top" : $sformatf("u_part%0d", r), expected));
+        end
+        $display("scan mode: %0d clock gates judged%s", gate_watch_pkg::where.size(), counts);
+        scan_judged = 1'b1;
+    endtask
+
+    task automatic mark_scan_gates();
+        foreach (gate_watch_pkg::edges[g])
+            scan_marks[g] = gate_watch_pkg::edges[g];
+    endtask
+
+    // Returns at the falling edge after the last edge of the stretch, with scan_mode low again.
+    task automatic scan_stretch(input int length);
+        int wrong [$];
+        int first_cycle [$];
+        longint first_edges [$];
+        longint edges;
+        int stopped;
+        int failed;
+
+        // Gates stopped before the stretch
+        foreach (gate_watch_pkg::where[g]) begin
+            wrong.push_back(0);
+            first_cycle.push_back(-1);
+            first_edges.push_back(0);
+            scan_marks.push_back(0);
+        end
+        @(negedge clk);
+        mark_scan_gates();
+        repeat (SCAN_STOPPED) @(negedge clk);
+        if (scan_judged) begin
+            stopped = 0;
+            foreach (gate_watch_pkg::edges[g])
+                if (gate_watch_pkg::edges[g] == scan_marks[g])
+                    stopped++;
+            $display("scan mode: %0d of %0d clock gates stopped before the stretch", stopped, gate_watch_pkg::where.size());
+            if (stopped == 0)
+                fail("scan mode: no clock gate was stopped before the stretch, so it shows no test enable");
+        end
+
+        // Stretch
+        @(posedge clk);
+        #(drive_ns);
+        ports_checked = 1'b0;
+        sb_mode = 0;
+        scan_mode = 1'b1;
+        $display("scan_mode high from cycle %0d for %0d cycles", cycle + 1, length);
+        @(negedge clk);
+        mark_scan_gates();
+        repeat (length) begin
+            @(negedge clk);
+            foreach (gate_watch_pkg::edges[g]) begin
+                edges = gate_watch_pkg::edges[g] - scan_marks[g];
+                if (edges != 1) begin
+                    if (wrong[g] == 0) begin
+                        first_cycle[g] = cycle;
+                        first_edges[g] = edges;
+                    end
+                    wrong[g]++;
+                end
+            end
+            mark_scan_gates();
+        end
+        scan_mode = 1'b0;
+
+        if (!scan_judged)
+            return;
+        failed = 0;
+        foreach (wrong[g])
+            if (wrong[g] > 0) begin
+                failed++;
+                fail($sformatf("scan mode: clock gate %s passed %0d clk edges in cycle %0d, expected 1, and was wrong in %0d of %0d cycles",
+                               gate_name(gate_watch_pkg::where[g]), first_edges[g], first_cycle[g], wrong[g], length));
+            end
+        if (failed == 0)
+            $display("scan mode: all %0d clock gates passed every clk edge of the %0d cycles", gate_watch_pkg::where.size(), length);
+    endtask
+
+    // The stretch comes in an idle, with every partition clock stopped at its root. The FFT counters and select
+    // registers move during it while the top's schedule does not, so the core reset at its minimum length must
+    // bring them back in step before the next checked segment.
+    task automatic test_scan_mode();
+        logic [91:0] ignored;
+        logic [91:0] status;
+        logic [2:0] next_shift;
+        logic [3:0] next_mute;
+
+        power_up(200.0);
+        find_scan_gates();
+        prepare_segment("reset", 0);
+        stream_segment(1);
+        check_segment_status('1);
+        peek_config("reset", 1);
+        next_shift = peek_words[2][2:0];
+        next_mute = peek_words[3][3:0];
+        ring_shift_word(control(6'd0, 48'd0, 1'b0, next_shift, 1'b0, 1'b0, next_mute, 4'd0), ignored);
+        wait_cycles(DRAIN_LIMIT + SWEEP_LAST);
+
+        scan_stretch(SCAN_CYCLES);
+        ports_checked = 1'b1;
+        core_reset(RESET_NS);
+
+        load_case("reset", 1);
+        same_coefficients();
+        clear_pending = config_restart;
+        scoreboard_start(1, 1'b0);
+        ring_busy = 1'b1;
+        fork
+            play_segment(core_release + START_WAIT - first_valid_line(), 1'b0, '0);
+            begin
+                ring_wait_until(ring_core_release + START_WAIT);
+                ring_pulse(1'b1);
+                ring_shift_word(control(6'd0, 48'd0, 1'b0, next_shift, 1'b0, 1'b0, next_mute, 4'd0), status);
+                check_status(status, reset_status(), '1, "update at the minimum wait after scan mode and rst_n");
+                ring_busy = 1'b0;
+            end
+        join
+        level_shift = next_shift;
+        level_mute = next_mute;
+        finish_segment(1);
+        check_segment_status('1);
+    endtask
+
     // MAIN
     // Both resets fall just after the start, so that they act from any start state.
     initial begin
@@ -1960,10 +2139,12 @@ module pfb_tb;
             test_reset_both();
         else if (test_name == "saturate")
             test_saturate();
-        else if (test_name == "input_saturation")
+        else if (test_name == "input_saturation") begin
             test_input_saturation();
-        else if (test_name == "input_saturation_reset")
             test_input_saturation_reset();
+        end
+        else if (test_name == "scan_mode")
+            test_scan_mode();
         else
             finish_fail({"unknown run ", test_name});
         wait_cycles(10);
