@@ -38,15 +38,26 @@ bench-run:
 # The bench on faulty copies of the RTL, each a patch in tests/cases/faults applied to its own copy. A root
 # gate held open, removed or opened a cycle late must fail the idle run with its message, and a gate below the
 # root must pass the idle and workload runs with the gated clocks judged, the extra gate counted against the
-# design's own idle run.
+# design's own idle run. A word gate of stage 0 without its test enable must fail the scan_mode run, which the
+# design passes with as many gates judged.
 FAULTS = $(BUILD)/faults
 FAULT_DIR = $(FAULTS)/$(FAULT)
 .PHONY: fault-copy fault-run
 
 test-bench-faults:
-	$(call fault_fails,root_gate_held_open,^ERROR .*u_part[0-3]: [0-9]* gated clock edges from cycle [0-9]* to .*after the drain limit)
-	$(call fault_fails,root_gate_removed,^BENCH FAIL: gated clocks: no root gate in u_part0$$)
-	$(call fault_fails,root_gate_late,^ERROR .*u_part[0-3]: 0 gated clock edges at the end of cycle [0-9]*, expected 1 for the sample)
+	$(call fault_fails,root_gate_held_open,idle,^ERROR .*u_part[0-3]: [0-9]* gated clock edges from cycle [0-9]* to .*after the drain limit)
+	$(call fault_fails,root_gate_removed,idle,^BENCH FAIL: gated clocks: no root gate in u_part0$$)
+	$(call fault_fails,root_gate_late,idle,^ERROR .*u_part[0-3]: 0 gated clock edges at the end of cycle [0-9]*$(comma) expected 1 for the sample)
+	$(call fault_fails,word_gate_entry0_test_enable,scan_mode,$(ENTRY0_MISSED))
+	@log=$(FAULTS)/word_gate_entry0_test_enable/scan_mode/run.log; \
+	test "$$(grep -c "$(ENTRY0_MISSED)" $$log)" -eq 4 -a "$$(grep -c "^ERROR .*scan mode: clock gate" $$log)" -eq 4 \
+	  || { echo "word_gate_entry0_test_enable: other gates failed than word 0 of stage 0 in each partition"; exit 1; }
+	@tail -1 $(BUILD)/bench/scan_mode/run.log | grep -qx "BENCH PASS" \
+	  || { echo "word_gate_entry0_test_enable: no passing scan_mode run of the design to compare with"; exit 1; }
+	@design=$$(sed -n "s/^scan mode: \([0-9]*\) clock gates judged.*/\1/p" $(BUILD)/bench/scan_mode/run.log); \
+	copy=$$(sed -n "s/^scan mode: \([0-9]*\) clock gates judged.*/\1/p" $(FAULTS)/word_gate_entry0_test_enable/scan_mode/run.log); \
+	test -n "$$design" && test "$$copy" = "$$design" \
+	  || { echo "word_gate_entry0_test_enable: '$$copy' gates judged, the design '$$design'"; exit 1; }
 	@$(MAKE) --no-print-directory fault-copy FAULT=gate_below_root
 	@for run in idle workload; do \
 	  $(MAKE) --no-print-directory fault-run FAULT=gate_below_root RUN=$$run || exit 1; \
@@ -62,15 +73,18 @@ test-bench-faults:
 	@grep "^gated clocks: [1-9]" $(FAULTS)/gate_below_root/idle/run.log \
 	  || { echo "gate_below_root: the idle run did not judge the partitions' gated clocks"; exit 1; }
 
-# $(call fault_fails,FAULT,MESSAGE): the idle run on the copy fails, and its log holds MESSAGE
+# Word 0 of stage 0 fails in each partition, although it still opens on select[0] once in 32 edges.
+ENTRY0_MISSED = ^ERROR .*scan mode: clock gate [^ ]*u_part[0-3]\.u_fft\.stage\[0\]\.u_butterfly\.addressed\.u_line\.entry\[0\]\.u_gate passed 0 clk edges in cycle [0-9]*.* wrong in [0-9]* of
+
+# $(call fault_fails,FAULT,RUN,MESSAGE): the run on the copy fails, and its log holds MESSAGE
 define fault_fails
 	@$(MAKE) --no-print-directory fault-copy FAULT=$(1)
-	@if $(MAKE) --no-print-directory fault-run FAULT=$(1) RUN=idle > $(FAULTS)/$(1)/idle.out 2>&1; then \
-	  echo "$(1): the idle run passed"; exit 1; fi
-	@grep -m 1 "$(2)" $(FAULTS)/$(1)/idle/run.log \
-	  || { tail -5 $(FAULTS)/$(1)/idle/run.log; echo "$(1): the idle run failed without the expected message"; exit 1; }
-	@grep -q "^BENCH FAIL" $(FAULTS)/$(1)/idle/run.log || { echo "$(1): the idle run did not end in a bench failure"; exit 1; }
-	@echo "$(1): the idle run failed as expected"
+	@if $(MAKE) --no-print-directory fault-run FAULT=$(1) RUN=$(2) > $(FAULTS)/$(1)/$(2).out 2>&1; then \
+	  echo "$(1): the $(2) run passed"; exit 1; fi
+	@grep -m 1 "$(3)" $(FAULTS)/$(1)/$(2)/run.log \
+	  || { tail -5 $(FAULTS)/$(1)/$(2)/run.log; echo "$(1): the $(2) run failed without the expected message"; exit 1; }
+	@grep -q "^BENCH FAIL" $(FAULTS)/$(1)/$(2)/run.log || { echo "$(1): the $(2) run did not end in a bench failure"; exit 1; }
+	@echo "$(1): the $(2) run failed as expected"
 endef
 
 fault-copy:
