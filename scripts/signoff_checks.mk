@@ -123,7 +123,7 @@ worst-paths:
 	  > $(LAYOUT_CHECKS_DIR)/worst_hold.rst || { cat $(LAYOUT_CHECKS_DIR)/worst_hold.rst; exit 1; }
 	@cat $(LAYOUT_CHECKS_DIR)/worst_setup.rst $(LAYOUT_CHECKS_DIR)/worst_hold.rst
 
-# SRAM PATHS
+# SRAM AND REORDER PATHS
 # The top's SRAMs at the slow corner with max RC and the fast one with min RC: worst setup and hold into each
 # SRAM and out of it, and the lead of each SRAM clock pin over the registers of its unit, for the release record.
 .PHONY: sram-paths

@@ -91,5 +91,16 @@ foreach {unit sram} {
             [get_full_name $pin]]
     }
 }
+# REORDER PATHS
+# The worst paths into and out of the reorder's registers, whose placement moved in release 2.1.
+set reorder [get_cells -filter "is_sequential == true" {u_reorder.*}]
+set reorder_data [get_pins -of_objects $reorder -filter "lib_pin_name == D"]
+foreach {figure delay direction objects} {
+    into_setup max -to reorder_data into_hold min -to reorder_data from_setup max -from reorder from_hold min -from reorder
+} {
+    lassign [worst $delay "u_reorder $figure" $direction [set $objects]] slack start end
+    puts $table [format "%s\t%s\t%s\t%.4f\t%s\t%s" $corner u_reorder $figure $slack $start $end]
+}
+
 close $table
 puts "SRAM PATHS $corner written to $out_dir/sram_paths_$corner.tsv"
