@@ -23,35 +23,16 @@ pfb_top,bench_latency_spread_cycles,0
 pfb_top,bench_stream_from_ns,318862
 pfb_top,bench_stream_to_ns,333484
 pfb_top,block_latency_run_spread_cycles,0
-pfb_top,cell_area_um2,190557
+pfb_top,cell_area_um2,190831
 pfb_top,core_area_um2,5.93076e+06
 pfb_top,die_area_um2,5.967e+06
-pfb_top,excepted_endpoints,764
+pfb_top,excepted_endpoints,796
 pfb_top,exceptions,9
-pfb_top,hold_slack_ns,0.031805
+pfb_top,hold_slack_ns,0.093987
 pfb_top,max_delays_ns,57.14
 pfb_top,period_ns,7.14
-pfb_top,power_mw,206.072
-pfb_top,setup_slack_ns,0.840798
-pfb_top,synth_cells,5510
-pfb_top,timed_endpoints,9160
-pfb_top,wire_length_um,944578
-pfb_top_input_saturation,bench_block_latency_cycles,205
-pfb_top_input_saturation,bench_channel_msps,140.056
-pfb_top_input_saturation,bench_latency_spread_cycles,0
-pfb_top_input_saturation,bench_stream_from_ns,318862
-pfb_top_input_saturation,bench_stream_to_ns,333484
-pfb_top_input_saturation,block_latency_run_spread_cycles,0
-pfb_top_input_saturation,cell_area_um2,192390
-pfb_top_input_saturation,core_area_um2,5.93076e+06
-pfb_top_input_saturation,die_area_um2,5.967e+06
-pfb_top_input_saturation,excepted_endpoints,796
-pfb_top_input_saturation,exceptions,9
-pfb_top_input_saturation,hold_slack_ns,0.031849
-pfb_top_input_saturation,max_delays_ns,57.14
-pfb_top_input_saturation,period_ns,7.14
-pfb_top_input_saturation,power_mw,206.231
-pfb_top_input_saturation,setup_slack_ns,0.841219
-pfb_top_input_saturation,synth_cells,5534
-pfb_top_input_saturation,timed_endpoints,9224
-pfb_top_input_saturation,wire_length_um,981590
+pfb_top,power_mw,205.39
+pfb_top,setup_slack_ns,0.621872
+pfb_top,synth_cells,5534
+pfb_top,timed_endpoints,9224
+pfb_top,wire_length_um,873379
