@@ -170,6 +170,27 @@ Runs
        ``ring_clk`` cycles into the reset, must show the flags of the segment
        before it cleared.
      - Status layout
+   * - ``+test=input_saturation``
+     - Case input_saturation: status bits 38:35 set by each lane alone,
+       cleared in mid-traffic, kept through a dropped block and through
+       ``ring_rst_n``, and cleared by ``rst_n`` and by both resets. A clear
+       in the cycle of a lone clamp must lose to the clamp. The second part
+       (seg2 to seg4) starts from a fresh power-up in the same run (see
+       Input saturation). Top configuration only.
+     - Status layout
+   * - ``+test=scan_mode``
+     - A checked segment and an idle, then ``scan_mode`` high with
+       ``scan_en`` low for 100 cycles, in which every clock gate of both
+       levels must pass exactly one edge in every ``clk`` cycle and no port
+       is checked. A core reset of the minimum length follows, and the next
+       segment must be bit-exact with the status read at the minimum wait
+       (see Scan mode).
+     - A1, A2
+
+Sign-off takes at most 12 bench runs per configuration. ``pfb_top`` runs all
+twelve and ``pfb_part`` the eleven without ``input_saturation``, since the
+partition has no part in it. Every run is in ``tb/pfb_tb.sv`` and its cases
+in ``tests/cases``.
 
 The ``bist`` run takes ``+test=bist
 +sram_fault=u_coef.u_store.:17,u_reorder.u_buffer1.:30:1:254:255,u_part0.u_history.u_bank0.:15:0,u_part1.u_history.u_bank3.:2:1:254:255,u_part2.u_history.u_bank1.:5,u_part3.u_history.u_bank2.:9:0
@@ -273,34 +294,41 @@ cell. Where no gate at all is counted, the run prints ``gated clocks: NOT
 JUDGED`` and goes on. A run that counts the top's gates but finds none in a
 partition's clock unit fails.
 
-``make test-bench-faults`` runs the bench on four faulty copies of the RTL,
+``make test-bench-faults`` runs the bench on five faulty copies of the RTL,
 each a patch in ``tests/cases/faults`` applied to a copy under the build
 folder. It passes only when each copy gives the expected result:
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 40 35
+   :widths: 25 35 40
 
    * - Copy
      - Change
-     - Idle run
+     - Run and result
    * - ``root_gate_held_open``
      - root gate's enable tied high
-     - fails: ``u_part0: 81 gated clock edges from cycle 45030 to 45111,
-       after the drain limit``
+     - idle run fails: ``u_part0: 81 gated clock edges from cycle 45030 to
+       45111, after the drain limit``
    * - ``root_gate_removed``
      - ``gclk`` wired to ``clk``
-     - fails: ``gated clocks: no root gate in u_part0``
+     - idle run fails: ``gated clocks: no root gate in u_part0``
    * - ``root_gate_late``
      - root gate held shut one more cycle after 511 cycles of
        ``ctl_run`` low
-     - fails: ``u_part0: 0 gated clock edges at the end of cycle 46590,
-       expected 1 for the sample in cycle 46588``
+     - idle run fails: ``u_part0: 0 gated clock edges at the end of cycle
+       46590, expected 1 for the sample in cycle 46588``
    * - ``gate_below_root``
      - the history's write pin registers on a gate of their own below the
        root, enabled by ``smp_valid``
-     - passes, with ``1 gate below it`` for each partition; the workload
-       run passes too (140.056 MS/s, latency 205 cycles)
+     - idle run passes, with ``1 gate below it`` for each partition; the
+       workload run passes too (140.056 MS/s, latency 205 cycles)
+   * - ``word_gate_entry0_test_enable``
+     - test enable of word 0 of stage 0's delay line held at 0, so that
+       gate opens only on ``select[0]``
+     - scan_mode run fails in each partition, for example: ``scan mode:
+       clock gate pfb_tb.dut.u_part0.u_fft.stage[0].u_butterfly.addressed.u_line.entry[0].u_gate
+       passed 0 clk edges in cycle 47385, expected 1, and was wrong in 97
+       of 100 cycles``
 
 The write pin registers of ``gate_below_root`` load on every edge in the RTL.
 They are read only under ``write_valid``, the registered ``smp_valid``, so
@@ -318,33 +346,90 @@ and the final netlists of both levels with the bench's model of the cell,
 where the simulator prints the escaped root gate as
 ``pfb_tb.dut.u_part0.u_clock.u_gate.u_gate`` and every run passes.
 
+Scan mode
+~~~~~~~~~
+
+While ``scan_mode`` is asserted every clock gate of both levels must pass
+its clock (interface specification, Scan). The ``scan_mode`` run checks this
+on the gates that the clock-gate model counts. At its start it needs 5 gates
+at the top and 61 in each partition (the root gate and 60 word gates), and it
+fails on fewer. It plays case reset seg0, lets the partitions' clocks stop in
+an idle, and fails if no gate is stopped before the stretch, since the
+stretch would then show no test enable at work. Then ``scan_mode`` is held high for 100 cycles
+with ``scan_en`` low, and each gate's edges are counted in every cycle at its
+output, the wrapper's ``gclk``. Any cycle with other than one edge is an
+error. A word gate of stage 0 also opens on its own select bit, once in 32
+edges, so the stretch is longer than that. No port is checked during the
+stretch. A core reset of the minimum length follows, and reset seg1 must be
+bit-exact, with the status read at the minimum wait after the reset equal to
+the reset value (design review, A1 and A2).
+
+The four-state run of the RTL prints:
+
+.. code-block:: text
+
+    scan mode: 249 clock gates judged, u_part0 61, u_part1 61, u_part2 61, u_part3 61, top 5
+    scan mode: 249 of 249 clock gates stopped before the stretch
+    scan_mode high from cycle 47385 for 100 cycles
+    scan mode: all 249 clock gates passed every clk edge of the 100 cycles
+
+The copy ``word_gate_entry0_test_enable`` holds the test enable of word 0 of
+stage 0 at 0, the survivor of the release 2.0 mutants. ``make
+test-bench-faults`` runs it from reset and requires exactly four failures,
+that gate in each partition and no other, with as many gates judged as in
+the design's own passing run. It also fails if the design's run judged no
+gate. A check that each gate passed some edge would miss this copy, because
+``select[0]`` still opens the gate every 32 edges.
+
+Where the gates are judged
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
 .. list-table::
    :header-rows: 1
-   :widths: 45 30 25
+   :widths: 36 26 19 19
 
    * - Simulation
      - Model of the clock-gate cell
-     - Gated clocks
+     - Idle run
+     - ``scan_mode`` run
    * - ``make test-bench`` (four-state, RTL)
      - the bench's
      - judged
-   * - sign-off's bench, mutants and coverage (RTL), and its gate-level runs
-     - sign-off's own, unless its configuration names the bench's model
-       as a simulation model
-     - not judged at commit 3ad7816
+     - judged, 249 gates
+   * - sign-off's bench, mutants and coverage (RTL)
+     - sign-off's own
+     - not judged
+     - not judged
+   * - sign-off's gate-level runs (synthesized and final netlists)
+     - sign-off's own, on a flattened netlist
+     - not judged
+     - not judged
    * - the netlist runs of ``make check-idle-power``
      - the kit's
      - not judged; the idle-power figure covers it
+     - not run
 
-With ``tb/models/sg13g2_slgcp_1.v`` named as a simulation model in both
-sign-off configurations (tried on a copy of commit 3ad7816), sign-off's bench
-and gate-level runs judge the check on the RTL and on the synthesized and
-final netlists of both levels, and every run passes. The configurations do not
-name it, because sign-off takes its own simulation models only for delay
-lines, oscillators and the project's own cells, and the clock gate is a kit
-cell. In sign-off's draws the held-open gate therefore still survives, and the
-project's own four-state run is where it is caught. CI fails its bench step if
-the RTL idle run does not print that it judged the gated clocks.
+Sign-off's runs cannot judge the gates, for three reasons:
+
+- The bench may not reach inside the design. Sign-off's design check refuses
+  hierarchical references and ``bind``, so the bench sees the gates only
+  through the model of the cell.
+- Sign-off accepts simulation models only for delay lines, oscillators and
+  the project's own cells. The clock gate is a kit cell, so sign-off
+  simulates its own model of it, which counts nothing.
+- Its netlist runs flatten the netlist and lose the instance names by which
+  the bench tells a partition's gates from the top's.
+
+Sign-off's runs therefore print ``scan mode: NOT JUDGED`` and pass on their
+port checks, the checked segments before and after the stretch. In a copy of
+commit 3ad7816 whose sign-off configurations named the bench's model, the
+idle run was judged on the RTL and on both netlists of both levels, but the
+configurations cannot name a kit cell's model. A mutant that only a gate
+count shows (the root gate held open, a word gate without its test enable)
+therefore survives sign-off's draws, and the project's four-state runs and
+``make test-bench-faults`` are where it is caught. CI fails its bench step if
+the RTL idle run does not print that it judged the gated clocks, and
+``make test-bench-faults`` fails if the ``scan_mode`` run judged none.
 
 Figures
 -------
@@ -364,6 +449,11 @@ Limits
 - ``ring_rst_n`` is started 5 ns into each cycle. Other phases within a cycle
   are not tried.
 - The scan chains are not exercised here, since they exist only in the layout.
+  The ``scan_mode`` run leaves ``scan_en`` low, and the scan shift simulation
+  covers it.
+- The ``scan_mode`` run judges the clock gates only where the bench's model
+  of the cell is simulated, which sign-off's runs cannot do (see Gated
+  clocks).
 - The third BIST run needs the two clocks to return to the same phase. At
   7.14 ns, 357 ``ring_clk`` cycles are exactly 2500 ``clk`` cycles. A ``clk``
   period with no common period within 5000 ``ring_clk`` cycles fails the run.
@@ -371,12 +461,134 @@ Limits
   idle run sees it through the clock-gate model (see Gated clocks), and only
   the idle-power measurement covers it where that model is not simulated.
 
-Mutants
--------
+Mutants and coverage
+--------------------
 
 Sign-off draws mutants over all the RTL at the top level and over the
 partition's RTL alone, and runs this bench on each. It must catch 26 of the
-30 drawn over all modules and 14 of the 20 drawn in control logic.
+30 drawn over all modules and 14 of the 20 drawn in control logic (85% and
+70%). Coverage must reach 90% of lines and of branches.
+
+Release 2.1
+~~~~~~~~~~~
+
+The figures come from the development sign-off runs of ``pfb_part`` at
+commit 637955a and of ``pfb_top`` at commit 46461bc. The release record will
+confirm them. The partition's run passed. The top's run ended in SIGNOFF FAIL
+on its record check alone, because runs/signoff.csv still holds the top's
+2.0 figures (design review, A4), and every other check passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Configuration
+     - Mutants, all modules
+     - Mutants, control logic
+     - Lines
+     - Branches
+   * - ``pfb_part``
+     - 27 of 30
+     - 19 of 20
+     - 100% (383 of 383)
+     - 100% (190 of 190)
+   * - ``pfb_top``
+     - 29 of 30
+     - 18 of 20
+     - 100% (833 of 833)
+     - 100% (355 of 355)
+
+In the top's draw over all modules sign-off also proved 3 mutants
+equivalent and set 1 aside (``u_reorder.write_enable`` stuck at 1 at the
+A_WEN pin of ``u_reorder.u_buffer0``). It set aside and redrew 25 more by its
+rule, since each changes only an SRAM's idle pins, unused reads or the order
+of words, or scan mode. Coverage leaves out the 3 points that the top's
+configuration gives reasons for (the BIST controller's idle state and the
+reorder's third tag).
+
+The survivors, as sign-off's notes name them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Draw
+     - Survivor
+     - Why the bench in sign-off misses it
+   * - ``pfb_part``, all
+     - 9: ``rtl/part_clock.v:17: u_clock.run stuck at 1``
+     - root gate held open (see below)
+   * - ``pfb_part``, all
+     - 13: ``rtl/pfb_part.v:130:
+       u_fft.stage[0].u_butterfly.addressed.u_line.entry[0].u_gate.test_enable
+       stuck at 0``
+     - word 0 of stage 0 without its test enable (see below)
+   * - ``pfb_part``, all
+     - 15: ``rtl/reset_sync.v:11: u_ring.u_core_reset.stage2 is never reset``
+     - reset synchronizer stage (see below)
+   * - ``pfb_part``, control
+     - 109: ``rtl/part_history.v:30: u_history.read_valid is never reset``
+     - the history's read pin register (see below)
+   * - ``pfb_top``, all
+     - 26: ``rtl/pfb_part.v:130:
+       u_part3.u_fft.stage[0].u_butterfly.addressed.u_line.entry[0].u_gate.test_enable
+       stuck at 0``
+     - word 0 of stage 0 without its test enable, in ``u_part3``
+   * - ``pfb_top``, control
+     - 96: ``rtl/top_schedule.v:108: u_schedule.start inverted as the
+       condition of 'if (start) begin', in the logic of
+       u_schedule.sweep_first_output``
+     - equivalent at the ports (see below)
+   * - ``pfb_top``, control
+     - 98: ``rtl/top_requant.v:31: u_requant.capture_first is never reset``
+     - read only with a reset flag (see below)
+
+Why each survives:
+
+- Root gate held open. The partition's run register stuck at 1 (in the top's
+  draw, the same at the gate pin of a partition copy) keeps the partition's
+  clock running through idles. Nothing at the ports changes. The idle run
+  catches it wherever the clock-gate model counts edges, which is the
+  project's four-state run and not sign-off's (see Gated clocks).
+- Word 0 of stage 0 without its test enable. Only that one word gate's test
+  enable is held at 0, and ``scan_mode`` and ``scan_en`` are 0 in function,
+  so no functional cycle changes. With ``scan_mode`` high the gate opens only
+  on ``select[0]``, once in 32 edges. The ``scan_mode`` run catches it in the
+  four-state simulator, and ``make test-bench-faults`` holds the same fault
+  as the copy ``word_gate_entry0_test_enable``. Sign-off's runs print ``scan
+  mode: NOT JUDGED`` and pass (see Where the gates are judged). The
+  project's scan shift check would also fail on such a netlist, but it runs
+  on the built netlists, not on sign-off's RTL mutants.
+- The second stage of the partition's core reset synchronizer on
+  ``ring_clk`` without its reset. The ring side then sees ``rst_n`` at the
+  first ``ring_clk`` edge of the reset instead of at its start. Only an update
+  at that edge behaves differently. The node takes it and drops it before its
+  request toggles, where the design refuses it. The specification lets an
+  update within one ``ring_clk`` cycle of the start of a reset be taken or
+  refused, and the core's copies return to their reset values either way.
+- The history's ``read_valid`` pin register (the registered ``rd_valid``)
+  without its reset. The partition's clock runs during the reset, and the
+  top's ``rd_valid`` register, which drives it, is held at 0 by the same
+  reset. The register is therefore cleared at the first edge of every reset.
+  Until then it can start one bank read, whose data no valid flag carries.
+- In the top, ``start`` inverted in the logic of ``sweep_first_output``. The
+  register is read only as a sweep's tag is pushed, in the cycle after the
+  sweep's start. The design then holds the block count of the start cycle and
+  the mutant that of the cycle before. The count changes only at a block end,
+  so it is the same in both cycles, and the mutant is equivalent at the ports,
+  although sign-off's proof does not show it.
+- In the top, ``capture_first`` of the requantizer without its reset. It is
+  read only together with ``capture_valid``, which is reset, and from the
+  first edge of a reset it copies ``u_part0``'s ``fft_first``, which the
+  partition's reset clears at the same time.
+
+The top's draw at 2.1 did not pick the root gate held open. The two survivors
+that only a gate count shows stay listed, since sign-off cannot judge the
+gates. Each is caught by the project's four-state runs, which CI runs on
+every landing.
+
+Earlier releases
+~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -414,63 +626,43 @@ checks on ``pfb_part``, ``pfb_top`` and ``pfb_top_input_saturation`` gave the
 same counts (28 of 30 and 19 of 20, 29 of 30 and 18 of 20, 29 of 30 and 18 of
 20), the same survivors and 100% of lines and branches.
 
-The root gate held open (the partition's run register stuck at 1, and in the
-top's draw the same at the gate pin of ``u_part0``) is caught by the idle run
-wherever the clock-gate model counts edges. The other survivors change nothing
-that a stated requirement can see:
-
-- The second stage of the partition's core reset synchronizer on
-  ``ring_clk`` without its reset. The ring side then sees ``rst_n`` at the
-  first ``ring_clk`` edge of the reset instead of at its start. Only an update
-  at that edge behaves differently. The node takes it and drops it before its
-  request toggles, where the design refuses it. The specification lets an
-  update within one ``ring_clk`` cycle of the start of a reset be taken or
-  refused, and the core's copies return to their reset values either way.
-- The history's ``rd_valid`` pin register without its reset. The partition's
-  clock runs during the reset, and the top's ``rd_valid`` register, which
-  drives it, is held at 0 by the same reset. The register is therefore cleared
-  at the first edge of every reset. Until then it can start one bank read,
-  whose data no valid flag carries.
-- In the top, ``start`` inverted in the logic of ``sweep_first_output``. The
-  register is read only as a sweep's tag is pushed, in the cycle after the
-  sweep's start. The design then holds the block count of the start cycle and
-  the mutant that of the cycle before. The count changes only at a block end,
-  so it is the same in both cycles, and the mutant is equivalent at the ports.
-  Sign-off's proof did not finish in its time.
-- In the top, ``capture_first`` of the requantizer without its reset. It is
-  read only together with ``capture_valid``, which is reset, and from the
-  first edge of a reset it copies ``u_part0``'s ``fft_first``, which the
-  partition's reset clears at the same time.
+The survivors of those draws were the root gate held open, the core reset
+synchronizer stage and the history's read pin register in the partition, and
+in the top ``start`` inverted in the logic of ``sweep_first_output`` and
+``capture_first`` without its reset, for the reasons above.
 
 In the release 2.0 build (commit 2436bcc, ``make signoff``), the bench
 caught 27 of 30 mutants over all modules and 19 of 20 in control logic on
 ``pfb_part``, and 29 of 30 and 18 of 20 on each top configuration. The
-partition's survivors are the root gate held open, the two reset survivors
-above and one new: the test enable of stage 0's word gates held at 0. In
-shift that gate stays closed, so its word drops out of the chain, but the
-bench never shifts scan and sees nothing. The project's scan shift check
-would fail on such a netlist, yet it runs on the built netlists and not on
-sign-off's RTL mutants. The tops' draws hold the same new survivor in
-``u_part3``, and ``start`` inverted in the logic of ``sweep_first_output`` and
-``capture_first`` without its reset, as above. The bench is locked for
-release 2.0, so the new survivor stays listed.
+partition's survivors were the root gate held open, the two reset survivors
+and one new: the test enable of entry 0 of stage 0's word gates alone held at
+0 (``entry[0].u_gate.test_enable`` stuck at 0). The other 31 word gates of
+stage 0 kept theirs. In shift that gate opens only when ``select[0]`` is set,
+so its word does not shift with the chain, but the 2.0 bench never asserted
+``scan_mode`` or ``scan_en`` and saw nothing. The tops' draws held the same
+survivor in ``u_part3``, and ``start`` inverted in the logic of
+``sweep_first_output`` and ``capture_first`` without its reset. The bench was
+locked for release 2.0, so the survivor stayed listed. Release 2.1 adds the
+``scan_mode`` run and the faulty copy that catch it.
 
 Release 1.2: input saturation
 -----------------------------
 
-Release 1.2 adds ``input_saturation``, one sticky status bit per input in top
-status bits 38:35 (interface specification, section Top segment, status).
-The 1.1 bench, model and case generator stay as they are. The 1.2 versions
-are the patches ``eco/input_saturation/tb.patch`` and ``model.patch``, which
-make applies to a copy of the sources together with the RTL patch, and the
-patched generator writes the cases into that copy.
+Release 1.2 added ``input_saturation``, one sticky status bit per input in
+top status bits 38:35 (interface specification, section Top segment, status).
+It came as an ECO, and the bench, model and case generator changes were
+patches that make applied to a copy of the sources with the RTL patch. Since
+release 2.1 they are ordinary source in ``tb/`` and ``model/`` (commit
+175f140), the generator writes the cases into ``tests/cases``, and the runs
+below are in the top configuration.
 
 Changes to the bench and the cases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The bench reads its cases from the folder named by the define
-  ``CASES_DIR``, ``tests/cases`` when it is not defined. The ECO's design
-  description points it at the patched copy's cases.
+  ``CASES_DIR``, ``tests/cases`` when it is not defined. At 1.2 the ECO's
+  design description pointed it at the patched copy's cases. Every run now
+  reads ``tests/cases``.
 - ``config.hex`` has a tenth word, the lanes that clamp in some output block
   of the segment. Every segment also has ``clamps.hex``, one line per output
   block, whose upper digit is the lanes that clamp in every channel and whose
@@ -546,7 +738,7 @@ Runs
 
    * - Run
      - Checks
-   * - ``+test=input_saturation``
+   * - ``+test=input_saturation``, first part
      - Seg0: after each lane's clamps an update reads the status and carries
        ``clear_status`` while the stream goes on. Each read must show that
        lane's bit and bit 10 alone, so the clear before it worked in
@@ -556,9 +748,9 @@ Runs
        ``clear_status`` in the cycle of a lone clamp of lane 2 (see below),
        after which bit 37 and bit 10 must read 1, and a later
        ``clear_status`` must clear them.
-   * - ``+test=input_saturation_reset``
-     - Seg2 sets every lane, which a read confirms, then ``rst_n`` alone at its
-       minimum length in mid-traffic. The update in the first cycle allowed
+   * - ``+test=input_saturation``, second part
+     - After a fresh power-up, seg2 sets every lane, which a read confirms,
+       then ``rst_n`` alone at its minimum length in mid-traffic. The update in the first cycle allowed
        after it must load every core bit cleared. It also sets shift 0 for
        seg3's suppressed blocks, and shift 7 follows before block 5, so seg3
        must end with bits 38:35 and bit 10 clear. Seg4 sets every lane
@@ -568,6 +760,11 @@ Runs
        update in the first allowed cycle must load them cleared. Seg4 runs at
        the levels that a cleared ring loads, so its stream stays bit-exact
        through the ring reset.
+
+Until release 2.0 the second part was a run of its own,
+``input_saturation_reset``. Sign-off takes at most 12 runs per configuration,
+so since 2.1 it follows the first part in the same run, from its own
+power-up.
 
 Every delivered block is checked for its latency of 205 cycles, and word by
 word wherever it was requantized at the case's shift. After ``ring_rst_n`` the
@@ -597,7 +794,7 @@ update reads the outcome, clears and returns to shift 0. For the third
 (``clear_status``, shift 7) the bench picks the ``ring_clk`` edge after which
 the word written two cycles before the first new word clamps and the word
 after it does not. It then checks that the shift changed in the predicted
-cycle. On the patched sources the run prints:
+cycle. The run prints the same cycles as it did on the 1.2 patched sources:
 
 .. code-block:: text
 
@@ -607,42 +804,59 @@ cycle. On the patched sources the run prints:
 Figures
 ~~~~~~~
 
-Sign-off's bench in Verilator, on the patched sources:
+Sign-off's bench in Verilator:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 40 20 20 20
 
    * - Run
      - Simulated
      - Wall time
+     - Sources
    * - ``+test=input_saturation``
      - 412 us
      - 0.55 s
+     - 1.2, patched
    * - ``+test=input_saturation_reset``
      - 371 us
      - 0.56 s
+     - 1.2, patched
    * - all 12 runs
      - 5.8 ms
      - 8.4 s
+     - 1.2, patched
+   * - ``+test=input_saturation``, both parts
+     - 478 us
+     - 2.3 s
+     - 2.1
+   * - all 12 runs
+     - 5.8 ms
+     - 24.6 s
+     - 2.1
 
-All 12 runs also pass in the four-state simulator, from a file list that names
-the patched copy and defines ``CASES_DIR``.
+The 2.1 rows come from the development sign-off run of ``pfb_top`` at commit
+46461bc. Their wall times were taken in the full run, beside sign-off's other
+checks, and do not compare with those of 1.2. All 12 runs of 2.1 also pass
+in the four-state simulator (``make test-bench``).
 
-``signoff run`` with ``--only bench,mutants,coverage`` on the 1.2
-configuration, which CI runs as ``make test-signoff-eco``, gives 100% of lines
-(820 of 820) and of branches (349 of 349). It catches 29 of 30 mutants over
-all modules and 18 of 20 in control logic. One mutant of the draw falls in the
-new logic (``clamped[0]`` inverted in the setting of ``input_saturation``) and
-is caught. The survivors are the three that the Mutants section gives for 1.1:
-the root gate held open in ``u_part0``, ``start`` inverted in the logic of
-``sweep_first_output`` and ``capture_first`` without its reset.
+At 1.2, ``signoff run`` with ``--only bench,mutants,coverage`` on the ECO's
+configuration, which CI ran as ``make test-signoff-eco`` until release 2.1,
+gave 100% of lines (820 of 820) and of branches (349 of 349). It caught 29
+of 30 mutants over all modules and 18 of 20 in control logic. One mutant of
+the draw fell in the new logic (``clamped[0]`` inverted in the setting of
+``input_saturation``) and was caught. The survivors were the root gate held
+open in ``u_part0``, ``start`` inverted in the logic of
+``sweep_first_output`` and ``capture_first`` without its reset. Sign-off's
+2.1 draws are in Mutants and coverage.
 
 Seen failing
 ~~~~~~~~~~~~
 
-We ran the bench on scratch copies of the patched RTL, each with one fault,
-and on a scratch copy of the model. None of them is kept.
+At 1.2 we ran the bench on scratch copies of the patched RTL, each with one
+fault, and on a scratch copy of the model. None of them is kept. The run
+named ``input_saturation_reset`` in the table is the second part of
+``input_saturation`` since 2.1.
 
 .. list-table::
    :header-rows: 1
@@ -801,8 +1015,8 @@ Found elsewhere
   fault, and the run then fails on its expected fail bits, so a renamed bank
   shows at once.
 
-The 1.2 bench patch places its same-cycle clamp and clear from the first
-reorder write in cycle 89 and from a lag that it measures on the design. The
+The bench places its same-cycle clamp and clear (from release 1.2) from the
+first reorder write in cycle 89 and from a lag that it measures on the design. The
 cycle rests on ``fft_first`` 83 cycles after ``rd_first`` at the partition's
 pins, which the specification fixes, and the two cycles from a clear to the
 first word at a new shift lie in the top. It stays as it is.
