@@ -13,7 +13,8 @@ clean ``make signoff THREADS=8`` (runs/release_2_0.rst), unless it says
 otherwise. The top that is handed off is the layout of the saturation ECO
 (``pfb_top_input_saturation``), the functional ECO of release 1.2 (commit
 fb2f5a9) that adds the per-input saturation bits to the top's status. The
-project's checks below ran on that layout.
+project's checks below ran on that layout. Release 2.1 is in progress, and
+what it changes for the chip is under Release 2.1.
 
 Release 2.0
 -----------
@@ -51,6 +52,112 @@ views by the same scripts. For the chip this means:
    * - block, ``pfb_top`` without the ECO
      - 255.8
      - 206.07
+
+Release 2.1
+-----------
+
+Release 2.1 builds the top again from one RTL and one set of scripts. The
+saturation status of release 1.2 is now in the top's RTL, and the power grid
+script lays the north VDD strap that the 1.1 ECO drew, so one make run gives
+the handed-off top with no ECO stage. The 2.1 top RTL is proved equal to the
+2.0 top with the saturation patch (``make fold-proof``). Inside the top, the
+SRAM clock pins now lead their units' registers, the ``ring_clk`` tree is
+shallower, the reorder's control registers sit beside its buffers and the
+top's scan segments are balanced (plan, Release 2.1). For the chip this
+means:
+
+- The top's GDS, abstract (LEF), Liberty views at the three corners, routed
+  netlist and parasitics are new.
+- The pins, the pin plan, the outline, the partition budgets and the
+  constraints are those of release 2.0. The function is that of 1.2 and 2.0,
+  with ``input_saturation`` in status bits 38:35.
+- The straps end where they did. The committed feed points
+  (``signoff/pfb_top_both.sources.toml`` and
+  ``signoff/pfb_top_west.sources.toml``) are unchanged, and ``make
+  power-sources-check`` found them equal to those written from the 2.1
+  routed top.
+- There is no ECO stage and no ECO configuration. The top that is handed off
+  is ``pfb_top`` as routed.
+- The partition is that of release 2.0 byte for byte, with the same GDS,
+  abstract, Liberty views, netlist and parasitics.
+- Each ``clk`` scan chain holds 201 of the top's flops, 1,926 or 1,927 flops
+  with the partition's. At 2.0 the top's segments held 51 to 380. The chain
+  count, the scan ports and the make-up of each chain (a top segment, then
+  a partition chain) are unchanged.
+
+The figures below come from the development sign-off runs of ``pfb_top`` at
+commit 46461bc and of ``pfb_part`` at commit 637955a, and from ``make
+sram-paths`` on the same top layout. The release build is expected to
+reproduce them, and the release record will confirm them. The top's run
+ended in SIGNOFF FAIL on its record check alone, because runs/signoff.csv
+still holds the top's 2.0 figures, and every other check passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 2.0
+     - 2.1
+   * - block power at the workload, typical (mW)
+     - 206.23
+     - 205.39
+   * - ``pfb_part`` power, each copy (mW)
+     - 41.06
+     - 41.06
+   * - ``pfb_top`` alone, ``func`` setup WNS at slow (ns)
+     - +0.841
+     - +0.622
+   * - ``pfb_top`` alone, ``func`` hold WNS at fast (ns)
+     - +0.032
+     - +0.094
+   * - ``pfb_top`` alone, ``shift`` setup WNS at slow / hold WNS at fast (ns)
+     - +26.287 / +0.032
+     - +26.338 / +0.094
+   * - ``pfb_part``, ``func`` setup WNS at slow / hold WNS at fast (ns)
+     - +1.114 / +0.061
+     - +1.114 / +0.061
+   * - mean ``clk`` arrival at the top's registers, slow / typical / fast (ns)
+     - 2.320 / 1.463 / 0.983
+     - 2.080 / 1.318 / 0.885
+   * - mean ``ring_clk`` arrival at the top's registers, slow (ns)
+     - 1.521
+     - 0.953
+   * - static IR drop, ``pfb_top`` alone, sign-off, worse rail
+     - 0.164% (1.963 mV, VSS)
+     - 0.163% (1.95 mV, VDD)
+   * - worst hold into a top SRAM at fast (ns)
+     - +0.0317
+     - +0.1387
+   * - worst SRAM read into its capture register at slow (ns)
+     - +0.8408
+     - +0.9594
+
+- The power is sign-off's power check at the testbench's sustained
+  workload and the typical corner, with each partition copy at the 41.06 mW
+  of its own run.
+- The top's worst ``func`` figure at slow is now a recovery check, ``rst_n``
+  to ``u_reset.part_rst_n[0]``. Its worst setup path proper is +0.854 ns. The
+  worst hold at fast is ``scan_in[2]`` to ``u_coef.memory_data[30]``, and it
+  meets the +0.060 ns that the plan asks of 2.1.
+- The mean arrivals are sign-off's, the reference from which the port
+  budgets count (see Timing at the pins). The ``clk`` figures are 0.10 to
+  0.24 ns earlier than at 2.0, so the chip's clock tree must be balanced to
+  the 2.1 insertion that the release record will give, not to the 2.0 table
+  under Insertion delay.
+- The SRAM rows come from ``make sram-paths`` (slow with max RC, fast with
+  min RC). The worst hold at 2.0 was ``u_reorder.read_address[5]`` to B_ADDR
+  of ``u_reorder.u_buffer0``, and at 2.1 it is ``u_reorder.read_address[2]``
+  to B_ADDR of ``u_reorder.u_buffer1``. The SRAM clock pins lead their
+  units' mean register arrival by 0.135 to 0.217 ns at slow and 0.063 to
+  0.085 ns at fast, against 0.038 to 0.057 ns and 0.021 to 0.025 ns at 2.0.
+
+The following stay to be given by the release record, since no 2.1 figure
+exists yet: the flat timing across both levels, the clock insertion and
+skew of both levels (``make clock-insertion``) and the clock arcs of the
+timing views, the IR drop of both levels together and of the top in the
+project's check, the drop and current density with the west ends alone, the
+current density of both levels, and the readback of the stand-alone SDC.
+Until then the sections below give the 2.0 figures.
 
 Ports and clocks
 ----------------
