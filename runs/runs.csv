@@ -36,3 +36,8 @@ run,block,stage,outline_um,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,ce
 35,pfb_top,route,2925 x 2040,0.851,0.000,0.074,0,0,187368,82.18,9322,2436bcc (release 2.0 build),release_2_0.rst
 36,pfb_top,eco,2925 x 2040,0.851,0.000,0.074,0,0,187368,82.18,9322,2436bcc (release 2.0 build),release_2_0.rst
 37,pfb_top,eco_input_saturation,2925 x 2040,0.852,0.000,0.075,0,0,189200,82.21,9440,2436bcc (release 2.0 build),release_2_0.rst
+38,pfb_top,route,2925 x 2040,0.672,0.000,0.083,0,-,186949,82.17,9313,f339202 (fold and grid strap only),release_2_1.rst
+39,pfb_top,route,2925 x 2040,0.832,0.000,0.114,0,-,187950,82.19,9476,926cb5f (SRAM lead 0.10-0.25 ns; reorder region; hold margin 0.15),release_2_1.rst
+40,pfb_top,route,2925 x 2040,0.548,0.000,0.096,0,-,186965,82.17,9348,1721989 (scan chains balanced),release_2_1.rst
+41,pfb_top,route,2925 x 2040,0.547,0.000,0.148,0,-,195173,82.31,10327,1721989 + working tree (tree cells named; hold margin 0.2),release_2_1.rst
+42,pfb_top,route,2925 x 2040,0.711,0.000,0.114,0,0,187642,82.19,9381,b8ce114 (hold margin 0.15; SRAM clock pins 0.10 ns hold uncertainty),release_2_1.rst
