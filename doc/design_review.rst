@@ -272,7 +272,7 @@ below.
        leg stays with the scan shift simulation.
      - ``+test=scan_mode`` passing on the RTL and, in sign-off, on both
        netlists of both levels.
-     - open
+     - closed
    * - A2. A check that each gate passed some clock edge misses the 2.0
        survivor
      - The survivor is entry 0 of stage 0 with its test enable held at 0. Its
@@ -289,7 +289,7 @@ below.
        copies gain one with entry 0 alone held at 0, run from reset.
      - ``make test-bench-faults`` (the new copy must fail
        ``+test=scan_mode``), and sign-off's mutants on both levels at 2.1.
-     - open
+     - partly closed (see below)
    * - A3. The hold target is out of the repair's reach while the SRAM's
        clock lags its address register
      - At 2.0 the routing stage's hold repair stopped at +0.074 ns, short of
@@ -314,7 +314,7 @@ below.
      - Sign-off's hold on ``pfb_top`` at 2.1 (at least +0.060 ns), the worst
        SRAM input and read paths at both corners in the release record
        (``make sram-paths``), and the project's insertion and skew check.
-     - open
+     - closed
    * - A4. Dropping ``[frozen]`` leaves the ECO goals without figures
      - signoff/pfb_top.toml holds goals on ``cells_added``,
        ``cells_removed``, ``cells_moved`` and ``nets_rerouted``, which only
@@ -325,7 +325,20 @@ below.
        rows of ``pfb_top`` in runs/signoff.csv are written again from the 2.1
        build.
      - SIGNOFF PASS on ``pfb_top`` at 2.1, with its goals and record checks.
-     - open
+     - closed
 
-The four rows stay open until the release 2.1 build and its sign-off runs
-have passed.
+The release 2.1 build (clean checkout of ffa09c0, runs/release_2_1.rst)
+closed A1, A3 and A4. The ``scan_mode`` run passes in the four-state
+simulator with all 249 gates judged, and in sign-off's bench and netlist runs
+of both levels. Sign-off's hold on ``pfb_top`` is +0.094 ns, the SRAM clock
+pins lead their units' registers by 0.135 to 0.217 ns (slow) and 0.063 to
+0.085 ns (fast), and the clock insertion check passes. ``pfb_top`` gives
+SIGNOFF PASS with its goals and record checks.
+
+A2 is closed for the project's own runs and open for sign-off's. The new
+faulty copy fails ``make test-bench-faults``, but the gate's output cannot be
+judged in sign-off's runs: the bench may not reach inside the design, the
+netlist runs flatten the netlist and lose the gates' names, and sign-off
+takes simulation models only for delay lines, oscillators and the project's
+own cells. The survivor therefore still survives sign-off's mutants on both
+levels (doc/verification.rst, Mutants and coverage).
