@@ -85,12 +85,10 @@ means:
   count, the scan ports and the make-up of each chain (a top segment, then
   a partition chain) are unchanged.
 
-The figures below come from the development sign-off runs of ``pfb_top`` at
-commit 46461bc and of ``pfb_part`` at commit 637955a, and from ``make
-sram-paths`` on the same top layout. The release build is expected to
-reproduce them, and the release record will confirm them. The top's run
-ended in SIGNOFF FAIL on its record check alone, because runs/signoff.csv
-still holds the top's 2.0 figures, and every other check passed.
+The figures below come from the release 2.1 build (clean checkout of
+ffa09c0, ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``;
+runs/release_2_1.rst), which gave SIGNOFF PASS on both levels, and from
+``make sram-paths`` on the same top layout.
 
 .. list-table::
    :header-rows: 1
@@ -142,8 +140,7 @@ still holds the top's 2.0 figures, and every other check passed.
 - The mean arrivals are sign-off's, the reference from which the port
   budgets count (see Timing at the pins). The ``clk`` figures are 0.10 to
   0.24 ns earlier than at 2.0, so the chip's clock tree must be balanced to
-  the 2.1 insertion that the release record will give, not to the 2.0 table
-  under Insertion delay.
+  the 2.1 insertion given below, not to the 2.0 table under Insertion delay.
 - The SRAM rows come from ``make sram-paths`` (slow with max RC, fast with
   min RC). The worst hold at 2.0 was ``u_reorder.read_address[5]`` to B_ADDR
   of ``u_reorder.u_buffer0``, and at 2.1 it is ``u_reorder.read_address[2]``
@@ -151,13 +148,27 @@ still holds the top's 2.0 figures, and every other check passed.
   units' mean register arrival by 0.135 to 0.217 ns at slow and 0.063 to
   0.085 ns at fast, against 0.038 to 0.057 ns and 0.021 to 0.025 ns at 2.0.
 
-The following stay to be given by the release record, since no 2.1 figure
-exists yet: the flat timing across both levels, the clock insertion and
-skew of both levels (``make clock-insertion``) and the clock arcs of the
-timing views, the IR drop of both levels together and of the top in the
-project's check, the drop and current density with the west ends alone, the
-current density of both levels, and the readback of the stand-alone SDC.
-Until then the sections below give the 2.0 figures.
+The project's checks on the 2.1 layouts, from the same build:
+
+- Flat timing across both levels: setup +0.647 ns (func, slow), hold
+  +0.061 ns (func, fast, inside a partition).
+- Clock insertion over every flop and SRAM of both levels: 1.983 to
+  2.257 ns at slow, a window of 0.275 ns (2.0: 2.326 to 2.560 ns, 0.234 ns).
+  The ``ring_clk`` tree reaches the top's registers at 1.001 ns on average at
+  slow (2.0: 1.513 ns).
+- IR drop of both levels together, both strap ends fed: 0.341% (VSS; top's
+  share 0.278%, partition's 0.064%). With the west ends alone: 1.125%, all of
+  it the top's share (``make ir-drop-west``, development build of the same
+  layout).
+- Current density: no element over its limit, the worst at 17.1% (a Metal1
+  VSS segment of the top).
+- The stand-alone SDC of every level, mode and corner reads back sign-off's
+  slack on the hand-off netlists (HAND-OFF SDC READBACK PASSED, 12 runs), and
+  the timing views pass their check (3 views).
+
+The chip's clock tree must be balanced to these insertions, not to the 2.0
+table under Insertion delay, which the sections below still give for
+reference where no 2.1 table replaces it.
 
 Ports and clocks
 ----------------

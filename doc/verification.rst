@@ -472,11 +472,10 @@ partition's RTL alone, and runs this bench on each. It must catch 26 of the
 Release 2.1
 ~~~~~~~~~~~
 
-The figures come from the development sign-off runs of ``pfb_part`` at
-commit 637955a and of ``pfb_top`` at commit 46461bc. The release record will
-confirm them. The partition's run passed. The top's run ended in SIGNOFF FAIL
-on its record check alone, because runs/signoff.csv still holds the top's
-2.0 figures (design review, A4), and every other check passed.
+The figures come from the release 2.1 build (clean checkout of ffa09c0,
+runs/release_2_1.rst), where both levels gave SIGNOFF PASS with the release
+bars. The development runs of the same layouts, from which runs/signoff.csv
+was written, gave the same counts and survivors.
 
 .. list-table::
    :header-rows: 1
@@ -835,8 +834,8 @@ Sign-off's bench in Verilator:
      - 24.6 s
      - 2.1
 
-The 2.1 rows come from the development sign-off run of ``pfb_top`` at commit
-46461bc. Their wall times were taken in the full run, beside sign-off's other
+The 2.1 rows come from the development sign-off run of ``pfb_top`` on the
+layout that the release build reproduced byte for byte. Their wall times were taken in the full run, beside sign-off's other
 checks, and do not compare with those of 1.2. All 12 runs of 2.1 also pass
 in the four-state simulator (``make test-bench``).
 
