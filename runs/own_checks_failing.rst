@@ -139,6 +139,15 @@ recipe's own status of 1. Every good input exits with 0.
      - 1
      - ``FLOORPLAN CHECK PASSED: pfb_top``, segments of 48 to 398 flops
        against 200
+   * - Scan chain rules, the top held to 10% of an even share, at 1721989
+     - the 2.0 handed-off top's DEF, whose segments held 51 to 380 of the
+       top's 1,608 clk scan flops
+     - ``MISS: chain 1 holds 51 of the level's 1608 scan flops on clk,
+       -74.6% off an even share of 201.0`` and seven more, then
+       ``FLOORPLAN CHECK FAILED: pfb_top, 8 misses``
+     - 1
+     - ``FLOORPLAN CHECK PASSED: pfb_top`` on the 2.1 development top, every
+       clk chain at 201 flops
    * - Scan chain rules, a flop taken off its chain
      - partition DEF with flop 832 of chain 1 (``u_fft.fft_data[16]``) left
        out, its successor's scan input on its predecessor's output
