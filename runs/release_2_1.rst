@@ -140,6 +140,18 @@ Before and after
      - 51 to 380
      - 201 (1,926 or 1,927 with the partition's)
 
+The worst paths into and out of the three top SRAMs, in ns, slow with max RC
+and fast with min RC (``make sram-paths``):
+
+=====================  ===========  ===========  ===========  ===========
+Path                   2.0 slow     2.1 slow     2.0 fast     2.1 fast
+=====================  ===========  ===========  ===========  ===========
+Input setup            +2.581       +4.665       +5.327       +6.006
+Input hold             +0.176       +0.370       +0.032       +0.139
+Read setup             +0.841       +0.959       +4.715       +4.778
+Read hold              +4.910       +4.692       +1.758       +1.693
+=====================  ===========  ===========  ===========  ===========
+
 SRAM and reorder paths come from ``make sram-paths`` (both corners, each with
 its own RC corner), run on the 2.0 handed-off top and on the 2.1 top. The
 worst top hold in sign-off is no longer at an SRAM: it is ``scan_in[2]`` into
