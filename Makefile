@@ -40,7 +40,7 @@ endef
 # PARTITION
 PART = $(BUILD)/pfb_part
 PART_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/pfb_part.json"))["files"]))')
-PART_SDC = constraints/pfb_part_func.sdc constraints/pfb_part_common.sdc
+PART_SDC = constraints/pfb_part_func.sdc constraints/pfb_part_func_mode.sdc constraints/pfb_part_common.sdc
 PART_LIBS = $(SLOW_CELLS) $(SRAM_DIR)/lib/$(BANK)_slow_1p08V_125C.lib
 PART_LEFS = $(CELL_LEF) $(SRAM_DIR)/lef/$(BANK).lef
 FLOW_LIB = $(wildcard flow/lib/*.tcl) flow/pfb_part/setup.tcl
@@ -113,7 +113,7 @@ $(PART)/views/pfb_part_%.lib: $(PART)/views.sum
 # The top reads the partition by its views alone, so its own netlist leaves out the partition's RTL.
 TOP = $(BUILD)/pfb_top
 TOP_RTL ?= $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("designs/pfb_top.json"))["files"] if not (f.startswith("rtl/part_") or f == "rtl/pfb_part.v")))')
-TOP_SDC = constraints/pfb_top_func.sdc constraints/pfb_top_common.sdc
+TOP_SDC = constraints/pfb_top_func.sdc constraints/pfb_top_func160.sdc constraints/pfb_top_func_mode.sdc constraints/pfb_top_common.sdc
 TOP_MACROS = RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 TOP_LIBS = $(SLOW_CELLS) $(foreach macro,$(TOP_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib) \
 	$(PART)/views/pfb_part_slow.lib
@@ -204,6 +204,12 @@ signoff:
 	signoff run signoff/pfb_part.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	signoff run signoff/pfb_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) -k handoff release-checks
+
+# GRADES
+# The 160 MHz grade's design files are written from the 140 MHz ones and committed.
+.PHONY: grade-designs
+grade-designs:
+	python3 scripts/grade_designs.py
 
 clean:
 	rm -rf $(PART) $(TOP)

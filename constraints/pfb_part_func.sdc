@@ -1,12 +1,4 @@
-# CLOCKS
+# FUNCTIONAL MODE, 140 MHZ GRADE
+# The core period of this grade, stated once. The ring clock and scan shift stay at 20 MHz in both grades.
 set clk_period 7.14
-set ring_period 50.0
-create_clock -name clk -period $clk_period [get_ports clk]
-create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
-
-# MODE
-# Scan is held off in functional mode, so the scan inputs of the flops and the test enables of the clock
-# gates carry no timing.
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
-
-source constraints/pfb_part_common.sdc
+source constraints/pfb_part_func_mode.sdc

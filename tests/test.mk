@@ -1,6 +1,6 @@
 # CONTINUOUS INTEGRATION
 # make test runs every step below, goes on past a failing one, and ends on a count of both.
-TEST_STEPS = test-model test-cases test-bench test-bench-faults test-signoff-top test-signoff-part test-place test-early
+TEST_STEPS = test-model test-cases test-grade-designs test-bench test-bench-faults test-signoff-top test-signoff-part test-place test-early
 SIGNOFF_OUT = $(BUILD)/signoff/ci
 BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(a.split()[0].split("=")[1] for a in json.load(open("designs/pfb_top.json"))["bench"]["plusargs"]))')
 
@@ -23,6 +23,10 @@ test-cases:
 	rm -rf $(BUILD)/cases
 	python3 model/make_cases.py --out $(BUILD)/cases
 	diff -r -x faults tests/cases $(BUILD)/cases
+
+# The 160 MHz grade's design files equal what make grade-designs writes.
+test-grade-designs:
+	python3 scripts/grade_designs.py --check
 
 # Every bench run in the four-state simulator; sign-off runs the same bench in Verilator.
 test-bench:
