@@ -30,6 +30,8 @@ module pfb_top #(
     // RESETS
 
     wire       core_rst_n;
+    wire       output_rst_n;
+    wire       framer_rst_n;
     wire [3:0] part_rst_n;
     wire       ring_node_rst_n;
     wire [3:0] part_ring_rst_n;
@@ -41,6 +43,8 @@ module pfb_top #(
         .rst_n           (rst_n),
         .ring_rst_n      (ring_rst_n),
         .core_rst_n      (core_rst_n),
+        .output_rst_n    (output_rst_n),
+        .framer_rst_n    (framer_rst_n),
         .part_rst_n      (part_rst_n),
         .ring_node_rst_n (ring_node_rst_n),
         .part_ring_rst_n (part_ring_rst_n),
@@ -320,7 +324,7 @@ module pfb_top #(
     ) u_requant (
         .clk           (clk),
         .gclk          (reorder_clk),
-        .rst_n         (core_rst_n),
+        .rst_n         (output_rst_n),
         .requant_shift (requant_shift),
         .clear_status  (clear_status),
         .fft_data      ({fft_data3, fft_data2, fft_data1, fft_data0}),
@@ -348,7 +352,7 @@ module pfb_top #(
 
     top_reorder u_reorder (
         .clk             (clk),
-        .rst_n           (core_rst_n),
+        .rst_n           (output_rst_n),
         .test_enable     (test_enable),
         .gclk            (reorder_clk),
         .sweep_start     (sweep_start),
@@ -381,7 +385,7 @@ module pfb_top #(
 
     top_framer u_framer (
         .clk          (clk),
-        .rst_n        (core_rst_n),
+        .rst_n        (framer_rst_n),
         .test_enable  (test_enable),
         .read_valid   (read_valid),
         .read_first   (read_first),

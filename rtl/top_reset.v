@@ -4,7 +4,9 @@ module top_reset (
     input  wire       ring_clk,
     input  wire       rst_n,
     input  wire       ring_rst_n,
-    output reg        core_rst_n,       // top core logic
+    output reg        core_rst_n,       // input, schedule, coefficients, BIST and ring node
+    output reg        output_rst_n,     // requantizer and reorder
+    output reg        framer_rst_n,
     output reg  [3:0] part_rst_n,
     output reg        ring_node_rst_n,  // top ring segment
     output reg  [3:0] part_ring_rst_n,
@@ -36,16 +38,21 @@ module top_reset (
 
     // DISTRIBUTION STAGES
 
-    // One register per destination, so the top and all four partitions leave reset on the same edge
-    // without one register driving the reset trees of five blocks. The pin clears them too, so every
-    // destination is in reset from the pin's fall, whatever state the synchronizer started in.
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            core_rst_n <= 1'b0;
-            part_rst_n <= 4'b0000;
+    // One register per destination, so the top's units and all four partitions leave reset on the same edge
+    // without one register driving reset trees across the die. Only the synchronizers see the pin: these
+    // registers are cleared by the synchronized reset, so each can sit beside the logic it serves while
+    // assertion stays asynchronous and release is a full-period path from the synchronizer.
+    always @(posedge clk or negedge core_sync_n) begin
+        if (!core_sync_n) begin
+            core_rst_n   <= 1'b0;
+            output_rst_n <= 1'b0;
+            framer_rst_n <= 1'b0;
+            part_rst_n   <= 4'b0000;
         end else begin
-            core_rst_n <= core_sync_n;
-            part_rst_n <= {4{core_sync_n}};
+            core_rst_n   <= 1'b1;
+            output_rst_n <= 1'b1;
+            framer_rst_n <= 1'b1;
+            part_rst_n   <= 4'b1111;
         end
     end
 

@@ -52,9 +52,9 @@ reason = "request and acknowledge toggles of the top ring node's two handshakes,
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_reset.core_rst_n", "u_reset.part_rst_n", "u_reset.u_core_ring_sync.stage1", "u_reset.u_core_ring_sync.stage2", "u_reset.u_core_sync.stage1", "u_reset.u_core_sync.stage2"]
+to = ["u_reset.u_core_ring_sync.stage1", "u_reset.u_core_ring_sync.stage2", "u_reset.u_core_sync.stage1", "u_reset.u_core_sync.stage2"]
 modes = ["func"]
-reason = "the core reset pin is released through a two-stage synchronizer on clk and one on ring_clk, and the clk one feeds one distribution register per destination, all cleared by the pin"
+reason = "the core reset pin reaches only a two-stage synchronizer on clk and one on ring_clk; the clk one clears and releases one distribution register per destination, so those are timed on clk by recovery and removal"
 
 [[crossing]]
 scheme = "reset"
