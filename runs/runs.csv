@@ -41,3 +41,5 @@ run,block,stage,outline_um,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,ce
 40,pfb_top,route,2925 x 2040,0.548,0.000,0.096,0,-,186965,82.17,9348,1721989 (scan chains balanced),release_2_1.rst
 41,pfb_top,route,2925 x 2040,0.547,0.000,0.148,0,-,195173,82.31,10327,1721989 + working tree (tree cells named; hold margin 0.2),release_2_1.rst
 42,pfb_top,route,2925 x 2040,0.711,0.000,0.114,0,0,187642,82.19,9381,b8ce114 (hold margin 0.15; SRAM clock pins 0.10 ns hold uncertainty),release_2_1.rst
+43,pfb_part,route,2415 x 460,0.224,0.000,0.061,0,0,406997,58.72,22895,ffa09c0 layout at 6.25 ns (2e7ee55 configuration; sign-off timing only),grade_160_baseline.rst
+44,pfb_top,route,2925 x 2040,-0.038,-0.075,0.094,0,0,187642,82.19,9381,ffa09c0 layout at 6.25 ns (2e7ee55 configuration; sign-off timing only),grade_160_baseline.rst
