@@ -342,3 +342,85 @@ netlist runs flatten the netlist and lose the gates' names, and sign-off
 takes simulation models only for delay lines, oscillators and the project's
 own cells. The survivor therefore still survives sign-off's mutants on both
 levels (doc/verification.rst, Mutants and coverage).
+
+Release 3.0: a 160 MHz grade
+----------------------------
+
+Release 3.0 adds a 160 MHz grade to the same design. One layout of each level
+is signed off with ``clk`` at 7.14 ns and at 6.25 ns, with the same function,
+ports, pins, outlines, memories and cycle latencies, and with scan shift and
+``ring_clk`` at 20 MHz in both grades. The change was reviewed in one more
+pass, given the requirements, the whole plan with its release 3.0 changes and
+the locked limits of both grades. The pass worked the grade through the plan
+for ordinary operation, for limits and mode changes, and for the budgets, and
+found the three faults below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 8 26 20 6
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - B1. One set of port budgets in ns for both grades, where two of them
+       follow the period
+     - The top's ``rst_n`` input budget is 40% of the period, 2.856 ns at
+       7.14 ns and 2.50 ns at 6.25 ns. At 7.14 ns the path from the pin to
+       ``u_reset.part_rst_n[0]`` ends at +0.622 ns, so the block takes
+       3.66 ns of the period. A chip that keeps its 140 MHz reset timing at
+       160 MHz is left with 6.25 - 2.856 - 3.66 = -0.27 ns. The ``func``
+       scan ports (``scan_en``, ``scan_mode``, ``scan_in[7:0]``,
+       ``scan_out[7:0]``) lose the same 0.356 ns outside the block. The
+       block also draws about 235 mW at the workload at 160 MHz, where the
+       chip's grid was planned for 205 mW.
+     - medium
+     - The interface specification and the integration notes give every port
+       budget for each grade, with ``rst_n`` and the ``func`` scan ports at
+       2.856 ns and 2.50 ns. The integration notes also give the workload's
+       supply power for each grade.
+     - The hand-off SDC of each grade read back on the hand-off netlist
+       against sign-off's slack, and the budget table of the integration
+       notes (Timing at the pins).
+     - open
+   * - B2. Placing the reset distribution registers by their loads
+       lengthens the pin's +0.09 ns path
+     - The ``rst_n`` pin clears ``u_reset.part_rst_n`` directly, and at
+       6.25 ns that path keeps +0.088 ns (run record, The 2.1 layouts judged
+       at 6.25 ns). Placing these registers beside ``u_part0`` and
+       ``u_part3``, about 750 um further from the pin, or adding a local
+       reset register at the framer, 2,635 um east of the pin, makes the raw
+       net longer, and the 160 MHz grade fails.
+     - medium
+     - Only the synchronizers ``u_reset.u_core_sync`` and
+       ``u_reset.u_core_ring_sync`` see the pin. Every other reset register
+       of the top, the distribution registers and any local copy included,
+       is cleared by the synchronized core reset. Assertion stays
+       asynchronous, release is a full-period path from the synchronizer,
+       and the top and the four partitions still leave reset in the same
+       cycle.
+     - Sign-off's recovery and removal on ``pfb_top`` in both grades,
+       ``+test=reset_core`` and ``+test=reset_both`` on the RTL and the
+       netlists, and the four-state reset run.
+     - open
+   * - B3. The 160 MHz throughput goal has no margin
+     - One word leaves per cycle, so the best figure at 6.25 ns is
+       160.000 MS/s, against a goal of at least 160.0 MS/s. One idle cycle
+       in the bench's measuring window, or a time precision of 10 ps, would
+       put the figure below the goal.
+     - low
+     - None needed. The 2.1 bench reports 140.056 MS/s at 7.14 ns, which is
+       1/7.14 ns exactly, so its window holds no idle cycle, and it measures
+       time to 1 ps. The same bench is expected to give 160.000 MS/s at
+       6.25 ns.
+     - Sign-off's goals check of ``pfb_top_160`` on the bench's workload
+       run.
+     - open
+
+The three rows stay open until the release 3.0 build and its sign-off runs
+have passed in both grades. The RTL change of B2 is in commit 4d3f2db
+(``u_reset.core_rst_n`` for the west units, ``u_reset.output_rst_n`` for the
+requantizer and the reorder, ``u_reset.framer_rst_n`` for the framer), and it
+has not yet been laid out.
