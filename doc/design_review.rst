@@ -389,10 +389,11 @@ found the three faults below.
        lengthens the pin's +0.09 ns path
      - The ``rst_n`` pin clears ``u_reset.part_rst_n`` directly, and at
        6.25 ns that path keeps +0.088 ns (run record, The 2.1 layouts judged
-       at 6.25 ns). Placing these registers beside ``u_part0`` and
-       ``u_part3``, about 750 um further from the pin, or adding a local
-       reset register at the framer, 2,635 um east of the pin, makes the raw
-       net longer, and the 160 MHz grade fails.
+       at 6.25 ns). The plan places the distribution registers by the logic
+       that they serve and gives a gate enable far from ``u_reset`` a local
+       reset register. Cleared by the pin, a register at the framer,
+       2,635 um east of it, or any register moved further from it makes the
+       raw net longer, and the 160 MHz grade fails.
      - medium
      - Only the synchronizers ``u_reset.u_core_sync`` and
        ``u_reset.u_core_ring_sync`` see the pin. Every other reset register
