@@ -958,3 +958,237 @@ gate passed some edge would miss it.
 Every target of the requirements and every 2.0 figure is held, and the
 partition's figures stay those of its 2.0 build. The release 2.1 figures will
 stand in the release 2.1 record.
+
+Release 3.0: a 160 MHz grade
+----------------------------
+
+A station whose down-converter gives 135 MS/s per input (27 samples in every
+32 cycles at 160 MHz) takes the same block with ``clk`` at 6.25 ns. Release
+3.0 keeps one design for both: the same function, ports, pins, outlines,
+memories and cycle latencies, and one layout of each level that is signed
+off at 7.14 ns (the 140 MHz grade) and at 6.25 ns (the 160 MHz grade). Scan
+shift and ``ring_clk`` stay at 20 MHz. The 140 MHz grade keeps every target
+of the requirements and the 2.0 power goals, and the 160 MHz grade holds
+every target at 6.25 ns.
+
+Configurations and constraints
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``signoff/pfb_part_160.toml`` and ``signoff/pfb_top_160.toml`` judge the
+  same layouts as ``pfb_part.toml`` and ``pfb_top.toml``. Their locked
+  limits are those of 2.1 with ``clk`` at 6.25 ns in ``func`` and a
+  throughput goal of at least 160 MS/s. The 160 top names the 160
+  partition's report.
+- The functional SDC of each level states the period once per grade
+  (``constraints/pfb_<level>_func.sdc`` at 7.14 ns,
+  ``constraints/pfb_<level>_func160.sdc`` at 6.25 ns) and sources
+  ``constraints/pfb_<level>_func_mode.sdc``, which derives every figure that
+  follows the period. The ``shift`` SDC serves both grades.
+- The bench runs at 6.25 ns through its period plusarg, with nothing else
+  changed. The bench, the cases and the model are locked for this release.
+
+Where the time goes at 6.25 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A path that starts and ends on ``clk`` loses 7.14 - 6.25 = 0.89 ns. A path
+from or to a port loses only the part of that which its budget does not
+take: 0.534 ns with a budget of 40% of the period, and 0.445 ns with one of
+50%. Budgets given in ns do not move, so a path behind one loses the whole
+0.89 ns. Hold and removal do not depend on the period.
+
+The 2.1 layouts were timed in the 160 configurations before any change (run
+record, The 2.1 layouts judged at 6.25 ns). The partition passes every item,
+and the top fails two:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Path
+     - 7.14 ns
+     - 6.25 ns
+   * - ``pfb_part``
+     - stage-0 line write, ``u_filter.fft_in`` to the line entries
+     - +1.114
+     - +0.224
+   * - ``pfb_part``
+     - ``rst_n`` recovery (50% budget)
+     - +1.190
+     - +0.745
+   * - ``pfb_top``
+     - ``rst_n`` recovery to ``u_reset.part_rst_n[0]`` (40% budget)
+     - +0.622
+     - +0.088
+   * - ``pfb_top``
+     - ``u_reset.core_rst_n`` recovery at ``u_reorder.bist_mismatch[1]``
+     - +0.852
+     - -0.038
+   * - ``pfb_top``
+     - ``u_reset.core_rst_n`` to the framer's output gate enable
+     - +0.854
+     - -0.036
+   * - ``pfb_top``
+     - SRAM read, ``u_reorder.u_buffer1`` to its capture register
+     - +0.967
+     - +0.077
+   * - ``pfb_top``
+     - ``u_framer.out_data`` to its port (3.6 ns budget)
+     - +1.989
+     - +1.099
+
+The partition is laid out again only for what fails in its own
+configuration, and at 2.1 nothing does. Every fix of the top is taken at its
+cause, and an RTL change needs a path report as its reason, keeps every
+cycle latency of the interface specification, passes the locked bench, and
+is proved equal to 2.1 by the equivalence checker where it keeps the
+registers.
+
+Port budgets
+~~~~~~~~~~~~
+
+The top's port budgets are of three kinds, and the interface specification
+(Port timing) gives each of them for both grades:
+
+- Budgets in ns stay in ns. The sample input keeps 3.2 ns, because the
+  converter abuts, and the correlator side keeps 3.6 ns on the outputs and on
+  ``out_ready``. Inside the block the input register then has
+  6.25 - 3.2 = 3.05 ns from the mean clock arrival, before uncertainty
+  (3.94 ns at 7.14 ns), and the output registers have 6.25 - 3.6 = 2.65 ns
+  (3.54 ns).
+- ``rst_n`` and the ``func`` scan ports (``scan_en``, ``scan_mode``,
+  ``scan_in[7:0]``, ``scan_out[7:0]``) have 40% of the period: 2.856 ns at
+  7.14 ns and 2.50 ns at 6.25 ns. ``rst_n`` is also bound by one period from
+  its budget to the synchronizers.
+- The ring ports, ``ring_rst_n``, ``scan_in[8]`` and ``scan_out[8]`` have 40%
+  of the 50 ns ring period, 20 ns in both grades, and every port has 20 ns in
+  ``shift``.
+
+The bounds on the crossings between ``clk`` and ``ring_clk`` are one ``clk``
+period, 7.14 ns or 6.25 ns. In the partition the worst of them keeps
++5.26 ns at 6.25 ns.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+The partition keeps the 50/50 split of the period on every ``clk`` port, so
+each side has 3.57 ns at 7.14 ns and 3.125 ns at 6.25 ns. The ring ports keep
+25 ns a side. There is one budget set for each grade, derived from the top's
+placement at that grade, and it must be met in all four placed contexts,
+which the partition budget check must show at both grades.
+
+In the 2.1 flat timing the least late margin of any partition pin is
+1.215 ns (``scan_in[1]`` of ``u_part1`` at slow). The outside half shrinks by
+0.445 ns, so that margin should be about +0.77 ns at 6.25 ns.
+
+Resets
+~~~~~~
+
+Up to 2.1 the ``rst_n`` pin cleared the distribution registers
+``u_reset.core_rst_n`` and ``u_reset.part_rst_n[3:0]`` directly, besides the
+synchronizers. Each of those paths had to fit its 40% budget, and
+``u_reset.core_rst_n`` drove the reset trees of both columns. From 3.0
+(design review, B2):
+
+- The raw ``rst_n`` reaches only the synchronizers ``u_reset.u_core_sync``
+  on ``clk`` and ``u_reset.u_core_ring_sync`` on ``ring_clk``.
+- The distribution registers are cleared by the output of
+  ``u_reset.u_core_sync``. Assertion therefore still reaches every register
+  asynchronously from the pin's fall, through the synchronizer's clear, and
+  release is a full-period path from the synchronizer.
+- ``u_reset.core_rst_n`` keeps the west units (input, schedule,
+  coefficients, BIST and the ring node). ``u_reset.output_rst_n`` serves the
+  requantizer and the reorder, and ``u_reset.framer_rst_n`` is the framer's
+  local copy, which also clears its output gate enable. Each is placed by
+  the logic that it clears, and ``u_reset.part_rst_n[3:0]`` by its
+  partition.
+- Every distribution register loads 1 on the same edge, so the top and the
+  four partitions still leave reset together, on the third ``clk`` edge
+  after the pin rises, as before.
+
+SRAM read path at 6.25 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The read path budget of the reorder buffers (SRAM read path budget) leaves
+little at 6.25 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 7.14 ns grade
+     - 6.25 ns grade
+   * - ``clk`` period
+     - 7.14
+     - 6.25
+   * - clock to DOUT, its 5% derate, setup uncertainty, capture setup
+     - -6.14
+     - -6.14
+   * - left for the wire and its derate
+     - 1.00
+     - 0.11
+   * - wire allowance (divided by 1.05)
+     - 0.95
+     - 0.10
+
+That is room for a capture register at the SRAM's output pins and little
+else. The read capture registers therefore stay at the
+buffers' output pins, and the SRAM clock lead, kept as reserve at 7.14 ns,
+is now part of the budget. It may use the whole 0.3 ns that Clocks, resets
+and crossings allows. At 2.1 the leads are 0.135 to 0.217 ns at slow, and
+the worst read keeps +0.077 ns at 6.25 ns. The coefficient store and the
+banks have 0.10 and 0.18 ns more.
+
+Power
+~~~~~
+
+At the same activity per cycle, power at the workload scales with the clock.
+The cells' leakage is below 0.01 mW a level in sign-off's power check, so
+nearly all of the figure scales. From the 2.1 figures at 7.14 ns, with the ratio
+7.14 / 6.25 = 1.142:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 140 MHz grade (2.1, measured)
+     - 160 MHz grade (estimate)
+   * - ``pfb_part`` power at the workload
+     - 41.06 mW
+     - about 46.9 mW
+   * - block power at the workload
+     - 205.39 mW
+     - about 234.6 mW
+   * - energy per input sample
+     - 434.5 pJ
+     - 434.5 pJ
+
+The 160 MHz figures are estimates, to be replaced by the figures of sign-off's
+power check in the 160 configurations. Any cells that the 160 MHz grade adds
+raise the energy per sample above 434.5 pJ. The 160 MHz grade has no power
+goal. The combined IR drop, the current density and the idle ratio are
+measured in both grades, and the 160 MHz workload sets the worst current.
+Scaled in the same way (an estimate), the combined IR drop of 2.1 (0.341%) becomes about
+0.39%, and the top's drop with the west strap ends alone (1.125%) about
+1.29%, within the top's 1.5% share.
+
+The 140 MHz grade keeps the 2.0 goals on the same layout: ``pfb_part`` at
+most 42.0 mW and the block at most 210.0 mW. At 2.1 that leaves 0.94 mW a
+partition and 4.61 mW for the block, so any upsizing for the 160 MHz grade is
+paid against those margins at 140 MHz. A partition change that adds more
+than 0.94 mW at 7.14 ns fails its goal, whatever it gains at 6.25 ns.
+
+Checks run once
+~~~~~~~~~~~~~~~
+
+On one layout, hold, clock insertion and skew, scan shift, antennas and the
+floorplan rules do not depend on the grade, and they run once. Setup, the
+flat timing and the partition budgets run in both grades, both modes and
+both corners.
+
+If 160 MHz is not met
+~~~~~~~~~~~~~~~~~~~~~
+
+A miss after three different, well-founded attempts stays in
+``signoff/pending`` of the 160 configurations with the best period reached
+and what limits it. The 140 MHz grade stays signed off and released, and the
+rest of the release goes on.
