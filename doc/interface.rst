@@ -19,7 +19,8 @@ Clocks and modes
      - Period
      - Use
    * - ``clk``
-     - 7.14 ns (140 MHz) in ``func``, 50 ns in ``shift``
+     - 7.14 ns (140 MHz grade) or 6.25 ns (160 MHz grade) in ``func``, 50 ns
+       in ``shift``
      - datapath, BIST, core side of every ring node
    * - ``ring_clk``
      - 50 ns (20 MHz)
@@ -27,6 +28,10 @@ Clocks and modes
 
 The two clocks are asynchronous in both modes. Mode ``shift`` is scan shift
 (``scan_en`` = 1, ``scan_mode`` = 1). In ``func`` both scan inputs are 0.
+
+The block has two grades, which differ only in the period of ``clk`` in
+``func``. Everything on this page that is counted in cycles holds in both,
+and ``ring_clk`` and scan shift run at 20 MHz in both.
 
 Top ports (``pfb_top``)
 -----------------------
@@ -137,6 +142,86 @@ output changes only after a rising edge of its clock.
      - 9
      - clk (8 bits), ring_clk (bit 8)
      - scan chain outputs
+
+Port timing
+-----------
+
+Every budget counts from the mean clock arrival at the block's registers, as
+for a neighbour on the same balanced chip clock tree. The table gives the
+time outside the block in ns: for an input, its latest arrival after the
+clock edge (input delay), and for an output, the time that the logic outside
+takes before the next clock edge (output delay). Every input may arrive as early as the clock edge, and
+every output needs no hold time outside. Each port is timed with a
+``sg13g2_buf_4`` driver and a 20 fF load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Delay
+     - 140 MHz grade
+     - 160 MHz grade
+     - ``shift``
+   * - ``in_data``, ``in_valid``
+     - ``clk``
+     - input
+     - 3.2
+     - 3.2
+     - 20
+   * - ``out_data``, ``out_channel``, ``out_first``, ``out_valid``
+     - ``clk``
+     - output
+     - 3.6
+     - 3.6
+     - 20
+   * - ``out_ready``
+     - ``clk``
+     - input
+     - 3.6
+     - 3.6
+     - 20
+   * - ``rst_n``
+     - ``clk``
+     - input
+     - 2.856
+     - 2.50
+     - 20
+   * - ``scan_en``, ``scan_mode``, ``scan_in[7:0]``
+     - ``clk``
+     - input
+     - 2.856
+     - 2.50
+     - 20
+   * - ``scan_out[7:0]``
+     - ``clk``
+     - output
+     - 2.856
+     - 2.50
+     - 20
+   * - ``ring_rst_n``, ``ring_si``, ``ring_shift``, ``ring_update``,
+       ``scan_in[8]``
+     - ``ring_clk``
+     - input
+     - 20
+     - 20
+     - 20
+   * - ``ring_so``, ``scan_out[8]``
+     - ``ring_clk``
+     - output
+     - 20
+     - 20
+     - 20
+
+- The sample input and the correlator side are fixed in ns and are the same
+  in both grades.
+- ``rst_n`` and the ``clk`` scan ports have 40% of the ``clk`` period, and
+  the ring ports and ``scan_in[8]``, ``scan_out[8]`` 40% of the ``ring_clk``
+  period. In ``shift`` both clocks run at 50 ns, and every port has 40% of it.
+- ``rst_n`` and ``ring_rst_n`` are asserted asynchronously. Their budget
+  applies to the release, and each is also bound to one period of its own
+  clock from its budget to the reset synchronizers: 7.14 ns or 6.25 ns for
+  ``rst_n`` in ``func``, and 50 ns for ``ring_rst_n``.
 
 Partition ports (``pfb_part``)
 ------------------------------
