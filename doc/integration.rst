@@ -13,8 +13,9 @@ clean ``make signoff THREADS=8`` (runs/release_2_0.rst), unless it says
 otherwise. The top that is handed off is the layout of the saturation ECO
 (``pfb_top_input_saturation``), the functional ECO of release 1.2 (commit
 fb2f5a9) that adds the per-input saturation bits to the top's status. The
-project's checks below ran on that layout. Release 2.1 is in progress, and
-what it changes for the chip is under Release 2.1.
+project's checks below ran on that layout. What release 2.1 (commit
+ffa09c0) changes for the chip is under Release 2.1, and what release 3.0, in
+progress, changes is under Release 3.0.
 
 Release 2.0
 -----------
@@ -170,6 +171,36 @@ The chip's clock tree must be balanced to these insertions, not to the 2.0
 table under Insertion delay, which the sections below still give for
 reference where no 2.1 table replaces it.
 
+Release 3.0
+-----------
+
+Release 3.0 adds a 160 MHz grade. The chip may clock the block at up to
+160 MHz (6.25 ns) with the same pins, pin plan, outline and strap ends, and
+with ``ring_clk`` and scan shift at 20 MHz as before. One layout of each level
+is signed off in both grades, and the function, the cycle latencies and the
+ring procedure are the same in both. For the chip this means:
+
+- Two port budgets follow the period. ``rst_n`` and the ``clk`` scan ports
+  have 2.856 ns outside the block at 140 MHz and 2.50 ns at 160 MHz (Timing
+  at the pins). A chip that keeps its 140 MHz reset timing at 160 MHz misses
+  by about 0.27 ns. The sample input keeps 3.2 ns, the correlator side
+  3.6 ns and the ring ports 20 ns.
+- The supply must carry more current at 160 MHz. The block draws 205.39 mW at
+  the testbench's sustained workload at 140 MHz (release 2.1, sign-off's
+  power check, typical corner). At 160 MHz the plan's estimate is about
+  234.6 mW, scaled with the clock from that figure (plan, Release 3.0,
+  Power). This is an estimate, to be replaced by sign-off's figure of the
+  release 3.0 build.
+- The abstract, the Liberty views, the GDS, the netlists and the parasitics
+  serve both grades. The stand-alone SDC, the budgets and the flat timing
+  results come for each grade. The ``func`` SDC of a level and corner is
+  ``pfb_<level>_func_<corner>.sdc`` for the 140 MHz grade and
+  ``pfb_<level>_func160_<corner>.sdc`` for the 160 MHz grade, and the
+  ``shift`` SDC is common to both.
+
+No release 3.0 figure is given here yet. The figures of the 160 MHz grade
+will come from the release 3.0 build.
+
 Ports and clocks
 ----------------
 
@@ -296,7 +327,8 @@ BIST and reload:
 Clocks and resets
 -----------------
 
-``clk`` runs at 140 MHz (7.14 ns) and ``ring_clk`` at 20 MHz. They are
+``clk`` runs at up to 160 MHz: 7.14 ns in the 140 MHz grade and 6.25 ns in
+the 160 MHz grade. ``ring_clk`` runs at 20 MHz in both. The two clocks are
 asynchronous to each other, and the block needs no phase relation between
 them. Both clocks must run while a reset is released, since each reset is
 released through a synchronizer inside the block.
@@ -572,39 +604,49 @@ All budgets count from the mean clock arrival at the block's registers, as for
 a neighbour on the same balanced chip clock tree. Every port is timed with a
 ``sg13g2_buf_4`` driver and a 20 fF load. The budget outside the block is
 given as its latest time, and the earliest arrival of every input and the
-hold time outside every output are 0, at the clock edge.
+hold time outside every output are 0, at the clock edge. The table is that of
+the interface specification (Port timing), by grade.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Clock
-     - ``func`` (ns)
+     - ``func``, 140 MHz (ns)
+     - ``func``, 160 MHz (ns)
      - ``shift`` (ns)
    * - ``in_data``, ``in_valid``
      - ``clk``
+     - input delay 3.2
      - input delay 3.2
      - 20
    * - ``out_data``, ``out_channel``, ``out_first``, ``out_valid``
      - ``clk``
      - output delay 3.6
+     - output delay 3.6
      - 20
    * - ``out_ready``
      - ``clk``
+     - input delay 3.6
      - input delay 3.6
      - 20
    * - ``rst_n``, ``scan_en``, ``scan_mode``, ``scan_in[7:0]``,
        ``scan_out[7:0]``
      - ``clk``
      - 2.856 (40% of the period)
+     - 2.50 (40% of the period)
      - 20
    * - ``ring_rst_n``, ``ring_si``, ``ring_shift``, ``ring_update``,
        ``ring_so``, ``scan_in[8]``, ``scan_out[8]``
      - ``ring_clk``
      - 20 (40% of the period)
+     - 20 (40% of the period)
      - 20
 
 In ``shift`` both clocks run at 50 ns, and every port has 40% of that period.
+``rst_n`` is also bound to one ``clk`` period from its budget to the reset
+synchronizers, 7.14 ns or 6.25 ns, and ``ring_rst_n`` to 50 ns.
+
 The mean ``clk`` arrival at the top's registers, from which these budgets
 count, is 2.320 ns at slow, 1.463 ns at typical and 0.983 ns at fast in
 sign-off's timing of the handed-off top.
@@ -612,12 +654,16 @@ sign-off's timing of the handed-off top.
 Partition budgets
 ~~~~~~~~~~~~~~~~~
 
-The partition has one budget set, a 50/50 split of the period on every
-registered port, and the rule by which each placed copy is held to it is in
+The partition has one budget set for each grade, a 50/50 split of the period
+on every registered port, and the rule by which each placed copy is held to it is in
 the plan (Partition port budgets). ``make partition-budgets`` checks every pin
 of ``u_part0`` to ``u_part3`` from the flat timing, in both modes at both
 corners, and passes. The table gives the budget outside the partition and the
 worst late and early margin of each copy over both corners, in ns.
+
+The split gives each side of a ``clk`` port 3.57 ns at 140 MHz and 3.125 ns
+at 160 MHz, and 25 ns to each side of a ring port in both grades. The table
+below is for the 140 MHz grade.
 
 .. list-table::
    :header-rows: 1
@@ -860,7 +906,8 @@ Open points
 - The Liberty views of the top and of the partition hold timing only, with
   no power tables. A chip's power tool must take the sign-off figures under
   Release 2.0, which hold for the testbench's sustained workload at the
-  typical corner.
+  typical corner. For the 160 MHz grade the figure under Release 3.0 is an
+  estimate until the release 3.0 build.
 
 What was not run, or rests on an estimate:
 
