@@ -991,9 +991,9 @@ Where the time goes at 6.25 ns
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A path that starts and ends on ``clk`` loses 7.14 - 6.25 = 0.89 ns. A path
-from or to a port loses only the part of that which its budget does not
-take: 0.534 ns with a budget of 40% of the period, and 0.445 ns with one of
-50%. Budgets given in ns do not move, so a path behind one loses the whole
+from or to a port whose budget is a share of the period loses less, because
+the budget outside shrinks with the period: 0.534 ns with a budget of 40%,
+and 0.445 ns with one of 50%. Budgets given in ns do not move, so a path behind one loses the whole
 0.89 ns. Hold and removal do not depend on the period.
 
 The 2.1 layouts were timed in the 160 configurations before any change (run
