@@ -132,7 +132,7 @@ top: $(TOP)/final.gds
 $(TOP)/synth.sum: $(TOP_RTL) $(TOP_SDC) $(PART_VIEWS) tools/synth.tcl FORCE
 	$(stamp)
 $(TOP)/1_synth.v: $(TOP)/synth.sum
-	$(call synthesize,pfb_top,constraints/pfb_top_func.sdc,$(TOP_RTL),$(TOP_LIBS),$(TOP_LEFS),$@)
+	$(call synthesize,pfb_top,constraints/pfb_top_func160.sdc,$(TOP_RTL),$(TOP_LIBS),$(TOP_LEFS),$@)
 
 $(TOP)/floorplan.sum: $(TOP)/1_synth.v $(PART_VIEWS) $(TOP_FLOW) flow/pfb_top/floorplan.tcl flow/scan_swap.tcl $(TOP_SDC) FORCE
 	$(stamp)

@@ -10,6 +10,8 @@ FIGURES = {
                  "setup_slack_ns", "synth_cells", "timed_endpoints", "wire_length_um"],
 }
 FIGURES["pfb_top"] = sorted(FIGURES["pfb_part"] + ["block_latency_run_spread_cycles"])
+FIGURES["pfb_part_160"] = FIGURES["pfb_part"]
+FIGURES["pfb_top_160"] = FIGURES["pfb_top"]
 
 parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("--csv", default="runs/signoff.csv")

@@ -17,13 +17,15 @@ set ::clock_tree_built 1
 # SRAM CLOCK LEAD
 # The builder balances the SRAM clock pins with the registers, and the routes into the SRAMs' pin edges then
 # make them late: at release 2.0 a reorder SRAM was clocked 73 ps after its address register. Each SRAM clock pin
-# is therefore hung on the latest net of its own branch that reaches it 0.10 to 0.25 ns ahead of the mean arrival
-# at its unit's registers at the slow corner, which the plan's allowance of 0.3 ns covers. Only nets of the
+# is therefore hung on the latest net of its own branch that reaches it 0.20 to 0.30 ns ahead of the mean arrival
+# at its unit's read capture registers at the slow corner, within the plan's allowance of 0.3 ns. At 6.25 ns the
+# reads need the lead, and the SRAM inputs have several ns to spare. The reorder's capture registers sit behind
+# its clock gate and are clocked earlier than the rest of the unit, so the lead counts from them. Only nets of the
 # leaf's polarity are taken, and a leaf buffer left without loads is removed.
 estimate_parasitics -placement
 set block [ord::get_db_block]
-set lead_min 0.10
-set lead_max 0.25
+set lead_min 0.20
+set lead_max 0.30
 proc input_iterm {inst} {
     foreach iterm [$inst getITerms] {
         if {[$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getSigType] in {SIGNAL CLOCK}} {
@@ -43,14 +45,16 @@ proc net_driver {net} {
 proc late_arrival {iterm} {
     return [get_property [get_pins [$iterm getName /]] arrival_max_rise]
 }
-foreach {unit pins} {
-    u_reorder {u_reorder.u_buffer0.u_macro/A_CLK u_reorder.u_buffer0.u_macro/B_CLK
+foreach {unit capture pins} {
+    u_reorder {^u_reorder\.read_data\\?\[}
+              {u_reorder.u_buffer0.u_macro/A_CLK u_reorder.u_buffer0.u_macro/B_CLK
                u_reorder.u_buffer1.u_macro/A_CLK u_reorder.u_buffer1.u_macro/B_CLK}
-    u_coef    {u_coef.u_store.u_macro/A_CLK}
+    u_coef    {^u_coef\.capture\\?\[}
+              {u_coef.u_store.u_macro/A_CLK}
 } {
     set arrivals {}
     foreach inst [$block getInsts] {
-        if {[string match "$unit.*" [$inst getName]] && [[$inst getMaster] isSequential]} {
+        if {[regexp $capture [$inst getName]] && [[$inst getMaster] isSequential]} {
             set clock [$inst findITerm CLK]
             if {$clock ne "NULL" && $clock ne ""} {
                 lappend arrivals [late_arrival $clock]
@@ -97,8 +101,29 @@ foreach {unit pins} {
                 odb::dbNet_destroy $leaf
             }
         }
-        puts [format "SRAM CLOCK %s on %s, lead %.3f ns over the mean of %d registers of %s (slow, placed)" \
-            $pin [$net getName] $lead [llength $arrivals] $unit]
+        # A leaf that drives SRAM clock pins alone is sized up while the lead falls short, since the builder's
+        # smallest buffers take up to 0.24 ns to drive the SRAMs' clock pins.
+        set driver [net_driver $net]
+        set exclusive [expr {$driver ne ""}]
+        foreach iterm [$net getITerms] {
+            if {$iterm ne $driver && ![[[$iterm getInst] getMaster] isBlock]} {
+                set exclusive 0
+            }
+        }
+        estimate_parasitics -placement
+        set lead [expr {$mean - [late_arrival $sram]}]
+        if {$exclusive} {
+            set cell [$driver getInst]
+            while {$lead < $lead_min
+                   && [regexp {^(sg13g2_(?:buf|inv))_(\d+)$} [[$cell getMaster] getName] -> family size]
+                   && $size < 16} {
+                $cell swapMaster [[ord::get_db] findMaster ${family}_[expr {$size * 2}]]
+                estimate_parasitics -placement
+                set lead [expr {$mean - [late_arrival $sram]}]
+            }
+        }
+        puts [format "SRAM CLOCK %s on %s (%s), lead %.3f ns over the mean of %d read capture registers of %s (slow, placed)" \
+            $pin [$net getName] [[[[net_driver $net] getInst] getMaster] getName] $lead [llength $arrivals] $unit]
     }
 }
 

@@ -41,6 +41,155 @@ puts "reorder control: $control_count registers held in the east column"
 
 global_placement -timing_driven -density 0.68
 
+# RESET DISTRIBUTION AND READ CAPTURE
+# Only the synchronizers see the reset pin, so each distribution register of the core reset can sit by the logic
+# that it clears: a partition's beside that partition's reset pin, the others at the mean of their units'
+# registers. Each register that captures an SRAM's read data goes to that data pin. The partitions' reset pins
+# lie in the channels, which stay hard keep-outs until the logic is legal, so those four registers are put on a
+# channel row and held FIRM until the channels open.
+proc pin_point {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc output_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+            return $iterm
+        }
+    }
+    error "placement: [$inst getName] has no signal output"
+}
+
+# A buffer or inverter that the timing-driven placer has put on a net is looked through.
+proc repeater_input {inst} {
+    set master [$inst getMaster]
+    if {[$master isSequential] || [$master isBlock]} {
+        return ""
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+            lappend inputs $iterm
+        }
+    }
+    if {[llength $inputs] != 1} {
+        return ""
+    }
+    return [lindex $inputs 0]
+}
+
+proc load_points {driver} {
+    set points {}
+    foreach iterm [[$driver getNet] getITerms] {
+        if {$iterm eq $driver} continue
+        set inst [$iterm getInst]
+        if {[repeater_input $inst] ne ""} {
+            lappend points {*}[load_points [output_iterm $inst]]
+        } else {
+            lappend points [pin_point $iterm]
+        }
+    }
+    return $points
+}
+
+proc load_centre {inst} {
+    set points [load_points [output_iterm $inst]]
+    set x 0
+    set y 0
+    foreach point $points {
+        lassign $point pin_x pin_y
+        set x [expr {$x + $pin_x}]
+        set y [expr {$y + $pin_y}]
+    }
+    set count [llength $points]
+    return [list [expr {$x / $count}] [expr {$y / $count}] $count]
+}
+
+proc place_on_row {inst x y} {
+    set width [[$inst getMaster] getWidth]
+    set best ""
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        if {$x < [$box xMin] || $x + $width > [$box xMax]} continue
+        set distance [expr {abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $row]
+        }
+    }
+    if {$best eq ""} {
+        error "placement: no row under [$inst getName] at ($x, $y)"
+    }
+    set row [lindex $best 1]
+    set site [[$row getSite] getWidth]
+    set origin [[$row getBBox] xMin]
+    $inst setOrient [$row getOrient]
+    $inst setLocation [expr {$origin + (($x - $origin) / $site) * $site}] [[$row getBBox] yMin]
+    $inst setPlacementStatus PLACED
+}
+
+set held_registers {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match {u_reset.*} $name] || ![[$inst getMaster] isSequential]} continue
+    if {[regexp {^u_reset\.part_rst_n\\?\[(\d)\\?\]} $name -> part]} {
+        set pin [[$block findInst u_part$part] findITerm rst_n]
+        lassign [pin_point $pin] x y
+        place_on_row $inst $x [expr {$y - [ord::microns_to_dbu 6.0]}]
+        $inst setPlacementStatus FIRM
+        lappend held_registers $inst
+        set loads 1
+    } elseif {[regexp {^u_reset\.(core|output|framer)_rst_n} $name]} {
+        lassign [load_centre $inst] x y loads
+        place_on_row $inst $x $y
+    } else {
+        continue
+    }
+    puts [format "reset distribution: %s at (%.1f, %.1f) um, by %d loads" $name \
+        [ord::dbu_to_microns [lindex [$inst getLocation] 0]] [ord::dbu_to_microns [lindex [$inst getLocation] 1]] $loads]
+}
+if {[llength $held_registers] != 4} {
+    error "placement: [llength $held_registers] of the 4 partition reset registers found"
+}
+
+set capture_count 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^u_(reorder\.read_data|coef\.capture)\\?\[} $name]} continue
+    if {![[$inst getMaster] isSequential]} continue
+    # Repeaters that the timing-driven placer put on the data pin go along.
+    set chain [list $inst]
+    set net [[$inst findITerm D] getNet]
+    while {1} {
+        set source ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] eq "OUTPUT"} {
+                set source $iterm
+            }
+        }
+        if {$source eq "" || [llength $chain] > 6} {
+            error "placement: $name does not capture an SRAM output"
+        }
+        set driver [$source getInst]
+        if {[[$driver getMaster] isBlock]} break
+        set input [repeater_input $driver]
+        if {$input eq ""} {
+            error "placement: $name captures [$driver getName], not an SRAM output"
+        }
+        lappend chain $driver
+        set net [$input getNet]
+    }
+    lassign [pin_point $source] x y
+    foreach cell $chain {
+        place_on_row $cell $x $y
+    }
+    incr capture_count
+}
+puts "read capture: $capture_count registers at their SRAM data pins"
+if {$capture_count == 0} {
+    error "placement: no read capture register found"
+}
+
 # SCAN CHAINS
 source flow/scan_stitch.tcl
 
@@ -55,6 +204,9 @@ repair_design
 detailed_placement
 foreach blockage $channel_blockages {
     odb::dbBlockage_destroy $blockage
+}
+foreach inst $held_registers {
+    $inst setPlacementStatus PLACED
 }
 odb::dbGroup_destroy $control_group
 odb::dbRegion_destroy $control_region

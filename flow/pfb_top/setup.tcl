@@ -2,7 +2,8 @@
 set design pfb_top
 set build_dir $::env(BUILD_DIR)
 set reports_dir $build_dir/reports
-set sdc_file constraints/pfb_top_func.sdc
+# One layout serves both grades, so it is closed at the 160 MHz grade's period.
+set sdc_file constraints/pfb_top_func160.sdc
 set macros {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
 set blocks [dict create pfb_part $::env(PART_VIEWS)]
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
