@@ -39,6 +39,13 @@ foreach inst [$block getInsts] {
 }
 puts "reorder control: $control_count registers held in the east column"
 
+# TIE CELLS
+# Every constant pin gets its own tie cell before placement. Synthesis leaves one tie-high cell on about 1,600
+# pins, and timing-driven placement would buffer that net into a tree across the die, whose branches from the
+# channels to the north and south margins can only run over the partitions.
+repair_tie_fanout sg13g2_tielo/L_LO
+repair_tie_fanout sg13g2_tiehi/L_HI
+
 global_placement -timing_driven -density 0.68
 
 # RESET DISTRIBUTION AND READ CAPTURE
@@ -192,9 +199,6 @@ if {$capture_count == 0} {
 
 # SCAN CHAINS
 source flow/scan_stitch.tcl
-
-repair_tie_fanout sg13g2_tielo/L_LO
-repair_tie_fanout sg13g2_tiehi/L_HI
 
 # REPAIR
 # Every port that switches gets its own buffer, at the pin.
