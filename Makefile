@@ -194,15 +194,18 @@ equiv-part: $(PART)/4_place.odb
 	$(call equivalence,$(PART_EQ),pfb_part,$(PART_LIBS),in/stages,clk ring_clk,scan_en: 0)
 
 # SIGN-OFF
-# Both levels are built again from nothing and judged whole, the partition first, since the top's checks of its
-# level read its report. The project's checks and the hand-off follow, because they read the sign-off reports,
-# and every one runs even where another fails. SIGNOFF_FLAGS=--release applies the release bars.
+# Both levels are built again from nothing and judged whole in both grades, the partition first, since the top's
+# checks of its level read the partition's report of the same grade. The project's checks and the hand-off
+# follow, because they read the sign-off reports, and every one runs even where another fails.
+# SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=
 signoff:
 	rm -rf $(PART) $(TOP)
 	$(MAKE) part top power-sources-check
 	signoff run signoff/pfb_part.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/pfb_part_160.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	signoff run signoff/pfb_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/pfb_top_160.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) -k handoff release-checks
 
 # GRADES

@@ -113,8 +113,10 @@ test-signoff-part:
 test-place:
 	$(MAKE) --no-print-directory place-part check-floorplan equiv-part
 
-# Constraints of each level before routing: the partition on its placed DEF, the top on its netlist.
+# Constraints of each level and grade before routing: the partition on its placed DEF, the top on its netlist.
 test-early: test-place
 	signoff run signoff/pfb_part.toml --early $(BUILD)/pfb_part/4_place.def -j $(THREADS) --out $(SIGNOFF_OUT)/pfb_part.early
 	$(MAKE) --no-print-directory synth-top
 	signoff run signoff/pfb_top.toml --early $(BUILD)/pfb_top/1_synth.v -j $(THREADS) --out $(SIGNOFF_OUT)/pfb_top.early
+	signoff run signoff/pfb_part_160.toml --early $(BUILD)/pfb_part/4_place.def -j $(THREADS) --out $(SIGNOFF_OUT)/pfb_part_160.early
+	signoff run signoff/pfb_top_160.toml --early $(BUILD)/pfb_top/1_synth.v -j $(THREADS) --out $(SIGNOFF_OUT)/pfb_top_160.early
