@@ -75,16 +75,22 @@ endef
 # (its x constants to 0), and the lowering is proved against the candidate's own reference before the golden is
 # compared with it. A golden x stays free, so an x that any output can see fails both jobs.
 define reference_equivalence
+	$(call lowered_candidate,$(1),$(2))
+	$(call reference_job,$(1),$(2),candidate,lowering,$(3),$(4),$(5))
+	$(call reference_job,$(1),$(2),golden,equivalence,$(3),$(4),$(5))
+endef
+
+# $(call lowered_candidate,WORK_DIR,TOP): in/lowered.v from in/candidate.v, once the two sides' boxes agree
+define lowered_candidate
 	cd -P $(1) && { cmp -s in/golden.v.boxes in/candidate.v.boxes \
 	  || { echo "The black boxes of the two sides differ:"; diff in/golden.v.boxes in/candidate.v.boxes; exit 1; }; }
 	cd -P $(1) && yosys -q -p "read_verilog -lib in/candidate.v.boxes; read_verilog -icells in/candidate.v; \
 	  hierarchy -top $(2); techmap; setundef -zero; opt_clean; write_verilog -noattr -noexpr in/lowered.v" \
 	  > in/lowered.v.log 2>&1 || { tail -20 in/lowered.v.log; exit 1; }
-	$(call reference_job,$(1),$(2),candidate,lowering,$(3),$(4),$(5))
-	$(call reference_job,$(1),$(2),golden,equivalence,$(3),$(4),$(5))
 endef
 
-# $(call reference_job,WORK_DIR,TOP,GOLDEN,JOB,LIBS,CLOCKS,CONSTANTS): in/GOLDEN.v against in/lowered.v
+# $(call reference_job,WORK_DIR,TOP,GOLDEN,JOB,LIBS,CLOCKS,CONSTANTS[,CLAIM]): in/GOLDEN.v against in/lowered.v,
+# register by register unless CLAIM gives other job lines, separated by |
 define reference_job
 	cd -P $(1) && { \
 	  echo "input_paths:"; \
@@ -93,7 +99,7 @@ define reference_job
 	  echo "verilog_design1_top: '$(2)'"; \
 	  echo "verilog_design2_top: '$(2)'"; \
 	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(5)))]"; \
-	  echo "registers: paired"; \
+	  echo "$(or $(8),registers: paired)" | tr '|' '\n'; \
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
 	  echo "fine_cells: both"; \
@@ -114,6 +120,18 @@ define reference_job
 	  report["why"] and print("%s: %s" % (sys.argv[2], report["why"]))' \
 	  $(4).json $(4) 2>/dev/null; \
 	exit $$status
+endef
+
+# $(call reset_equivalence,WORK_DIR,TOP,LIBS,CLOCKS,RESETS)
+# As reference_equivalence, but the second job claims equality from a reset alone: both sides start with the
+# active-low inputs RESETS held low for one tick, registers are free, and the reset's later assertions are
+# free inputs. A clear that ends at a clock edge is taken not to act on that edge (race: hold), which holds
+# where removal is met, so the claim rests on the removal checks of sign-off.
+reset_map = $(subst @, ,$(subst |,$(comma) ,$(subst $(space),|,$(strip $(patsubst %,%:@0,$(1))))))
+define reset_equivalence
+	$(call lowered_candidate,$(1),$(2))
+	$(call reference_job,$(1),$(2),candidate,lowering,$(3),$(4),)
+	$(call reference_job,$(1),$(2),golden,equivalence,$(3),$(4),,registers: free|mode: reset|reset: {$(call reset_map,$(5))}|reset_cycles: 1|race: hold)
 endef
 
 # $(call bench,RUN_FOLDER,PLUSARGS)
