@@ -231,3 +231,4 @@ include scripts/current_density.mk
 include scripts/power_breakdown.mk
 include scripts/release_checks.mk
 include scripts/fold_proof.mk
+include scripts/reset_proof.mk
