@@ -1,6 +1,6 @@
 # CONTINUOUS INTEGRATION
 # make test runs every step below, goes on past a failing one, and ends on a count of both.
-TEST_STEPS = test-model test-cases test-grade-designs test-bench test-bench-faults test-signoff-top test-signoff-part test-place test-early
+TEST_STEPS = test-model test-cases test-grade-designs test-bench test-bench-160 test-bench-faults test-signoff-top test-signoff-part test-place test-early
 SIGNOFF_OUT = $(BUILD)/signoff/ci
 BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(a.split()[0].split("=")[1] for a in json.load(open("designs/pfb_top.json"))["bench"]["plusargs"]))')
 
@@ -29,15 +29,23 @@ test-grade-designs:
 	python3 scripts/grade_designs.py --check
 
 # Every bench run in the four-state simulator; sign-off runs the same bench in Verilator.
+BENCH_OUT ?= $(BUILD)/bench
+BENCH_PERIOD ?=
 test-bench:
 	@set -e; for run in $(BENCH_RUNS); do \
 	  args=$$(python3 -c "import json,sys; print([a for a in json.load(open('designs/pfb_top.json'))['bench']['plusargs'] if a.split()[0] == '+test=$$run'][0])"); \
-	  $(MAKE) --no-print-directory bench-run RUN=$$run ARGS="$$args"; echo "bench $$run passed"; \
+	  $(MAKE) --no-print-directory bench-run RUN=$$run ARGS="$$args $(BENCH_PERIOD)"; echo "bench $$run passed"; \
 	done
-	@grep "^gated clocks: [1-9]" $(BUILD)/bench/idle/run.log \
+	@grep "^gated clocks: [1-9]" $(BENCH_OUT)/idle/run.log \
 	  || { echo "the idle run did not judge the partitions' gated clocks"; exit 1; }
 bench-run:
-	$(call bench,$(BUILD)/bench/$(RUN),$(ARGS))
+	$(call bench,$(BENCH_OUT)/$(RUN),$(ARGS))
+
+# The same runs at the clock period of the 160 MHz grade.
+GRADE_160_PERIOD = $(shell python3 -c 'import json; print([clock["period_ns"] for clock in json.load(open("designs/pfb_top_160.json"))["clocks"] if clock["port"] == "clk"][0])')
+test-bench-160:
+	@test -n "$(GRADE_160_PERIOD)" || { echo "designs/pfb_top_160.json gives no period for clk"; exit 1; }
+	@$(MAKE) --no-print-directory test-bench BENCH_OUT=$(BUILD)/bench_160 BENCH_PERIOD=+period_ns=$(GRADE_160_PERIOD)
 
 # The bench on faulty copies of the RTL, each a patch in tests/cases/faults applied to its own copy. A root
 # gate held open, removed or opened a cycle late must fail the idle run with its message, and a gate below the
