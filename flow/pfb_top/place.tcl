@@ -16,7 +16,9 @@ foreach blockage [$block getBlockages] {
 # The reorder's tag queue, write position, word strobe, block flag and BIST access registers feed only the
 # buffers' ports and the datapath beside them, yet the placer drew them into the west column after the schedule
 # and BIST that start them, so the position and strobes crossed the die where a tag bit and its push would do.
-# A region in the east column beside the buffers holds them through global placement, and their logic follows.
+# The BIST background registers were drawn into the north margin halfway, where the scan enable tree then
+# joined them to a channel across a partition. A region in the east column beside the buffers holds them all
+# through global placement, and their logic follows.
 set east_edge [[[$block findInst u_part0] getBBox] xMax]
 set buffer_edge [[[$block findInst u_reorder.u_buffer0.u_macro] getBBox] xMin]
 set middle [expr {[[$block getDieArea] yCenter]}]
@@ -29,7 +31,8 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![[$inst getMaster] isSequential]} continue
     foreach pattern {tags* tag_count* block_output* shift_position* word_write* read_next* access_bist*
-                     access_valid* address_bist* capture_bist* bist_mismatch*} {
+                     access_valid* address_bist* capture_bist* bist_mismatch* address_background*
+                     access_background*} {
         if {[string match "u_reorder.$pattern" $name]} {
             $control_group addInst $inst
             incr control_count
@@ -52,8 +55,8 @@ global_placement -timing_driven -density 0.68
 # Only the synchronizers see the reset pin, so each distribution register of the core reset can sit by the logic
 # that it clears: a partition's beside that partition's reset pin, the others at the mean of their units'
 # registers. Each register that captures an SRAM's read data goes to that data pin. The partitions' reset pins
-# lie in the channels, which stay hard keep-outs until the logic is legal, so those four registers are put on a
-# channel row and held FIRM until the channels open.
+# lie in the channels, which stay hard keep-outs until the logic is legal, so those four registers and their tie
+# cells are put on a channel row and held FIRM until the channels open.
 proc pin_point {iterm} {
     set box [$iterm getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -135,28 +138,112 @@ proc place_on_row {inst x y} {
     $inst setPlacementStatus PLACED
 }
 
-set held_registers {}
+# Each tie cell of a moved register goes along, beside it, so that no constant crosses the die.
+proc tie_cells {inst} {
+    set ties {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || $net eq "" || [llength [$net getITerms]] != 2} continue
+        foreach other [$net getITerms] {
+            set cell [$other getInst]
+            if {$cell ne $inst && [string match {sg13g2_tie*} [[$cell getMaster] getName]]} {
+                lappend ties $cell
+            }
+        }
+    }
+    return $ties
+}
+
+proc place_with_ties {inst x y status} {
+    place_on_row $inst $x $y
+    $inst setPlacementStatus $status
+    set placed [list $inst]
+    lassign [$inst getLocation] next_x row_y
+    foreach tie [tie_cells $inst] {
+        set next_x [expr {$next_x + [[[lindex $placed end] getMaster] getWidth]}]
+        place_on_row $tie $next_x $row_y
+        $tie setPlacementStatus $status
+        lappend placed $tie
+    }
+    return $placed
+}
+
+set held_registers 0
+set held_cells {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![string match {u_reset.*} $name] || ![[$inst getMaster] isSequential]} continue
     if {[regexp {^u_reset\.part_rst_n\\?\[(\d)\\?\]} $name -> part]} {
         set pin [[$block findInst u_part$part] findITerm rst_n]
         lassign [pin_point $pin] x y
-        place_on_row $inst $x [expr {$y - [ord::microns_to_dbu 6.0]}]
-        $inst setPlacementStatus FIRM
-        lappend held_registers $inst
+        lappend held_cells {*}[place_with_ties $inst $x [expr {$y - [ord::microns_to_dbu 6.0]}] FIRM]
+        incr held_registers
         set loads 1
     } elseif {[regexp {^u_reset\.(core|output|framer)_rst_n} $name]} {
         lassign [load_centre $inst] x y loads
-        place_on_row $inst $x $y
+        place_with_ties $inst $x $y PLACED
     } else {
         continue
     }
     puts [format "reset distribution: %s at (%.1f, %.1f) um, by %d loads" $name \
         [ord::dbu_to_microns [lindex [$inst getLocation] 0]] [ord::dbu_to_microns [lindex [$inst getLocation] 1]] $loads]
 }
-if {[llength $held_registers] != 4} {
-    error "placement: [llength $held_registers] of the 4 partition reset registers found"
+if {$held_registers != 4} {
+    error "placement: $held_registers of the 4 partition reset registers found"
+}
+
+# The synchronizer reaches each distribution register through a buffer of its own beside it. One tree for all
+# seven would be estimated straight over the partitions and buffered along that line, where each net by itself
+# finds its own way through a column, channel or margin.
+# The repeaters that timing-driven placement put on that tree are taken out first.
+proc repeater_tree {net} {
+    set repeaters {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set inst [$iterm getInst]
+        if {[repeater_input $inst] ne ""} {
+            lassign [repeater_tree [[output_iterm $inst] getNet]] more_repeaters more_loads
+            lappend repeaters $inst {*}$more_repeaters
+            lappend loads {*}$more_loads
+        } else {
+            lappend loads $iterm
+        }
+    }
+    return [list $repeaters $loads]
+}
+
+set sync_inst [$block findInst {u_reset.u_core_sync.stage2$_DFF_PN0_}]
+set sync_net [[output_iterm $sync_inst] getNet]
+lassign [repeater_tree $sync_net] repeaters sync_loads
+foreach iterm $sync_loads {
+    $iterm disconnect
+    $iterm connect $sync_net
+}
+foreach inst $repeaters {
+    set net [[output_iterm $inst] getNet]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            $iterm disconnect
+        }
+    }
+    odb::dbInst_destroy $inst
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+    }
+}
+lassign [$sync_inst getLocation] sync_x sync_y
+set fanout_buffers 0
+foreach iterm $sync_loads {
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins [$iterm getName /]] \
+        -location [list [ord::dbu_to_microns $sync_x] [ord::dbu_to_microns $sync_y]] \
+        -buffer_name reset_fanout -net_name reset_fanout_net
+    incr fanout_buffers
+}
+puts "reset distribution: $fanout_buffers loads of the synchronizer buffered apart, [llength $repeaters] repeaters taken out"
+if {$fanout_buffers != 7} {
+    error "placement: the synchronizer drives $fanout_buffers loads, 7 distribution registers expected"
 }
 
 set capture_count 0
@@ -188,7 +275,7 @@ foreach inst [$block getInsts] {
     }
     lassign [pin_point $source] x y
     foreach cell $chain {
-        place_on_row $cell $x $y
+        place_with_ties $cell $x $y PLACED
     }
     incr capture_count
 }
@@ -209,7 +296,7 @@ detailed_placement
 foreach blockage $channel_blockages {
     odb::dbBlockage_destroy $blockage
 }
-foreach inst $held_registers {
+foreach inst $held_cells {
     $inst setPlacementStatus PLACED
 }
 odb::dbGroup_destroy $control_group
