@@ -16,12 +16,12 @@ set ::clock_tree_built 1
 
 # SRAM CLOCK LEAD
 # The builder balances the SRAM clock pins with the registers, and the routes into the SRAMs' pin edges then
-# make them late: at release 2.0 a reorder SRAM was clocked 73 ps after its address register. Each SRAM clock pin
-# is therefore hung on the latest net of its own branch that reaches it 0.20 to 0.30 ns ahead of the mean arrival
-# at its unit's read capture registers at the slow corner, within the plan's allowance of 0.3 ns. At 6.25 ns the
-# reads need the lead, and the SRAM inputs have several ns to spare. The reorder's capture registers sit behind
-# its clock gate and are clocked earlier than the rest of the unit, so the lead counts from them. Only nets of the
-# leaf's polarity are taken, and a leaf buffer left without loads is removed.
+# make them late: at release 2.0 a reorder SRAM was clocked 73 ps after its address register. Each SRAM's clock
+# pins are therefore hung on the lowest net of their own branch that reaches them at least 0.20 ns ahead of the
+# mean arrival at the unit's read capture registers at the slow corner. Where that net leads by more than 0.30 ns,
+# the plan's allowance, the pins take a buffer of their own on it. At 6.25 ns the reads need the lead, and the
+# SRAM inputs have several ns to spare. The reorder's capture registers sit behind its clock gate and are clocked
+# earlier than the rest of the unit, so the lead counts from them. Only nets of the pins' polarity are taken.
 estimate_parasitics -placement
 set block [ord::get_db_block]
 set lead_min 0.20
@@ -45,12 +45,35 @@ proc net_driver {net} {
 proc late_arrival {iterm} {
     return [get_property [get_pins [$iterm getName /]] arrival_max_rise]
 }
-foreach {unit capture pins} {
-    u_reorder {^u_reorder\.read_data\\?\[}
-              {u_reorder.u_buffer0.u_macro/A_CLK u_reorder.u_buffer0.u_macro/B_CLK
-               u_reorder.u_buffer1.u_macro/A_CLK u_reorder.u_buffer1.u_macro/B_CLK}
-    u_coef    {^u_coef\.capture\\?\[}
-              {u_coef.u_store.u_macro/A_CLK}
+proc same_polarity_parent {net} {
+    set inverted 0
+    while {1} {
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            return ""
+        }
+        set cell [$driver getInst]
+        if {[string match *inv* [[$cell getMaster] getName]]} {
+            set inverted [expr {!$inverted}]
+        }
+        set input [input_iterm $cell]
+        if {$input eq "" || [$input getNet] eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+        if {!$inverted} {
+            return $net
+        }
+    }
+}
+proc pin_location {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set sram_buffers 0
+foreach {unit capture srams} {
+    u_reorder {^u_reorder\.read_data\\?\[} {u_reorder.u_buffer0.u_macro u_reorder.u_buffer1.u_macro}
+    u_coef    {^u_coef\.capture\\?\[}      {u_coef.u_store.u_macro}
 } {
     set arrivals {}
     foreach inst [$block getInsts] {
@@ -62,10 +85,19 @@ foreach {unit capture pins} {
         }
     }
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    foreach pin $pins {
-        lassign [split $pin /] name term
-        set sram [[$block findInst $name] findITerm $term]
-        set leaf [$sram getNet]
+    foreach name $srams {
+        set clock_pins {}
+        foreach term {A_CLK B_CLK} {
+            set iterm [[$block findInst $name] findITerm $term]
+            if {$iterm ne "NULL" && $iterm ne "" && [$iterm getNet] ne "NULL"} {
+                lappend clock_pins $iterm
+            }
+        }
+
+        # Walk up the pins' branch to the first net of their polarity that leads by lead_min, counting the
+        # wire from the leaf's driver to the pins against each.
+        set leaf [[lindex $clock_pins 0] getNet]
+        set wire [expr {[late_arrival [lindex $clock_pins 0]] - [late_arrival [net_driver $leaf]]}]
         set net $leaf
         set inverted 0
         set chosen ""
@@ -73,14 +105,8 @@ foreach {unit capture pins} {
             set driver [net_driver $net]
             if {$driver eq ""} break
             if {!$inverted} {
-                set lead [expr {$mean - [late_arrival $driver]}]
-                if {$lead >= $lead_min} {
-                    if {$lead <= $lead_max || $chosen eq ""} {
-                        set chosen [list $net $lead]
-                    }
-                    break
-                }
-                set chosen [list $net $lead]
+                set chosen [list $net [expr {$mean - [late_arrival $driver] - $wire}]]
+                if {[lindex $chosen 1] >= $lead_min} break
             }
             set cell [$driver getInst]
             if {[string match *inv* [[$cell getMaster] getName]]} {
@@ -89,41 +115,70 @@ foreach {unit capture pins} {
             set net [[input_iterm $cell] getNet]
         }
         lassign $chosen net lead
-        if {$net ne $leaf} {
-            $sram disconnect
-            $sram connect $net
-            set old_driver [net_driver $leaf]
-            if {$old_driver ne "" && [llength [$leaf getITerms]] == 1} {
+        set old_nets {}
+        foreach iterm $clock_pins {
+            if {[$iterm getNet] ne $net} {
+                lappend old_nets [$iterm getNet]
+                $iterm disconnect
+                $iterm connect $net
+            }
+        }
+
+        # The pins together load the net more than the first alone, so it may fall short: then one net higher.
+        estimate_parasitics -placement
+        set lead [expr {$mean - [late_arrival [lindex $clock_pins 0]]}]
+        while {$lead < $lead_min} {
+            set up [same_polarity_parent $net]
+            if {$up eq ""} break
+            foreach iterm $clock_pins {
+                $iterm disconnect
+                $iterm connect $up
+            }
+            set net $up
+            estimate_parasitics -placement
+            set lead [expr {$mean - [late_arrival [lindex $clock_pins 0]]}]
+        }
+
+        # Where that net leads by more than lead_max, the pins take a buffer of their own on it, of the largest
+        # size whose delay brings the lead within reach of the window.
+        if {$lead > $lead_max} {
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] sram_clock_[incr sram_buffers]]
+            set buffer_net [odb::dbNet_create $block sram_clock_net_$sram_buffers]
+            $buffer_net setSigType CLOCK
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $buffer_net
+            lassign [pin_location [lindex $clock_pins 0]] x y
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            foreach iterm $clock_pins {
+                $iterm disconnect
+                $iterm connect $buffer_net
+            }
+            foreach size {16 8 4 2 1} {
+                $buffer swapMaster [[ord::get_db] findMaster sg13g2_buf_$size]
+                estimate_parasitics -placement
+                set lead [expr {$mean - [late_arrival [lindex $clock_pins 0]]}]
+                if {$lead <= $lead_max} break
+            }
+            set net $buffer_net
+        }
+
+        # A leaf buffer left without loads is removed.
+        foreach old [lsort -unique $old_nets] {
+            set old_driver [net_driver $old]
+            if {$old_driver ne "" && [llength [$old getITerms]] == 1} {
                 set old_buffer [$old_driver getInst]
                 [input_iterm $old_buffer] disconnect
                 $old_driver disconnect
                 odb::dbInst_destroy $old_buffer
-                odb::dbNet_destroy $leaf
+                odb::dbNet_destroy $old
             }
         }
-        # A leaf that drives SRAM clock pins alone is sized up while the lead falls short, since the builder's
-        # smallest buffers take up to 0.24 ns to drive the SRAMs' clock pins.
-        set driver [net_driver $net]
-        set exclusive [expr {$driver ne ""}]
-        foreach iterm [$net getITerms] {
-            if {$iterm ne $driver && ![[[$iterm getInst] getMaster] isBlock]} {
-                set exclusive 0
-            }
+        foreach iterm $clock_pins {
+            puts [format "SRAM CLOCK %s on %s (%s), lead %.3f ns over the mean of %d read capture registers of %s (slow, placed)" \
+                [$iterm getName /] [$net getName] [[[[net_driver $net] getInst] getMaster] getName] \
+                [expr {$mean - [late_arrival $iterm]}] [llength $arrivals] $unit]
         }
-        estimate_parasitics -placement
-        set lead [expr {$mean - [late_arrival $sram]}]
-        if {$exclusive} {
-            set cell [$driver getInst]
-            while {$lead < $lead_min
-                   && [regexp {^(sg13g2_(?:buf|inv))_(\d+)$} [[$cell getMaster] getName] -> family size]
-                   && $size < 16} {
-                $cell swapMaster [[ord::get_db] findMaster ${family}_[expr {$size * 2}]]
-                estimate_parasitics -placement
-                set lead [expr {$mean - [late_arrival $sram]}]
-            }
-        }
-        puts [format "SRAM CLOCK %s on %s (%s), lead %.3f ns over the mean of %d read capture registers of %s (slow, placed)" \
-            $pin [$net getName] [[[[net_driver $net] getInst] getMaster] getName] $lead [llength $arrivals] $unit]
     }
 }
 
