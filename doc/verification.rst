@@ -1019,3 +1019,180 @@ first reorder write in cycle 89 and from a lag that it measures on the design. T
 cycle rests on ``fft_first`` 83 cycles after ``rd_first`` at the partition's
 pins, which the specification fixes, and the two cycles from a clear to the
 first word at a new shift lie in the top. It stays as it is.
+
+Release 3.0: a 160 MHz grade
+----------------------------
+
+Release 3.0 signs off the same layouts with ``clk`` at 7.14 ns and at
+6.25 ns (design plan, Release 3.0: a 160 MHz grade). The bench, the cases and
+the model are locked for this release, so the 160 MHz grade runs the same
+bench with only the ``clk`` period changed. ``ring_clk`` stays at 50 ns.
+
+Bench in each grade
+~~~~~~~~~~~~~~~~~~~
+
+Sign-off's bench check adds ``+period_ns`` with the period of the design
+file's ``clk``. ``pfb_part`` and ``pfb_top`` therefore run at 7.14 ns and
+``pfb_part_160`` and ``pfb_top_160`` at 6.25 ns. The 160 MHz design files are
+written by ``scripts/grade_designs.py`` from the 140 MHz ones, with only the
+``clk`` period and the functional SDC changed, so each grade takes the same
+runs (twelve at the top, eleven in the partition). ``make
+test-grade-designs`` fails when a committed 160 MHz file differs from what
+the script writes.
+
+In the four-state simulator ``make test-bench`` runs every run at the
+bench's default of 7.14 ns. ``make test-bench-160`` runs the same ones with
+``+period_ns`` taken from the ``clk`` entry of the 160 MHz top design file,
+and fails when that file gives no period. Its logs go to a folder of their
+own, and the idle run must judge the gated clocks at both periods. At
+6.25 ns one ``ring_clk`` period is exactly 8 ``clk`` periods, which the third
+BIST run needs (see Limits).
+
+All 12 runs gave BENCH PASS at both periods on the 3.0 top RTL
+(runs/reset_release.rst). The whole bench took about 32 s at each period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 7.14 ns
+     - 6.25 ns
+   * - ``channel_msps``, ``make test-bench`` and ``make test-bench-160``
+     - 140.056 MS/s
+     - 160.000 MS/s
+   * - ``channel_msps``, sign-off's bench check of ``pfb_part_160``
+     -
+     - 160.0 MS/s
+   * - block latency, spread
+     - 205 cycles, 0
+     - 205 cycles, 0
+
+One word leaves per cycle, so 160.000 MS/s is the most that 6.25 ns allows
+and the goal of at least 160 MS/s has no margin (design review, B3). Sign-off
+judges it by its goals check of ``pfb_top_160`` on the workload run.
+
+Reset distribution
+~~~~~~~~~~~~~~~~~~
+
+From commit 4d3f2db the ``rst_n`` pin reaches only the two synchronizers,
+and the seven distribution registers (``u_reset.core_rst_n``, the new
+``u_reset.output_rst_n`` and ``u_reset.framer_rst_n``, and
+``u_reset.part_rst_n[3:0]``) are cleared by the ``clk`` synchronizer's
+output and load 1 (design plan, Release 3.0: a 160 MHz grade, Resets). Every
+destination still leaves reset on the third ``clk`` edge after the pin
+rises, so nothing changes at the ports, and the bench's reset runs stay as
+they are.
+
+``make reset-proof`` proves the checkout's top RTL equal to release 2.1
+(``rtl/`` of ffa09c0), with ``pfb_part`` a black box of its ports on both
+sides. The distribution registers cannot be paired with those of 2.1,
+because their clear moved and two are new, so the proof has two steps:
+
+- Top, register by register. The checkout's top with the 2.1 reset block
+  put back, in which ``output_rst_n`` and ``framer_rst_n`` are assigned from
+  ``core_rst_n``, is proved against 2.1. Make stops unless that block
+  differs from the released one by exactly the two ports and their assigns.
+- Reset block, from a reset. That 2.1 block is proved against the
+  checkout's ``top_reset``. Both sides start with ``rst_n`` and
+  ``ring_rst_n`` low, both pins are free inputs after that, and all 13
+  outputs must agree in every cycle.
+
+The two tops differ only in the reset block, whose inputs are top pins, so
+the steps together give the checkout's top equal to 2.1 from reset. Each
+step first proves the lowering of its own candidate. At 4d3f2db:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 20 20
+
+   * - Step
+     - Points compared
+     - Registers
+     - Result
+   * - top
+     - 1439 of 1439 (82 outputs, 1342 box pins)
+     - 1800 paired
+     - equivalent
+   * - reset block
+     - 13 of 13 outputs
+     - 16 of 2.1 against 18, not paired
+     - equivalent
+
+The reset block step assumes that a clear which ends at a clock edge does
+not act on that edge. Without it the checker lets the distribution
+registers load 1 on the edge where ``core_sync_n`` rises, and the job fails.
+In silicon ``core_sync_n`` rises a clock-to-output delay after the edge,
+and the removal check on the distribution registers keeps it so. The proof
+therefore holds only where sign-off's removal check on ``u_reset`` passes in
+both grades.
+
+Each of three faulty copies of ``rtl/top_reset.v`` fails the reset block
+step: partition 2 never released, partition 2 released one cycle late
+(``part_rst_n[2]`` loading ``core_rst_n``), and the distribution registers
+without their clear. The last shows that a reset asserted in mid-run is
+covered too. The runs that did not decide, and the copies, are in
+runs/reset_release.rst.
+
+``make fold-proof`` now takes its 2.1 side from ffa09c0 itself, since the
+checkout no longer pairs with 2.0 on the distribution registers. It proves
+1439 of 1439 points with 1800 registers paired.
+
+The four-state reset runs pass on the 3.0 RTL and on synthesized netlists
+of both levels:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Run
+     - Result
+   * - ``make check-reset-x``
+     - RESET X PASS, 527 checks
+   * - ``make check-reset-x-netlist CHECK_STAGE=1_synth``
+     - RESET X PASS, 527 checks
+
+In the bench, ``reset_core``, ``reset_ring`` and ``reset_both`` pass at both
+periods. A copy in which ``part_rst_n`` loads ``4'b1011`` fails ``make
+test-bench-160`` at its first run (workload, 30 errors).
+
+Weakness: a partition released late
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We probed the bench with the copy in which partition 2 leaves reset one
+cycle after the others. It passes all 12 runs at 6.25 ns. The locked bench
+does not see this fault, and only the reset block step of ``make
+reset-proof`` catches it. The bench stays as it is for this release, so the
+gap stays open. Note that ``make reset-proof`` is not a CI step, so CI alone
+would pass such a change.
+
+CI
+~~
+
+Release 3.0 adds these steps to ``make test``:
+
+- ``test-grade-designs``, the 160 MHz design files against the generator.
+- ``test-bench-160``, every bench run at 6.25 ns, beside ``test-bench`` at
+  7.14 ns.
+- In ``test-early``, sign-off's early checks of ``pfb_part_160`` on the
+  placed partition and of ``pfb_top_160`` on the synthesized top, beside
+  those of ``pfb_part`` and ``pfb_top``.
+
+``test-signoff-top`` and ``test-signoff-part`` still run sign-off's bench in
+Verilator on the 140 MHz configurations alone. The 160 MHz configurations
+get it in ``make signoff``. ``make reset-proof``, ``make fold-proof`` and the
+four-state reset runs are outside CI.
+
+Unchecked
+~~~~~~~~~
+
+- The layout of the 3.0 top RTL has not been built, so recovery and removal
+  into the distribution registers, on which the proof rests, are still to
+  be seen in sign-off at both grades.
+- The four-state reset testbench runs at 7.14 ns only, since its period is
+  fixed in the locked testbench. Its netlist run used the synthesized
+  netlists, not the routed ones.
+- The bench on the 3.0 top RTL ran in the four-state simulator only.
+  Sign-off runs it in Verilator.
+- The proof leaves out glitches on clocks and resets, the ``ring_clk``
+  crossings and the partition's interior, which is a black box.
