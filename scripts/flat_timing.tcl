@@ -270,6 +270,7 @@ if {[llength $bare]} {
 set out [open $out_dir/summary.txt w]
 puts $out "mode $mode"
 puts $out "corner $corner"
+puts $out [format "clk_period %.4f" [sta::time_sta_ui [[get_clocks clk] period]]]
 puts $out [format "setup_wns %.4f" [worst_slack -max]]
 puts $out [format "setup_tns %.4f" [total_negative_slack -max]]
 puts $out [format "hold_wns %.4f" [worst_slack -min]]

@@ -13,6 +13,11 @@ proc miss {text} {
     incr misses
 }
 
+set grade 140
+if {[lindex $argv 0] eq "-grade"} {
+    set grade [lindex $argv 1]
+    set argv [lrange $argv 2 end]
+}
 if {[llength $argv] < 3} {
     cannot_run "give the partition's and the top's result folders and the partition copies"
 }
@@ -107,6 +112,7 @@ set supply [dict get $top_power supply_v]
 if {[dict get $part_power supply_v] != $supply} {
     cannot_run "$part_dir was taken at [dict get $part_power supply_v] V, the top at $supply V"
 }
+puts "$grade MHz grade"
 puts [format "%-10s %10s %10s %10s %10s  %s" level "total mW" "internal" "switching" "leakage" "power of each instance"]
 foreach {name figures} [list pfb_part $part_power pfb_top $top_power] {
     puts [format "%-10s %10s %10s %10s %10s  %s" $name [mw $figures power_w] [mw $figures internal_w] \
@@ -175,10 +181,11 @@ foreach net {VDD VSS} {
     }
 }
 
+# Figures of the 140 MHz grade keep their release 2 names, the others carry their grade.
 puts ""
-puts [format "ir_drop_combined_pct %.3f" $combined_pct]
+puts [format "ir_drop_combined%s_pct %.3f" [expr {$grade == 140 ? "" : "_$grade"}] $combined_pct]
 if {$misses} {
-    puts "IR DROP FAILED: $misses misses"
+    puts "IR DROP $grade MHz FAILED: $misses misses"
     exit 1
 }
-puts "IR DROP PASSED"
+puts "IR DROP $grade MHz PASSED"

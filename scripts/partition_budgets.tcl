@@ -96,6 +96,9 @@ foreach table $argv {
     if {$run eq ""} {
         cannot_run "$table names no mode and corner"
     }
+    if {[lsearch -exact [lmap done $runs {dict get $done name}] $run] >= 0} {
+        cannot_run "$table repeats the $run session"
+    }
     foreach part $parts {
         if {![dict exists $pins $part]} {
             cannot_run "$table has no pin of $part"
@@ -117,6 +120,32 @@ foreach table $argv {
     }
     lappend runs [dict create name $run table $table periods $periods means $means alone $alone pins $pins]
 }
+
+# GRADE
+# One budget set is judged per grade: its functional mode (func at 140 MHz, funcGRADE otherwise) and shift,
+# each at slow and fast.
+set modes [lsort -unique [lmap run $runs {lindex [dict get $run name] 0}]]
+set functional [lsearch -all -inline -not -exact $modes shift]
+if {[llength $functional] != 1 || ![regexp {^func(\d*)$} $functional -> grade]} {
+    cannot_run "the tables hold the functional modes {$functional}, not the one of a single grade"
+}
+if {$grade eq ""} {
+    set grade 140
+}
+foreach mode [list $functional shift] {
+    foreach corner {slow fast} {
+        if {[lsearch -exact [lmap run $runs {dict get $run name}] "$mode $corner"] < 0} {
+            cannot_run "no $mode $corner table for the $grade MHz grade"
+        }
+    }
+}
+set periods [lsort -unique [lmap run $runs {
+    expr {[lindex [dict get $run name] 0] eq $functional ? [dict get $run periods clk] : [continue]}
+}]]
+if {[llength $periods] != 1} {
+    cannot_run "the $functional tables time clk at [join $periods { and }] ns"
+}
+set clk_period [lindex $periods 0]
 
 # MARGINS
 # Each item gives the pin's figure and its limit, and the margin is how far the figure lies inside it. The
@@ -211,7 +240,8 @@ proc cell {item value} {
     format [expr {$item eq "load" ? "%.1f" : "%.3f"}] $value
 }
 
-puts [format "%-11s %-8s %-12s %5s %8s %8s %11s %8s" run instance group pins late early transition load]
+puts [format "%d MHz grade (clk %.3f ns in %s)" $grade $clk_period $functional]
+puts [format "%-12s %-8s %-12s %5s %8s %8s %11s %8s" run instance group pins late early transition load]
 set worst {}
 set details {}
 set failing {}
@@ -255,7 +285,7 @@ foreach run $runs {
                     dict set failing [list $name $part $pin] 1
                 }
             }
-            puts [format "%-11s %-8s %-12s %5d %8s %8s %11s %8s" $name $part $group [dict size $pins] {*}$row]
+            puts [format "%-12s %-8s %-12s %5d %8s %8s %11s %8s" $name $part $group [dict size $pins] {*}$row]
         }
     }
 }
@@ -275,9 +305,9 @@ foreach part $parts {
 # The budgets count from the mean arrival at each instance's own registers. Its distance from the clock pin
 # is the tree inside the partition, which its sign-off saw from its own pin.
 puts ""
-puts [format "%-11s %-8s %-9s %8s %10s %8s %8s %8s" run instance clock pin registers tree alone top]
+puts [format "%-12s %-8s %-9s %8s %10s %8s %8s %8s" run instance clock pin registers tree alone top]
 foreach arrival $arrivals {
-    puts [format "%-11s %-8s %-9s %8.3f %10.3f %8.3f %8.3f %8.3f" {*}$arrival]
+    puts [format "%-12s %-8s %-9s %8.3f %10.3f %8.3f %8.3f %8.3f" {*}$arrival]
 }
 
 if {[llength $quiet]} {
@@ -298,7 +328,8 @@ if {$pin_file ne ""} {
 
 puts ""
 if {[dict size $failing]} {
-    puts "PARTITION BUDGETS FAILED: [dict size $failing] pins outside their budgets over [llength $runs] runs"
+    puts "PARTITION BUDGETS $grade MHz FAILED: [dict size $failing] pins outside their budgets over [llength $runs]\
+        runs"
     exit 1
 }
-puts "PARTITION BUDGETS PASSED"
+puts "PARTITION BUDGETS $grade MHz PASSED: every pin of the four instances over [llength $runs] runs"
