@@ -2,7 +2,8 @@ VERIFY_THREADS ?= 3
 SIM_THREADS = $(VERIFY_THREADS)
 include tools/sim.mk
 
-.PHONY: verification-checks check-reset-x check-reset-x-netlist check-scan check-scan-part check-scan-top check-idle-power
+.PHONY: verification-checks check-reset-x check-reset-x-netlist check-scan check-scan-part check-scan-top \
+	check-idle-power $(addprefix check-idle-power-,$(GRADES))
 
 CHECKS ?= $(BUILD)/checks
 CHECK_STAGE ?= final
@@ -90,10 +91,13 @@ check-scan-top: $(CHECKS)/cells/sg13g2_stdcell.v
 # first, so that a layout stage that writes them meanwhile cannot mix two versions.
 # The testbench reads its cases by paths relative to the folder that it runs in, so the simulator runs in
 # $(CHECK_SRC), and every path that it is given is absolute.
+# Each grade runs the bench at its own period and times the power with its own functional SDC, in a folder of
+# its own (power at 140 MHz, power_160 at 160 MHz).
 POWER = $(abspath $(CHECKS)/power)
 POWER_IN = $(POWER)/in
 IDLE_POWER_LIMIT_PCT = 15
-CLK_PERIOD_NS = 7.14
+check-idle-power-%: POWER = $(abspath $(CHECKS)/power$(call grade_suffix,$*))
+check-idle-power-%: CLK_PERIOD_NS = $(call grade_period,$*)
 POWER_SPEF = $(if $(filter final 6_route,$(CHECK_STAGE)),$(PART)/6_route.spef $(CHECK_TOP_SPEF))
 TYP_CELLS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 POWER_INPUTS = $(PART_NETLIST) $(TOP_NETLIST) $(PART)/$(CHECK_STAGE).def $(CHECK_TOP)/$(CHECK_STAGE).def \
@@ -103,15 +107,18 @@ POWER_FILES = $(abspath $(NETLIST_CELLS) $(SRAM_MODELS) $(POWER_IN)/pfb_part.v $
 
 # $(call power_run,RUN,WINDOW_OPTIONS)
 define power_run
-	$(call simulate,$(POWER)/bench.f,pfb_tb activity_window,$(POWER)/$(1).log,$(SIM_NETLIST) +test=$(1),$(CHECK_SRC))
+	$(call simulate,$(POWER)/bench.f,pfb_tb activity_window,$(POWER)/$(1).log,$(SIM_NETLIST) +test=$(1) \
+	  +period_ns=$(CLK_PERIOD_NS),$(CHECK_SRC))
 	python3 scripts/idle_power.py window $(POWER)/$(1).log --period-ns $(CLK_PERIOD_NS) $(2) > $(POWER)/$(1).window
 	$(call simulate,$(POWER)/bench.f,pfb_tb activity_window,$(POWER)/$(1)_dump.log,$(SIM_NETLIST) +test=$(1) \
-	  $$(cat $(POWER)/$(1).window) +window_file=$(POWER)/$(1).vcd,$(CHECK_SRC))
+	  +period_ns=$(CLK_PERIOD_NS) $$(cat $(POWER)/$(1).window) +window_file=$(POWER)/$(1).vcd,$(CHECK_SRC))
 	@grep "^FIGURE stream" $(POWER)/$(1).log > $(POWER)/$(1).stream
 	@grep "^FIGURE stream" $(POWER)/$(1)_dump.log | cmp -s - $(POWER)/$(1).stream \
 	  || { echo "the dumping run of $(1) took another stream window"; exit 1; }
 	python3 scripts/idle_power.py trim $(POWER)/$(1).vcd
 endef
+
+POWER_PART_SCOPES = $(foreach part,0 1 2 3,pfb_tb/dut/u_part$(part))
 
 # $(call level_power,LEVEL,LEFS,LIBS,SDC,SCOPES)
 # A routed level is read with its extracted parasitics, and an earlier stage with the placement estimate.
@@ -123,8 +130,12 @@ define level_power
 	  || { tail -5 $(POWER)/$(1).log; exit 1; }
 endef
 
-check-idle-power: $(CHECKS)/cells/sg13g2_stdcell.v
-	$(call need,$(POWER_INPUTS))
+check-idle-power:
+	@$(MAKE) --no-print-directory -k $(addprefix check-idle-power-,$(GRADES))
+
+$(addprefix check-idle-power-,$(GRADES)): check-idle-power-%: $(CHECKS)/cells/sg13g2_stdcell.v
+	$(call need,$(POWER_INPUTS) $(foreach level,pfb_top pfb_part,constraints/$(level)_$(call grade_mode,$*).sdc))
+	@test -n "$(CLK_PERIOD_NS)" || { echo "constraints/pfb_top_$(call grade_mode,$*).sdc states no clk_period"; exit 1; }
 	rm -rf $(POWER) && mkdir -p $(POWER_IN)
 	cp $(PART_NETLIST) $(POWER_IN)/pfb_part.v
 	cp $(TOP_NETLIST) $(POWER_IN)/pfb_top.v
@@ -138,8 +149,8 @@ check-idle-power: $(CHECKS)/cells/sg13g2_stdcell.v
 	$(call power_run,idle,--idle)
 	$(call level_power,pfb_top,$(CELL_LEF) $(foreach macro,$(TOP_MACROS),$(SRAM_DIR)/lef/$(macro).lef) \
 	  $(POWER_IN)/pfb_part.lef,$(TYP_CELLS) $(foreach macro,$(TOP_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib) \
-	  $(POWER_IN)/pfb_part_typ.lib,constraints/pfb_top_func.sdc,pfb_tb/dut)
+	  $(POWER_IN)/pfb_part_typ.lib,constraints/pfb_top_$(call grade_mode,$*).sdc,pfb_tb/dut)
 	$(call level_power,pfb_part,$(CELL_LEF) $(SRAM_DIR)/lef/$(BANK).lef,$(TYP_CELLS) \
-	  $(SRAM_DIR)/lib/$(BANK)_typ_1p20V_25C.lib,constraints/pfb_part_func.sdc,$(foreach part,0 1 2 3,pfb_tb/dut/u_part$(part)))
+	  $(SRAM_DIR)/lib/$(BANK)_typ_1p20V_25C.lib,constraints/pfb_part_$(call grade_mode,$*).sdc,$(POWER_PART_SCOPES))
 	python3 scripts/idle_power.py ratio $(POWER)/pfb_top.log $(POWER)/pfb_part.log --parts 5 \
-	  --limit-pct $(IDLE_POWER_LIMIT_PCT)
+	  --grade $* --period-ns $(CLK_PERIOD_NS) --limit-pct $(IDLE_POWER_LIMIT_PCT)

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import json
 import math
 import os
 import re
@@ -649,6 +650,9 @@ def main():
     parser.add_argument("--partition", action="append", default=[], metavar="MASTER",
                         help="block master that is a partition; other blocks are taken as memories")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--grade", type=int, default=140, help="the grade in MHz whose currents are read")
+    parser.add_argument("--block-power", nargs=3, metavar=("TOP_REPORT", "BLOCK_REPORT", "COPIES"),
+                        help="sign-off reports of the top and of a block that it holds COPIES times")
     args = parser.parse_args()
 
     library = Library()
@@ -668,6 +672,21 @@ def main():
     overs = []
     summary = []
     overall = None
+
+    # The top's IR run draws a hardened block's power only from a whole run of that block that passed. Without
+    # it the block's copies draw nothing, and the top's grid is judged at too little current.
+    if args.block_power:
+        top_path, block_path, copies = args.block_power
+        power = {}
+        for path, figure in ((top_path, "macro_power_mw"), (block_path, "power_mw")):
+            try:
+                with open(path) as report:
+                    power[path] = float(json.load(report)["figures"][figure])
+            except (OSError, ValueError, KeyError, TypeError) as error:
+                failures.append(f"no {figure} in {path} ({error})")
+        if len(power) == 2 and power[top_path] < int(copies) * power[block_path] * 0.999:
+            failures.append(f"{top_path}: the top's macros draw {power[top_path]:.2f} mW, less than {copies} copies "
+                            f"of the {power[block_path]:.2f} mW in {block_path}, so its currents leave the blocks out")
     for level, ir, def_path in args.level:
         layout = Layout(def_path, library)
         if layout.units != library.units:
@@ -695,7 +714,8 @@ def main():
         figure = f"worst {where} {brief(element, units)}"
     else:
         figure = "no resistor checked"
-    status = f"{verdict} current density: {len(overs)} over the limit, {len(failures)} input faults, {figure}"
+    status = (f"{verdict} current density {args.grade} MHz: {len(overs)} over the limit, {len(failures)} input faults, "
+              f"{figure}")
     limits = ", ".join(f"{layer} {library.limits[layer]:g}" + (" mA/um" if layer in library.metals else " mA/cut")
                        for layer in layer_order(library) if layer in library.limits)
     notes = [

@@ -15,7 +15,10 @@ def read_log(path):
     with open(path) as log:
         for line in log:
             words = line.split()
-            if line.startswith("FIGURE ") and len(words) == 3:
+            period = re.match(r"pfb_tb: run \S+, clk period ([0-9.]+) ns$", line.strip())
+            if period:
+                figures["period_ns"] = float(period.group(1))
+            elif line.startswith("FIGURE ") and len(words) == 3:
                 figures[words[1]] = float(words[2])
             elif line.startswith("IDLE ") and len(words) == 7:
                 idles.append((float(words[2]), float(words[4])))
@@ -26,6 +29,8 @@ def read_log(path):
     for name in ("stream_from_ns", "stream_to_ns"):
         if name not in figures:
             fail(f"{path} has no FIGURE {name}")
+    if "period_ns" not in figures:
+        fail(f"{path} does not give the bench's clk period")
     return figures, idles
 
 
@@ -37,6 +42,8 @@ def read_log(path):
 # into the stretch, so that no design within that allowance is measured while it drains.
 def window(args):
     figures, idles = read_log(args.log)
+    if abs(figures["period_ns"] - args.period_ns) > 0.0005:
+        fail(f"{args.log}: the bench ran clk at {figures['period_ns']} ns, not {args.period_ns} ns")
     start = figures["stream_from_ns"]
     stop = figures["stream_to_ns"]
     if args.idle:
@@ -86,7 +93,8 @@ def trim(args):
 
 
 # RATIO
-# Standard-cell power of every level and instance, summed for each activity.
+# Standard-cell power of every level and instance, summed for each activity. The figure of the 140 MHz grade
+# keeps its release 2 name, the others carry their grade.
 def ratio(args):
     totals = {"workload": {}, "idle": {}}
     for path in args.reports:
@@ -106,10 +114,14 @@ def ratio(args):
     if workload <= 0.0:
         fail("no workload power")
     share = 100.0 * idle / workload
-    print(f"standard-cell power: workload {workload:.3f} mW, idle {idle:.3f} mW")
-    print(f"FIGURE idle_power_ratio_pct {share:.2f}")
+    name = "idle_power_ratio_pct" if args.grade == 140 else f"idle_power_ratio_{args.grade}_pct"
+    print(f"standard-cell power at {args.grade} MHz (clk {args.period_ns} ns): workload {workload:.3f} mW, "
+          f"idle {idle:.3f} mW")
+    print(f"FIGURE {name} {share:.2f}")
     if share > args.limit_pct:
-        fail(f"idle power is {share:.2f}% of the workload's, above {args.limit_pct}%")
+        print(f"IDLE POWER {args.grade} MHz FAILED: {share:.2f}% of the workload's, above {args.limit_pct:g}%")
+        sys.exit(1)
+    print(f"IDLE POWER {args.grade} MHz PASSED: {share:.2f}% of the workload's, limit {args.limit_pct:g}%")
 
 
 def main():
@@ -128,6 +140,8 @@ def main():
     ratio_command.add_argument("reports", nargs="+")
     ratio_command.add_argument("--parts", type=int, required=True)
     ratio_command.add_argument("--limit-pct", type=float, required=True)
+    ratio_command.add_argument("--grade", type=int, required=True)
+    ratio_command.add_argument("--period-ns", type=float, required=True)
     args = parser.parse_args()
     {"window": window, "trim": trim, "ratio": ratio}[args.command](args)
 
