@@ -1,19 +1,18 @@
 # HAND-OFF
 # What chip integration takes, in $(HANDOFF) with a manifest: the assembled GDS, the top's abstract and timing
-# views, both levels' netlists and parasitics, stand-alone constraints, budgets, pin plan and flat timing.
-# Nothing here rebuilds a layout beyond what 'make top' would.
+# views, both levels' netlists and parasitics, the pin plan, and for each grade its stand-alone constraints,
+# budget set and flat timing. Nothing here rebuilds a layout beyond what 'make top' would.
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_COMMIT = $(shell git describe --always --dirty)
 HANDOFF_WORK ?= $(BUILD)/handoff_work
 HANDOFF_JOBS ?= 3
 SIGNOFF_REPORTS ?= $(BUILD)/signoff
 HANDOFF_LEVELS = pfb_part pfb_top
-HANDOFF_MODES = func shift
+HANDOFF_MODES = $(foreach grade,$(GRADES),$(call grade_mode,$(grade))) shift
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_RUNS = $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
 	$(foreach corner,$(HANDOFF_CORNERS),$(level)_$(mode)_$(corner))))
 FLAT_SINKS = $(foreach run,$(INSERTION_RUNS),$(FLAT_DIR)/$(run)/clock_sinks.tsv)
-FLAT_PINS = $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run)/partition_pins.tsv)
 
 # $(call rc_corner,CORNER): the RC corner that goes with each timing corner, as in sign-off and flat timing
 rc_corner = $(if $(filter slow,$(1)),max,$(if $(filter fast,$(1)),min,nominal))
@@ -48,15 +47,34 @@ HANDOFF_FILES = layout/pfb_top.gds layout/pfb_top.lef \
 	$(foreach level,$(HANDOFF_LEVELS),$(foreach rc,max nominal min,parasitics/$(level)_$(rc).spef)) \
 	partition/pfb_part.lef $(foreach corner,$(HANDOFF_CORNERS),partition/pfb_part_$(corner).lib) \
 	$(foreach run,$(HANDOFF_RUNS),constraints/$(run).sdc) constraints/readback.txt \
-	budgets.json pin_plan.rst timing/views_check.txt \
-	flat_timing/summary.txt flat_timing/clock_insertion.txt flat_timing/partition_budgets.txt \
-	flat_timing/partition_budgets.tsv $(foreach run,$(FLAT_RUNS),flat_timing/paths_$(run).rpt)
+	pin_plan.rst timing/views_check.txt flat_timing/summary.txt flat_timing/clock_insertion.txt \
+	$(foreach run,$(FLAT_RUNS),flat_timing/paths_$(run).rpt) \
+	$(foreach grade,$(GRADES),budgets$(call grade_suffix,$(grade)).json \
+	  $(addprefix flat_timing/partition_budgets$(call grade_suffix,$(grade)),.txt .tsv))
 
 handoff: handoff-package
 
+# $(call handoff_budgets,GRADE): the partition budget check of one grade and the budget set that it judged
+# The check may fail on misses of its own, which the package records with their margins. Only a check that
+# cannot run stops the hand-off.
+define handoff_budgets
+	tclsh scripts/partition_budgets.tcl -pins $(HANDOFF)/flat_timing/partition_budgets$(call grade_suffix,$(1)).tsv \
+	  $(call budget_tables,$(1)) > $(HANDOFF)/flat_timing/partition_budgets$(call grade_suffix,$(1)).txt; \
+	  grep -q "^PARTITION BUDGETS $(1) MHz \(PASSED\|FAILED\)" \
+	  $(HANDOFF)/flat_timing/partition_budgets$(call grade_suffix,$(1)).txt \
+	  || { cat $(HANDOFF)/flat_timing/partition_budgets$(call grade_suffix,$(1)).txt; exit 1; }
+	python3 scripts/handoff_budgets.py --work $(HANDOFF_WORK) --grade $(1) --period-ns $(call grade_period,$(1)) \
+	  --modes $(call grade_mode,$(1)) shift \
+	  --margins $(HANDOFF)/flat_timing/partition_budgets$(call grade_suffix,$(1)).tsv \
+	  --verdict $(HANDOFF)/flat_timing/partition_budgets$(call grade_suffix,$(1)).txt --commit $(HANDOFF_COMMIT) \
+	  --output $(HANDOFF)/budgets$(call grade_suffix,$(1)).json
+
+endef
+
 # PACKAGE
-# The partition budget check may fail on misses of its own, which the package records with their margins. Only a
-# check that cannot run stops the hand-off.
+# Each grade's functional runs are read back against that grade's sign-off reports, and shift against every
+# grade's. A grade whose flat timing misses, or whose reports do not pass, stops the hand-off; GRADES=140 then
+# packages the 140 MHz grade alone.
 handoff-package: $(if $(call made,$(CHECK_TOP)/final.gds),top) views-top flat-timing \
 	  $(FLAT_DIR)/func_typ/summary.txt
 	$(call need,$(addprefix $(CHECK_TOP)/,final.gds final.def final.v) $(PART)/final.v $(PART)/final.def \
@@ -74,20 +92,17 @@ handoff-package: $(if $(call made,$(CHECK_TOP)/final.gds),top) views-top flat-ti
 	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-sdc
 	python3 scripts/handoff_compare.py --work $(HANDOFF_WORK) --signoff $(SIGNOFF_REPORTS) --build $(BUILD) \
 	  --report pfb_top=$(CHECK_TOP_NAME) --layout pfb_part=$(PART)/final.def --layout pfb_top=$(CHECK_TOP)/final.def \
+	  $(foreach grade,$(GRADES),--grade $(call grade_mode,$(grade))=$(call grade_suffix,$(grade))) \
 	  --runs $(HANDOFF_RUNS) > $(HANDOFF)/constraints/readback.txt \
 	  || { cat $(HANDOFF)/constraints/readback.txt; exit 1; }
 	python3 scripts/handoff_views.py --work $(HANDOFF_WORK) --logs $(CHECK_TOP)/logs \
+	  $(foreach grade,$(GRADES),--mode $(call grade_mode,$(grade))) \
 	  $(addprefix $(HANDOFF)/,$(filter timing/%.lib,$(HANDOFF_FILES))) > $(HANDOFF)/timing/views_check.txt \
 	  || { cat $(HANDOFF)/timing/views_check.txt; exit 1; }
-	tclsh scripts/partition_budgets.tcl -pins $(HANDOFF)/flat_timing/partition_budgets.tsv $(FLAT_PINS) \
-	  > $(HANDOFF)/flat_timing/partition_budgets.txt; \
-	  grep -q "^PARTITION BUDGETS \(PASSED\|FAILED\)" $(HANDOFF)/flat_timing/partition_budgets.txt \
-	  || { cat $(HANDOFF)/flat_timing/partition_budgets.txt; exit 1; }
-	python3 scripts/handoff_budgets.py --work $(HANDOFF_WORK) --margins $(HANDOFF)/flat_timing/partition_budgets.tsv \
-	  --verdict $(HANDOFF)/flat_timing/partition_budgets.txt --commit $(HANDOFF_COMMIT) --output $(HANDOFF)/budgets.json
+	$(foreach grade,$(GRADES),$(call handoff_budgets,$(grade)))
 	tclsh scripts/clock_insertion.tcl $(FLAT_SINKS) > $(HANDOFF)/flat_timing/clock_insertion.txt \
 	  || { cat $(HANDOFF)/flat_timing/clock_insertion.txt; exit 1; }
-	tclsh scripts/flat_timing_report.tcl $(FLAT_SUMMARIES) > $(HANDOFF)/flat_timing/summary.txt \
+	tclsh scripts/flat_timing_report.tcl -grades "$(GRADES)" $(FLAT_SUMMARIES) > $(HANDOFF)/flat_timing/summary.txt \
 	  || { cat $(HANDOFF)/flat_timing/summary.txt; exit 1; }
 	$(foreach run,$(FLAT_RUNS),cp $(FLAT_DIR)/$(run)/paths.rpt $(HANDOFF)/flat_timing/paths_$(run).rpt;)
 	python3 scripts/pin_plan.py --commit $(shell git rev-parse --short HEAD) --output $(HANDOFF)/pin_plan.rst \

@@ -17,8 +17,8 @@ def port_names(query):
     return (match.group(1) or match.group(2)).split()
 
 
-def sdc_budgets(work):
-    """Port budgets from the SDC sessions, by level, mode, group, clock, direction and ports.
+def sdc_budgets(work, modes):
+    """Port budgets from the SDC sessions of the given modes, by level, mode, group, clock, direction and ports.
 
     Every corner of a level and mode must give the same budgets, since only the reference moves with the corner.
     """
@@ -41,9 +41,11 @@ def sdc_budgets(work):
                     lines.append(tuple(fields[1:]))
         if None in (level, mode, corner) or not lines:
             raise CannotRun(f"{path} names no level, mode and corner, or holds no budget")
-        by_run.setdefault((level, mode), {})[corner] = lines
-    if not by_run:
-        raise CannotRun(f"no SDC session facts in {work}")
+        if mode in modes:
+            by_run.setdefault((level, mode), {})[corner] = lines
+    for mode in modes:
+        if not any(found == mode for _, found in by_run):
+            raise CannotRun(f"no SDC session facts of mode {mode} in {work}")
 
     budgets = []
     for (level, mode), corners in sorted(by_run.items()):
@@ -64,17 +66,19 @@ def sdc_budgets(work):
 
 
 def context_margins(path):
-    """Worst margin of each partition instance by pin group and item, from the partition budget check."""
+    """Worst margin of each partition instance by pin group and item, and the modes of the partition budget check."""
     units = {"late": "ns", "early": "ns", "transition": "ns", "load": "fF"}
     if not os.path.isfile(path):
         raise CannotRun(f"no partition budget table {path}")
     worst = {}
+    modes = set()
     with open(path) as table:
         for line in table:
             fields = line.rstrip("\n").split("\t")
             if len(fields) != 8 or fields[4] not in units:
                 raise CannotRun(f"{path}: unparsed line '{line.strip()}'")
             run, instance, group, pin, item, figure, limit, margin = fields
+            modes.add(run.split()[0])
             try:
                 margin = round(float(margin), 4)
             except ValueError:
@@ -85,7 +89,7 @@ def context_margins(path):
                               "unit": units[item], "pin": pin, "run": run}
     if not worst:
         raise CannotRun(f"{path} holds no margin")
-    return [worst[key] for key in sorted(worst)]
+    return [worst[key] for key in sorted(worst)], sorted(modes)
 
 
 def list_table(header, rows):
@@ -132,6 +136,9 @@ def rst_tables(budgets, margins):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--work", required=True, help="folder of the SDC sessions' facts")
+    parser.add_argument("--grade", type=int, required=True, help="the grade in MHz")
+    parser.add_argument("--period-ns", type=float, required=True, help="the grade's core period")
+    parser.add_argument("--modes", nargs="+", required=True, help="the grade's functional mode and shift")
     parser.add_argument("--margins", required=True, help="per-pin table of the partition budget check")
     parser.add_argument("--verdict", required=True, help="report of the same check")
     parser.add_argument("--commit", required=True)
@@ -140,14 +147,18 @@ def main():
     args = parser.parse_args()
 
     try:
-        budgets = sdc_budgets(args.work)
-        margins = context_margins(args.margins)
+        budgets = sdc_budgets(args.work, args.modes)
+        margins, modes = context_margins(args.margins)
+        if modes != sorted(args.modes):
+            raise CannotRun(f"{args.margins} holds the modes {' '.join(modes)}, not {' '.join(args.modes)}")
         if not os.path.isfile(args.verdict):
             raise CannotRun(f"no report {args.verdict}")
         with open(args.verdict) as report:
             verdicts = [line.strip() for line in report if line.startswith("PARTITION BUDGETS ")]
         if len(verdicts) != 1 or "CANNOT RUN" in verdicts[0]:
             raise CannotRun(f"{args.verdict} has no verdict of the partition budget check")
+        if not verdicts[0].startswith(f"PARTITION BUDGETS {args.grade} MHz "):
+            raise CannotRun(f"{args.verdict} judges another grade than {args.grade} MHz: {verdicts[0]}")
     except CannotRun as error:
         print(f"HAND-OFF BUDGETS CANNOT RUN: {error}")
         return 1
@@ -155,6 +166,9 @@ def main():
     with open(args.output, "w") as out:
         json.dump({
             "commit": args.commit,
+            "grade_mhz": args.grade,
+            "clk_period_ns": args.period_ns,
+            "modes": args.modes,
             "note": "An input's max is its latest arrival and its min its earliest, after the clock edge. An "
                     "output's max is the time taken outside before the next edge and its min the hold time "
                     "outside. Both count from the mean clock arrival at the registers of the level named.",
@@ -165,7 +179,8 @@ def main():
         out.write("\n")
     if args.rst:
         print(rst_tables(budgets, margins))
-    print(f"HAND-OFF BUDGETS: {len(budgets)} port groups, {len(margins)} context margins, written to {args.output}")
+    print(f"HAND-OFF BUDGETS {args.grade} MHz: {len(budgets)} port groups, {len(margins)} context margins, written to "
+          f"{args.output}")
     return 0
 
 

@@ -92,10 +92,14 @@ def main():
                         help="sign-off report folder of a level, if not named as the level")
     parser.add_argument("--layout", action="append", default=[], metavar="LEVEL=DEF",
                         help="routed DEF of a level in the package, if not BUILD/LEVEL/final.def")
+    parser.add_argument("--grade", action="append", default=[], metavar="MODE=SUFFIX",
+                        help="a grade's functional mode and what its configurations add to the report folders; "
+                             "each configuration calls that mode func")
     parser.add_argument("--runs", nargs="+", required=True)
     args = parser.parse_args()
     folders = dict(item.split("=", 1) for item in args.report)
     layouts = dict(item.split("=", 1) for item in args.layout)
+    grades = dict(item.split("=", 1) for item in args.grade) or {"func": ""}
 
     faults = []
     reports = {}
@@ -105,10 +109,19 @@ def main():
             level, mode, corner = run.rsplit("_", 2)
             if corner not in SIGNOFF_CORNERS:
                 raise CannotRun(f"unknown corner in run {run}")
-            if level not in reports:
-                reports[level] = signoff_report(folders.get(level, level),
-                                                layouts.get(level, os.path.join(args.build, level, "final.def")),
-                                                args.signoff, args.build)
+            # A functional mode is judged by its own grade's report, and shift, which no grade changes, by every
+            # grade's.
+            if mode in grades:
+                judges = [(folders.get(level, level) + grades[mode], "func")]
+            elif mode.startswith("func"):
+                raise CannotRun(f"run {run} is of no grade given")
+            else:
+                judges = [(folders.get(level, level) + suffix, mode) for suffix in sorted(set(grades.values()))]
+            for folder, _ in judges:
+                if folder not in reports:
+                    reports[folder] = signoff_report(folder,
+                                                     layouts.get(level, os.path.join(args.build, level, "final.def")),
+                                                     args.signoff, args.build)
             facts_path = os.path.join(args.work, f"{run}.facts")
             original = figures(read_table(facts_path), "original", facts_path)
             readback_path = os.path.join(args.work, f"{run}.readback")
@@ -127,35 +140,36 @@ def main():
             for warning in warnings:
                 faults.append(f"{run}: check_setup reports '{warning[0]}'" +
                               (f", such as {warning[1]}" if len(warning) > 1 else ""))
-            signoff = {}
-            for check in ("setup", "hold"):
-                key = f"{check}_slack_{mode}_{SIGNOFF_CORNERS[corner]}_ns"
-                if key not in reports[level]:
-                    raise CannotRun(f"the sign-off report of {level} has no {key}")
-                signoff[check] = float(reports[level][key])
             for figure in FIGURES:
                 if abs(readback[figure] - original[figure]) > TOLERANCE_NS:
                     faults.append(f"{run}: {figure} {readback[figure]:.6f} ns alone against "
                                   f"{original[figure]:.6f} ns with the committed SDC")
-            for check in ("setup", "hold"):
-                if abs(readback[f"{check}_wns"] - signoff[check]) > TOLERANCE_NS:
-                    faults.append(f"{run}: {check} WNS {readback[f'{check}_wns']:.6f} ns alone against "
-                                  f"sign-off's {signoff[check]:.6f} ns")
-            rows.append((level, mode, corner, readback, original, signoff))
+            for folder, signoff_mode in judges:
+                signoff = {}
+                for check in ("setup", "hold"):
+                    key = f"{check}_slack_{signoff_mode}_{SIGNOFF_CORNERS[corner]}_ns"
+                    if key not in reports[folder]:
+                        raise CannotRun(f"the sign-off report {folder} has no {key}")
+                    signoff[check] = float(reports[folder][key])
+                for check in ("setup", "hold"):
+                    if abs(readback[f"{check}_wns"] - signoff[check]) > TOLERANCE_NS:
+                        faults.append(f"{run}: {check} WNS {readback[f'{check}_wns']:.6f} ns alone against "
+                                      f"{folder}'s {signoff[check]:.6f} ns")
+                rows.append((level, mode, corner, folder, readback, original, signoff))
     except CannotRun as error:
         print(f"HAND-OFF SDC READBACK CANNOT RUN: {error}")
         return 1
 
     print("WNS and TNS in ns of each stand-alone SDC, read alone with the hand-off netlist and parasitics (alone),")
-    print("against the committed SDC in the same setting (committed) and against sign-off's report (sign-off).")
+    print("against the committed SDC in the same setting (committed) and against the sign-off report named (sign-off).")
     print(f"Allowed gap {TOLERANCE_NS} ns.")
     print()
-    print("%-8s %-5s %-6s %10s %10s %10s %9s %9s %9s %9s %9s" % (
-        "level", "mode", "corner", "setup", "committed", "sign-off", "hold", "committed", "sign-off", "setup_tns",
-        "hold_tns"))
-    for level, mode, corner, readback, original, signoff in rows:
-        print("%-8s %-5s %-6s %10.6f %10.6f %10.6f %9.6f %9.6f %9.6f %9.6f %9.6f" % (
-            level, mode, corner, readback["setup_wns"], original["setup_wns"], signoff["setup"],
+    print("%-8s %-7s %-6s %-12s %10s %10s %10s %9s %9s %9s %9s %9s" % (
+        "level", "mode", "corner", "report", "setup", "committed", "sign-off", "hold", "committed", "sign-off",
+        "setup_tns", "hold_tns"))
+    for level, mode, corner, folder, readback, original, signoff in rows:
+        print("%-8s %-7s %-6s %-12s %10.6f %10.6f %10.6f %9.6f %9.6f %9.6f %9.6f %9.6f" % (
+            level, mode, corner, folder, readback["setup_wns"], original["setup_wns"], signoff["setup"],
             readback["hold_wns"], original["hold_wns"], signoff["hold"], readback["setup_tns"], readback["hold_tns"]))
     print()
     for fault in faults:
@@ -163,7 +177,8 @@ def main():
     if faults:
         print(f"HAND-OFF SDC READBACK FAILED: {len(faults)} misses")
         return 1
-    print(f"HAND-OFF SDC READBACK PASSED: {len(rows)} runs")
+    print(f"HAND-OFF SDC READBACK PASSED: {len(args.runs)} runs against {len(rows)} sign-off figures of "
+          f"{', '.join(sorted(reports))}")
     return 0
 
 

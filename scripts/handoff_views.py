@@ -72,8 +72,11 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--work", required=True)
     parser.add_argument("--logs", required=True, help="folder of the view sessions' logs")
+    parser.add_argument("--mode", action="append", dest="modes",
+                        help="the functional mode of a grade, whose SDC sessions give the mean clock arrivals")
     parser.add_argument("views", nargs="+")
     args = parser.parse_args()
+    args.modes = args.modes or ["func"]
 
     misses = []
     rows = []
@@ -97,36 +100,38 @@ def main():
             library = re.search(r"^\s*library\s*\(\s*\"?(\w+)\"?\s*\)", liberty, re.M)
             if not library or library.group(1) != f"pfb_top_{corner}":
                 raise CannotRun(f"{view} is not the library pfb_top_{corner}")
-            means = mean_arrivals(os.path.join(args.work, f"pfb_top_func_{corner}.facts"))
             arcs = clock_arcs(liberty)
-            for clock in ("clk", "ring_clk"):
-                pins = {pin: delay for (related, pin), delay in arcs.items() if related == clock}
-                if not pins:
-                    raise CannotRun(f"{view} has no output arc from {clock}")
-                if clock not in means:
-                    raise CannotRun(f"no mean arrival of {clock} at the {corner} corner")
-                pin = min(pins, key=pins.get)
-                rows.append((corner, clock, len(pins), pin, pins[pin], means[clock]))
-                if pins[pin] <= means[clock]:
-                    misses.append(f"{corner}: {clock} to {pin} takes {pins[pin]:.3f} ns, no more than the "
-                                  f"{means[clock]:.3f} ns that the clock takes to reach the registers")
+            for mode in args.modes:
+                means = mean_arrivals(os.path.join(args.work, f"pfb_top_{mode}_{corner}.facts"))
+                for clock in ("clk", "ring_clk"):
+                    pins = {pin: delay for (related, pin), delay in arcs.items() if related == clock}
+                    if not pins:
+                        raise CannotRun(f"{view} has no output arc from {clock}")
+                    if clock not in means:
+                        raise CannotRun(f"no mean arrival of {clock} in {mode} at the {corner} corner")
+                    pin = min(pins, key=pins.get)
+                    rows.append((corner, mode, clock, len(pins), pin, pins[pin], means[clock]))
+                    if pins[pin] <= means[clock]:
+                        misses.append(f"{corner}, {mode}: {clock} to {pin} takes {pins[pin]:.3f} ns, no more than "
+                                      f"the {means[clock]:.3f} ns that the clock takes to reach the registers")
     except CannotRun as error:
         print(f"HAND-OFF VIEWS CANNOT RUN: {error}")
         return 1
 
     print("The fastest clock-to-output arc of each timing view (least slew and load) against the mean clock arrival")
-    print("at the top's registers at the same corner, in ns. Every arc must hold the clock's insertion delay.")
+    print("at the top's registers at the same corner in each grade's functional mode, in ns. Every arc must hold the")
+    print("clock's insertion delay. One set of views serves every grade.")
     print()
-    print("%-6s %-9s %7s %-16s %8s %8s" % ("corner", "clock", "outputs", "fastest", "arc", "arrival"))
+    print("%-6s %-8s %-9s %7s %-16s %8s %8s" % ("corner", "mode", "clock", "outputs", "fastest", "arc", "arrival"))
     for row in rows:
-        print("%-6s %-9s %7d %-16s %8.3f %8.3f" % row)
+        print("%-6s %-8s %-9s %7d %-16s %8.3f %8.3f" % row)
     print()
     for miss in misses:
         print(f"MISS: {miss}")
     if misses:
         print(f"HAND-OFF VIEWS FAILED: {len(misses)} misses")
         return 1
-    print(f"HAND-OFF VIEWS PASSED: {len(args.views)} views")
+    print(f"HAND-OFF VIEWS PASSED: {len(args.views)} views in {' and '.join(args.modes)}")
     return 0
 
 
