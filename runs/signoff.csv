@@ -17,22 +17,59 @@ pfb_part,setup_slack_ns,1.11374
 pfb_part,synth_cells,19168
 pfb_part,timed_endpoints,14810
 pfb_part,wire_length_um,918212
+pfb_part_160,bench_block_latency_cycles,205
+pfb_part_160,bench_channel_msps,160
+pfb_part_160,bench_latency_spread_cycles,0
+pfb_part_160,bench_stream_from_ns,318272
+pfb_part_160,bench_stream_to_ns,331072
+pfb_part_160,cell_area_um2,407607
+pfb_part_160,core_area_um2,1.08497e+06
+pfb_part_160,die_area_um2,1.1109e+06
+pfb_part_160,excepted_endpoints,40
+pfb_part_160,exceptions,6
+pfb_part_160,hold_slack_ns,0.060541
+pfb_part_160,max_delays_ns,56.25
+pfb_part_160,period_ns,6.25
+pfb_part_160,power_mw,46.9137
+pfb_part_160,setup_slack_ns,0.22374
+pfb_part_160,synth_cells,19168
+pfb_part_160,timed_endpoints,14810
+pfb_part_160,wire_length_um,918212
 pfb_top,bench_block_latency_cycles,205
 pfb_top,bench_channel_msps,140.056
 pfb_top,bench_latency_spread_cycles,0
 pfb_top,bench_stream_from_ns,318862
 pfb_top,bench_stream_to_ns,333484
 pfb_top,block_latency_run_spread_cycles,0
-pfb_top,cell_area_um2,190831
+pfb_top,cell_area_um2,193143
 pfb_top,core_area_um2,5.93076e+06
 pfb_top,die_area_um2,5.967e+06
-pfb_top,excepted_endpoints,796
+pfb_top,excepted_endpoints,776
 pfb_top,exceptions,9
-pfb_top,hold_slack_ns,0.093987
+pfb_top,hold_slack_ns,0.07582
 pfb_top,max_delays_ns,57.14
 pfb_top,period_ns,7.14
-pfb_top,power_mw,205.39
-pfb_top,setup_slack_ns,0.621872
-pfb_top,synth_cells,5534
-pfb_top,timed_endpoints,9224
-pfb_top,wire_length_um,873379
+pfb_top,power_mw,205.87
+pfb_top,setup_slack_ns,0.996415
+pfb_top,synth_cells,5512
+pfb_top,timed_endpoints,9218
+pfb_top,wire_length_um,935539
+pfb_top_160,bench_block_latency_cycles,205
+pfb_top_160,bench_channel_msps,160
+pfb_top_160,bench_latency_spread_cycles,0
+pfb_top_160,bench_stream_from_ns,318272
+pfb_top_160,bench_stream_to_ns,331072
+pfb_top_160,block_latency_run_spread_cycles,0
+pfb_top_160,cell_area_um2,193143
+pfb_top_160,core_area_um2,5.93076e+06
+pfb_top_160,die_area_um2,5.967e+06
+pfb_top_160,excepted_endpoints,776
+pfb_top_160,exceptions,9
+pfb_top_160,hold_slack_ns,0.07582
+pfb_top_160,max_delays_ns,56.25
+pfb_top_160,period_ns,6.25
+pfb_top_160,power_mw,235.165
+pfb_top_160,setup_slack_ns,0.106414
+pfb_top_160,synth_cells,5512
+pfb_top_160,timed_endpoints,9218
+pfb_top_160,wire_length_um,935539
