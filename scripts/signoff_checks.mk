@@ -160,9 +160,11 @@ worst-paths:
 # SRAM and out of it, and the lead of each SRAM clock pin over the registers of its unit, for the release record.
 .PHONY: sram-paths
 SRAM_PATH_DIR = $(LAYOUT_CHECKS_DIR)/sram_paths
+# SRAM_PATH_MODE=func160 times the paths at the 160 MHz grade; the clock leads do not depend on the grade.
+SRAM_PATH_MODE ?= func
 sram-paths: $(RC_DIR)/pfb_top_max.spef
 	$(call layout_check,scripts/sram_paths.tcl,$(SRAM_PATH_DIR)/slow.log,CORNER=slow TOP_NETLIST=$(CHECK_TOP)/final.v \
-	  RC_DIR=$(RC_DIR) PART_VIEWS=$(PART)/views OUT_DIR=$(SRAM_PATH_DIR))
+	  RC_DIR=$(RC_DIR) PART_VIEWS=$(PART)/views OUT_DIR=$(SRAM_PATH_DIR) MODE=$(SRAM_PATH_MODE))
 	$(call layout_check,scripts/sram_paths.tcl,$(SRAM_PATH_DIR)/fast.log,CORNER=fast TOP_NETLIST=$(CHECK_TOP)/final.v \
-	  RC_DIR=$(RC_DIR) PART_VIEWS=$(PART)/views OUT_DIR=$(SRAM_PATH_DIR))
+	  RC_DIR=$(RC_DIR) PART_VIEWS=$(PART)/views OUT_DIR=$(SRAM_PATH_DIR) MODE=$(SRAM_PATH_MODE))
 	@column -t -s '	' $(SRAM_PATH_DIR)/sram_paths_slow.tsv $(SRAM_PATH_DIR)/sram_paths_fast.tsv

@@ -17,7 +17,7 @@ read_corners $macros [dict create pfb_part $::env(PART_VIEWS)] [list $corner]
 read_verilog $::env(TOP_NETLIST)
 link_design pfb_top
 set ::clock_tree_built 1
-read_sdc constraints/pfb_top_func.sdc
+read_sdc constraints/pfb_top_$::env(MODE).sdc
 set_propagated_clock [all_clocks]
 read_spef $spef
 
@@ -44,10 +44,10 @@ proc worst {delay what args} {
 # its unit (positive when the SRAM is clocked first).
 set table [open $out_dir/sram_paths_$corner.tsv w]
 puts $table "corner\tsram\tfigure\tvalue_ns\tstartpoint\tendpoint"
-foreach {unit sram} {
-    u_reorder u_reorder.u_buffer0.u_macro
-    u_reorder u_reorder.u_buffer1.u_macro
-    u_coef    u_coef.u_store.u_macro
+foreach {unit sram capture} {
+    u_reorder u_reorder.u_buffer0.u_macro {^u_reorder\.read_data\\?\[}
+    u_reorder u_reorder.u_buffer1.u_macro {^u_reorder\.read_data\\?\[}
+    u_coef    u_coef.u_store.u_macro      {^u_coef\.capture\\?\[}
 } {
     set cell [get_cells $sram]
     if {![llength $cell]} {
@@ -82,6 +82,19 @@ foreach {unit sram} {
         error "no registers of $unit"
     }
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+
+    # Since 3.0 the layout counts the lead from the read capture registers, which sit behind the reorder's gate.
+    set capture_arrivals {}
+    foreach register [get_cells -filter "is_sequential == true" "$unit.*"] {
+        if {![regexp $capture [get_full_name $register]]} continue
+        foreach pin [get_pins -of_objects $register -filter "is_clock == true"] {
+            lappend capture_arrivals [number [get_property $pin arrival_max_rise] "[get_full_name $pin] arrival"]
+        }
+    }
+    if {![llength $capture_arrivals]} {
+        error "no read capture registers of $unit"
+    }
+    set capture_mean [expr {[tcl::mathop::+ {*}$capture_arrivals] / [llength $capture_arrivals]}]
     foreach pin $clocks {
         set arrival [get_property $pin arrival_max_rise]
         if {[string is double -strict $arrival] && $arrival > 1e6} continue
@@ -89,6 +102,9 @@ foreach {unit sram} {
         puts $table [format "%s\t%s\t%s_lead\t%.4f\t%d registers of %s, mean %.4f\t%s" $corner $sram \
             [get_property $pin lib_pin_name] [expr {$mean - $arrival}] [llength $arrivals] $unit $mean \
             [get_full_name $pin]]
+        puts $table [format "%s\t%s\t%s_capture_lead\t%.4f\t%d read capture registers of %s, mean %.4f\t%s" $corner \
+            $sram [get_property $pin lib_pin_name] [expr {$capture_mean - $arrival}] [llength $capture_arrivals] \
+            $unit $capture_mean [get_full_name $pin]]
     }
 }
 # REORDER PATHS
