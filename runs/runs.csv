@@ -43,3 +43,8 @@ run,block,stage,outline_um,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,ce
 42,pfb_top,route,2925 x 2040,0.711,0.000,0.114,0,0,187642,82.19,9381,b8ce114 (hold margin 0.15; SRAM clock pins 0.10 ns hold uncertainty),release_2_1.rst
 43,pfb_part,route,2415 x 460,0.224,0.000,0.061,0,0,406997,58.72,22895,ffa09c0 layout at 6.25 ns (2e7ee55 configuration; sign-off timing only),grade_160_baseline.rst
 44,pfb_top,route,2925 x 2040,-0.038,-0.075,0.094,0,0,187642,82.19,9381,ffa09c0 layout at 6.25 ns (2e7ee55 configuration; sign-off timing only),grade_160_baseline.rst
+45,pfb_top,route,2925 x 2040,0.044,0.000,0.066,0,-,190661,82.24,9572,860e1ec (6.25 ns; reset registers by their loads; read capture at the SRAM pins; lead from the capture registers),release_3_0.rst
+46,pfb_top,route,2925 x 2040,-0.069,-0.069,0.096,0,-,193417,82.28,9769,6e761c3 + working tree (ties before placement; ties moved with registers; one synchronizer net to seven registers),release_3_0.rst
+47,pfb_top,route,2925 x 2040,0.010,0.000,0.099,0,-,191789,82.26,9771,6e761c3 + working tree (a buffer per distribution register beside the synchronizer),release_3_0.rst
+48,pfb_top,route,2925 x 2040,0.043,0.000,0.102,0,-,189093,82.21,9466,765b1b3 (BIST background registers held east),release_3_0.rst
+49,pfb_top,route,2925 x 2040,0.104,0.000,0.054,0,0,189953,82.23,9598,9b6dc7c (SRAM clock pins together; own buffer above 0.30 ns lead),release_3_0.rst
