@@ -384,7 +384,9 @@ found the three faults below.
      - The hand-off SDC of each grade read back on the hand-off netlist
        against sign-off's slack, and the budget table of the integration
        notes (Timing at the pins).
-     - open
+     - closed by the release 3.0 build: the hand-off SDC of both grades read
+       back on the hand-off netlist (18 runs, against 24 sign-off figures),
+       and the budgets of both grades in the integration notes
    * - B2. Placing the reset distribution registers by their loads
        lengthens the pin's +0.09 ns path
      - The ``rst_n`` pin clears ``u_reset.part_rst_n`` directly, and at
@@ -405,7 +407,10 @@ found the three faults below.
      - Sign-off's recovery and removal on ``pfb_top`` in both grades,
        ``+test=reset_core`` and ``+test=reset_both`` on the RTL and the
        netlists, and the four-state reset run.
-     - open
+     - closed by the release 3.0 build: recovery and removal pass on
+       ``pfb_top`` and ``pfb_top_160`` (worst recovery +0.567 ns at 6.25 ns,
+       removal +0.169 ns), the bench's reset runs pass at both periods, and
+       the four-state reset runs pass on the RTL and the netlists
    * - B3. The 160 MHz throughput goal has no margin
      - One word leaves per cycle, so the best figure at 6.25 ns is
        160.000 MS/s, against a goal of at least 160.0 MS/s. One idle cycle
@@ -418,10 +423,12 @@ found the three faults below.
        6.25 ns.
      - Sign-off's goals check of ``pfb_top_160`` on the bench's workload
        run.
-     - open
+     - closed by the release 3.0 build: sign-off's goals check of
+       ``pfb_top_160`` reads 160.000 MS/s
 
-The three rows stay open until the release 3.0 build and its sign-off runs
-have passed in both grades. The RTL change of B2 is in commit 4d3f2db
-(``u_reset.core_rst_n`` for the west units, ``u_reset.output_rst_n`` for the
-requantizer and the reorder, ``u_reset.framer_rst_n`` for the framer), and it
-has not yet been laid out.
+The RTL change of B2 is commit 4d3f2db (``u_reset.core_rst_n`` for the west
+units, ``u_reset.output_rst_n`` for the requantizer and the reorder,
+``u_reset.framer_rst_n`` for the framer). ``make reset-proof`` proves it
+against 2.1 from reset in two steps, and the locked bench cannot see a
+partition released one cycle late, which only that proof catches
+(runs/reset_release.rst). The release record is runs/release_3_0.rst.

@@ -14,8 +14,8 @@ otherwise. The top that is handed off is the layout of the saturation ECO
 (``pfb_top_input_saturation``), the functional ECO of release 1.2 (commit
 fb2f5a9) that adds the per-input saturation bits to the top's status. The
 project's checks below ran on that layout. What release 2.1 (commit
-ffa09c0) changes for the chip is under Release 2.1, and what release 3.0, in
-progress, changes is under Release 3.0.
+ffa09c0) changes for the chip is under Release 2.1, and what release 3.0
+(commit 85f7e51), the release to integrate, changes is under Release 3.0.
 
 Release 2.0
 -----------
@@ -185,12 +185,13 @@ ring procedure are the same in both. For the chip this means:
   at the pins). A chip that keeps its 140 MHz reset timing at 160 MHz misses
   by about 0.27 ns. The sample input keeps 3.2 ns, the correlator side
   3.6 ns and the ring ports 20 ns.
-- The supply must carry more current at 160 MHz. The block draws 205.39 mW at
-  the testbench's sustained workload at 140 MHz (release 2.1, sign-off's
-  power check, typical corner). At 160 MHz the plan's estimate is about
-  234.6 mW, scaled with the clock from that figure (plan, Release 3.0,
-  Power). This is an estimate, to be replaced by sign-off's figure of the
-  release 3.0 build.
+- The supply must carry more current at 160 MHz. At the testbench's
+  sustained workload and the typical corner, sign-off's power check of the
+  release 3.0 build gives 205.87 mW for the block at 140 MHz (41.06 mW a
+  partition) and 235.17 mW at 160 MHz (46.91 mW a partition), about 435.6 pJ
+  per input sample in both grades. The combined static IR drop is 0.341% at
+  140 MHz and 0.390% at 160 MHz, and the worst supply element carries 28.8%
+  and 32.9% of its current limit.
 - The abstract, the Liberty views, the GDS, the netlists and the parasitics
   serve both grades. The stand-alone SDC, the budgets and the flat timing
   results come for each grade. The ``func`` SDC of a level and corner is
@@ -198,8 +199,17 @@ ring procedure are the same in both. For the chip this means:
   ``pfb_<level>_func160_<corner>.sdc`` for the 160 MHz grade, and the
   ``shift`` SDC is common to both.
 
-No release 3.0 figure is given here yet. The figures of the 160 MHz grade
-will come from the release 3.0 build.
+- The top's GDS, abstract, Liberty views, routed netlist and parasitics are
+  new; the partition's are those of 2.0 and 2.1. The top's reset pin now
+  reaches only its synchronizers, and the top's reset registers release on
+  the same edge as before.
+- Clock insertion over every flop and SRAM of both levels is 1.644 to
+  2.076 ns at the slow corner, a window of 0.433 ns (2.1: 1.983 to
+  2.257 ns, 0.275 ns). The earliest sinks are the top's SRAM clock pins,
+  which lead the read capture registers by 0.19 to 0.27 ns.
+
+These figures come from the release 3.0 build (clean checkout of 85f7e51,
+``make signoff THREADS=8 SIGNOFF_FLAGS=--release``; runs/release_3_0.rst).
 
 Ports and clocks
 ----------------
@@ -906,8 +916,8 @@ Open points
 - The Liberty views of the top and of the partition hold timing only, with
   no power tables. A chip's power tool must take the sign-off figures under
   Release 2.0, which hold for the testbench's sustained workload at the
-  typical corner. For the 160 MHz grade the figure under Release 3.0 is an
-  estimate until the release 3.0 build.
+  typical corner. The figures of both grades of release 3.0 are under
+  Release 3.0.
 
 What was not run, or rests on an estimate:
 

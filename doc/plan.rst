@@ -1159,17 +1159,19 @@ nearly all of the figure scales. From the 2.1 figures at 7.14 ns, with the ratio
      - 205.39 mW
      - about 234.6 mW
    * - energy per input sample
-     - 434.5 pJ
-     - 434.5 pJ
+     - 434.7 pJ
+     - 434.7 pJ
 
-The 160 MHz figures are estimates, to be replaced by the figures of sign-off's
-power check in the 160 configurations. Any cells that the 160 MHz grade adds
-raise the energy per sample above 434.5 pJ. The 160 MHz grade has no power
+Sign-off's power check of the release 3.0 build gives 46.91 mW a partition
+and 235.17 mW for the block at 160 MHz, and 41.06 mW and 205.87 mW at
+140 MHz on the same layout, 435.5 pJ and 435.7 pJ per input sample. The
+top's cells added for the 160 MHz grade cost 0.48 mW at 140 MHz. The 160 MHz grade has no power
 goal. The combined IR drop, the current density and the idle ratio are
 measured in both grades, and the 160 MHz workload sets the worst current.
-Scaled in the same way (an estimate), the combined IR drop of 2.1 (0.341%) becomes about
-0.39%, and the top's drop with the west strap ends alone (1.125%) about
-1.29%, within the top's 1.5% share.
+Scaled in the same way (an estimate), the combined IR drop of 2.1 (0.341%)
+becomes about 0.39%, and the top's drop with the west strap ends alone
+(1.125%) about 1.29%, within the top's 1.5% share. The release 3.0 build
+measures 0.341% at 140 MHz and 0.390% at 160 MHz.
 
 The 140 MHz grade keeps the 2.0 goals on the same layout: ``pfb_part`` at
 most 42.0 mW and the block at most 210.0 mW. At 2.1 that leaves 0.94 mW a

@@ -1186,13 +1186,14 @@ four-state reset runs are outside CI.
 Unchecked
 ~~~~~~~~~
 
-- The layout of the 3.0 top RTL has not been built, so recovery and removal
-  into the distribution registers, on which the proof rests, are still to
-  be seen in sign-off at both grades.
+- The release 3.0 build passed sign-off's recovery and removal on
+  ``pfb_top`` and ``pfb_top_160``, the removal into the distribution
+  registers included (the top's worst removal is +0.169 ns at fast, on
+  another path), so the proof's assumption holds on that layout. The build's
+  four-state reset runs passed on the RTL and on its netlists, and sign-off
+  ran the bench in Verilator on the RTL and the netlists of both grades
+  (runs/release_3_0.rst).
 - The four-state reset testbench runs at 7.14 ns only, since its period is
-  fixed in the locked testbench. Its netlist run used the synthesized
-  netlists, not the routed ones.
-- The bench on the 3.0 top RTL ran in the four-state simulator only.
-  Sign-off runs it in Verilator.
+  fixed in the locked testbench.
 - The proof leaves out glitches on clocks and resets, the ``ring_clk``
   crossings and the partition's interior, which is a black box.
