@@ -1,6 +1,6 @@
 # HAND-OFF
 # What chip integration takes, in $(HANDOFF) with a manifest: the assembled GDS, the top's abstract and timing
-# views, both levels' netlists and parasitics, the pin plan, and for each grade its stand-alone constraints,
+# views with the block's power, both levels' netlists and parasitics, the pin plan, and for each grade its stand-alone constraints,
 # budget set and flat timing. Nothing here rebuilds a layout beyond what 'make top' would.
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_COMMIT = $(shell git describe --always --dirty)
@@ -47,7 +47,7 @@ HANDOFF_FILES = layout/pfb_top.gds layout/pfb_top.lef \
 	$(foreach level,$(HANDOFF_LEVELS),$(foreach rc,max nominal min,parasitics/$(level)_$(rc).spef)) \
 	partition/pfb_part.lef $(foreach corner,$(HANDOFF_CORNERS),partition/pfb_part_$(corner).lib) \
 	$(foreach run,$(HANDOFF_RUNS),constraints/$(run).sdc) constraints/readback.txt \
-	pin_plan.rst timing/views_check.txt flat_timing/summary.txt flat_timing/clock_insertion.txt \
+	$(POWER_VIEW_FILES) pin_plan.rst timing/views_check.txt flat_timing/summary.txt flat_timing/clock_insertion.txt \
 	$(foreach run,$(FLAT_RUNS),flat_timing/paths_$(run).rpt) \
 	$(foreach grade,$(GRADES),budgets$(call grade_suffix,$(grade)).json \
 	  $(addprefix flat_timing/partition_budgets$(call grade_suffix,$(grade)),.txt .tsv))
@@ -83,7 +83,8 @@ handoff-package: $(if $(call made,$(CHECK_TOP)/final.gds),top) views-top flat-ti
 	mkdir -p $(addprefix $(HANDOFF)/,layout timing netlist parasitics partition constraints flat_timing) $(HANDOFF_WORK)
 	cp $(CHECK_TOP)/final.gds $(HANDOFF)/layout/pfb_top.gds
 	cp $(CHECK_TOP)/views/pfb_top.lef $(HANDOFF)/layout/
-	cp $(filter %.lib,$(TOP_VIEWS)) $(HANDOFF)/timing/
+	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) block-power
+	$(MAKE) --no-print-directory power-views
 	cp $(CHECK_TOP)/final.v $(HANDOFF)/netlist/pfb_top.v
 	cp $(PART)/final.v $(HANDOFF)/netlist/pfb_part.v
 	cp $(foreach level,$(HANDOFF_LEVELS),$(foreach rc,max nominal min,$(RC_DIR)/$(level)_$(rc).spef)) \
