@@ -432,3 +432,100 @@ units, ``u_reset.output_rst_n`` for the requantizer and the reorder,
 against 2.1 from reset in two steps, and the locked bench cannot see a
 partition released one cycle late, which only that proof catches
 (runs/reset_release.rst). The release record is runs/release_3_0.rst.
+
+Release 3.1: power in the hand-off views
+----------------------------------------
+
+Release 3.1 puts the block's power into the top's hand-off views and closes
+the verification items that the 3.0 lock left open. The layouts, netlists,
+GDS and SPEF of both levels stay those of 3.0, and so does every limit of both
+grades. The change was reviewed in one more pass, given the requirements and
+the whole plan with its release 3.1 section. The pass worked the power views
+and the open verification items through concrete cases: how a power tool
+charges a clock pin, both grades, the three corners, idle and scan shift, and
+the reset fault that the 3.0 bench missed. It found the five faults below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 8 26 20 6
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - C1. Power in the partition's views would count every copy twice
+     - The top's flow and sign-off read the partition's views. Sign-off
+       builds the block's power from the top's own report, in which
+       ``u_part0`` to ``u_part3`` draw nothing, plus each copy's own run
+       (41.62 + 4 x 41.06 = 205.87 mW at 140 MHz). With a ``clk`` energy in
+       the partition's view every copy would also draw 41.06 mW in the top's
+       own report, so the block would read about 370 mW against its goal of
+       210.0 mW (423 mW at 160 MHz), and the combined IR check, which takes
+       each instance's power from that report, would double as well.
+     - high
+     - Only the top's views, which the chip reads for the whole block, carry
+       power. The partition's views stay timing only.
+     - Sign-off's power on ``pfb_top`` and ``pfb_top_160`` in the 3.1
+       release build, and the combined IR check at both grades.
+     - open
+   * - C2. The slow and fast views have no sign-off figure to be held to
+     - Sign-off gives power at the typical corner only. A scan flop's clock
+       energy is 0.80 times the typical one at slow (1.08 V) and 1.22 times
+       at fast (1.32 V), and its leakage at 125 C is 4.6 times the typical
+       one. Views computed per corner would miss sign-off's typical figure by
+       about 20%, and the typical energy copied into all three would make the
+       fast view understate the block by about a fifth.
+     - high
+     - The typical view is held to sign-off's figures. The slow and fast views
+       come from the project's own power run at each corner, with sign-off's
+       activity and that corner's cell and SRAM Liberty and parasitics. The
+       integration notes give all three.
+     - The hand-off power check at each corner and grade.
+     - open
+   * - C3. A 1% check of the total cannot see the ``ring_clk`` table or the
+       leakage
+     - The ``ring_clk`` domain draws about 0.4 mW of the block's 206 mW and
+       the leakage about 0.02 mW, so a missing ``ring_clk`` table, or the
+       leakage in the wrong unit, passes a 1% check of the total. A power
+       tool charges a clock pin at both transitions of a cycle with their
+       mean, so a per-cycle energy written into both transitions doubles the
+       power (411.7 mW), which a check of the total does catch.
+     - medium
+     - The check holds the ``clk`` energy, the ``ring_clk`` energy and the
+       leakage each to its own source, and is seen failing on a view without
+       the ``ring_clk`` table, on one with the leakage in the wrong unit and
+       on one with the energy in both transitions.
+     - The hand-off power check and its recorded failing runs.
+     - open
+   * - C4. A port-level bench check cannot see a partition released one
+       cycle late
+     - With ``in_valid`` high in the first cycle after the distribution
+       registers release at edge R, the top's port register sets at R+1, the
+       partition's run register at R+2 and its first gated edge comes at R+3.
+       Until R+2 the partition's ungated registers load only reset values,
+       so a copy released at R+1 holds the same state as the others from R+2
+       on. Only its ring-side reset synchronizer differs, by one ``ring_clk``
+       cycle in about 14% of clock phases.
+     - medium
+     - The four-state bench, which already reaches inside for the clock
+       gates, asserts that every partition's reset pin and every
+       distribution register release on the same ``clk`` edge. A faulty copy
+       with one ``part_rst_n`` delayed by one register must fail it. A
+       port-level check is added only if it is seen failing on that copy.
+     - ``make test-bench-faults`` in CI, with the new copy failing.
+     - open
+   * - C5. In scan shift the view's energy is not an upper bound
+     - In shift every word gate is open, so the 1,568 line flops of a
+       partition that the workload clocks once in D edges are clocked in
+       every cycle. That is about 68.5 pJ a cycle more, against the 53.5 pJ
+       of all bank accesses, so at least 308 pJ a cycle against the view's
+       293 pJ for a partition.
+     - low
+     - The integration notes say that the views give the functional
+       workload, and give the shift energy per cycle from the scan shift
+       simulation's activity as a figure, with the idle figure beside it.
+     - The integration notes' power table, from the project's power runs on
+       the idle and scan shift activity.
+     - open
