@@ -486,7 +486,7 @@ the reset fault that the 3.0 bench missed. It found the five faults below.
      - open
    * - C3. A 1% check of the total cannot see the ``ring_clk`` table or the
        leakage
-     - The ``ring_clk`` domain draws about 0.4 mW of the block's 206 mW and
+     - The ring nodes draw about 0.9 mW of the block's 206 mW and
        the leakage about 0.02 mW, so a missing ``ring_clk`` table, or the
        leakage in the wrong unit, passes a 1% check of the total. A power
        tool charges a clock pin at both transitions of a cycle with their
