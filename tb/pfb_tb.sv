@@ -661,6 +661,123 @@ module pfb_tb;
         $display("gated clocks: %0d idles watched to their restart, and the idle that ends the run", idles_watched);
     endtask
 
+    // RESET RELEASE
+    // After every core reset the seven distribution registers of the top and the rst_n pin of every partition
+    // must rise on one clk edge. A partition released one edge late loads only reset values until its first
+    // gated edge, so nothing at the ports shows it. The levels come from the reset watches in reset_watch_pkg,
+    // which only the four-state runs of the RTL bind. A run without them says that it did not judge the
+    // releases, as the gated clocks do.
+    localparam int RELEASE_WAIT = 8;        // clk edges after rst_n rises by which every watched reset has risen
+    localparam int RESETS_WATCHED = 11;
+
+    bit release_watched = 1'b0;
+    int releases_judged = 0;
+
+    function automatic bit ends_with(input string text, input string pattern);
+        return text.len() >= pattern.len() && starts_with(text, text.len() - pattern.len(), pattern);
+    endfunction
+
+    task automatic find_reset_watches();
+        string names [$];
+        int found;
+        names = '{"u_reset.core_rst_n", "u_reset.output_rst_n", "u_reset.framer_rst_n"};
+        for (int part = 0; part < 4; part++) begin
+            names.push_back($sformatf("u_reset.part_rst_n[%0d]", part));
+            names.push_back($sformatf("u_part%0d.rst_n", part));
+        end
+        foreach (names[n]) begin
+            found = 0;
+            foreach (reset_watch_pkg::where[w])
+                if (ends_with(reset_watch_pkg::where[w], {".", names[n]}))
+                    found++;
+            if (found != 1)
+                finish_fail($sformatf("reset release: %0d reset watches on %s, expected 1", found, names[n]));
+        end
+        if (reset_watch_pkg::where.size() != RESETS_WATCHED)
+            finish_fail($sformatf("reset release: %0d reset watches, expected %0d", reset_watch_pkg::where.size(),
+                                  RESETS_WATCHED));
+        $display("reset release: %0d resets watched, the distribution registers of u_reset and the rst_n pins of u_part0 to u_part3",
+                 RESETS_WATCHED);
+        release_watched = 1'b1;
+    endtask
+
+    // Each watched reset must be seen low during the core reset and then rise once, within RELEASE_WAIT edges
+    // of rst_n, on the same edge as the others. A rise is dated by the cycle that its clk edge starts.
+    task automatic judge_release();
+        bit low [$];
+        int rose [$];
+        int waited;
+        int first;
+        int together;
+        string leader;
+        bit judged;
+        foreach (reset_watch_pkg::where[w]) begin
+            low.push_back(1'b0);
+            rose.push_back(-1);
+        end
+        waited = 0;
+        while (waited < RELEASE_WAIT) begin
+            @(negedge clk);
+            if (rst_n === 1'b1)
+                waited++;
+            foreach (reset_watch_pkg::level[w]) begin
+                if (reset_watch_pkg::level[w] === 1'b0 && rose[w] >= 0)
+                    fail($sformatf("reset release: %s fell again in cycle %0d after rising in cycle %0d",
+                                   reset_watch_pkg::where[w], cycle, rose[w]));
+                if (reset_watch_pkg::level[w] === 1'b0)
+                    low[w] = 1'b1;
+                else if (reset_watch_pkg::level[w] === 1'b1 && low[w] && rose[w] < 0)
+                    rose[w] = cycle;
+            end
+        end
+
+        first = -1;
+        foreach (rose[w])
+            if (rose[w] >= 0 && (first < 0 || rose[w] < first))
+                first = rose[w];
+        together = 0;
+        foreach (rose[w])
+            if (rose[w] == first) begin
+                if (together == 0)
+                    leader = reset_watch_pkg::where[w];
+                together++;
+            end
+        judged = 1'b1;
+        foreach (rose[w]) begin
+            if (!low[w])
+                fail($sformatf("reset release: %s was not low during the core reset", reset_watch_pkg::where[w]));
+            else if (rose[w] < 0)
+                fail($sformatf("reset release: %s still low %0d clk edges after rst_n rose", reset_watch_pkg::where[w],
+                               RELEASE_WAIT));
+            else if (rose[w] != first)
+                fail($sformatf("reset release: %s rose at the start of cycle %0d, %0d clk edge%s after %s and %0d more",
+                               reset_watch_pkg::where[w], rose[w], rose[w] - first, rose[w] - first == 1 ? "" : "s",
+                               leader, together - 1));
+            judged &= low[w] && rose[w] == first;
+        end
+        if (judged)
+            $display("reset release: all %0d watched resets rose at the start of cycle %0d", rose.size(), first);
+        releases_judged++;
+    endtask
+
+    always @(negedge rst_n) begin
+        if (reset_watch_pkg::where.size() > 0) begin
+            if (!release_watched)
+                find_reset_watches();
+            judge_release();
+        end
+    end
+
+    task automatic report_releases();
+        if (reset_watch_pkg::where.size() == 0) begin
+            $display("reset release: NOT JUDGED, no reset watch is bound");
+            return;
+        end
+        $display("reset release: %0d release%s judged", releases_judged, releases_judged == 1 ? "" : "s");
+        if (releases_judged == 0)
+            fail("reset release: no core reset was judged");
+    endtask
+
     // REGISTER RING
     localparam logic [2:0] SHIFT_RESET = 3'd6;  // FFT_WIDTH - 8
     logic [2:0] level_shift = SHIFT_RESET;
@@ -2148,6 +2265,7 @@ module pfb_tb;
         else
             finish_fail({"unknown run ", test_name});
         wait_cycles(10);
+        report_releases();
         if (errors > 0)
             finish_fail($sformatf("%0d errors", errors));
         $display("BENCH PASS");

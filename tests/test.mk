@@ -28,13 +28,16 @@ test-cases:
 test-grade-designs:
 	python3 scripts/grade_designs.py --check
 
-# Every bench run in the four-state simulator; sign-off runs the same bench in Verilator.
+# Every bench run in the four-state simulator; sign-off runs the same bench in Verilator. Each run must judge
+# the release of the core reset, which only these runs can.
 BENCH_OUT ?= $(BUILD)/bench
 BENCH_PERIOD ?=
 test-bench:
 	@set -e; for run in $(BENCH_RUNS); do \
 	  args=$$(python3 -c "import json,sys; print([a for a in json.load(open('designs/pfb_top.json'))['bench']['plusargs'] if a.split()[0] == '+test=$$run'][0])"); \
 	  $(MAKE) --no-print-directory bench-run RUN=$$run ARGS="$$args $(BENCH_PERIOD)"; echo "bench $$run passed"; \
+	  grep "^reset release: [1-9][0-9]* releases\? judged" $(BENCH_OUT)/$$run/run.log \
+	    || { echo "the $$run run judged no release of the core reset"; exit 1; }; \
 	done
 	@grep "^gated clocks: [1-9]" $(BENCH_OUT)/idle/run.log \
 	  || { echo "the idle run did not judge the partitions' gated clocks"; exit 1; }

@@ -117,3 +117,18 @@ package gate_watch_pkg;
     endfunction
 
 endpackage
+
+// Level of each reset that a reset watch is bound to, so that the bench sees the releases without a path into
+// the design.
+package reset_watch_pkg;
+
+    string where [$];
+    logic level [$];
+
+    function automatic int enrol(input string path);
+        where.push_back(path);
+        level.push_back(1'bx);
+        return where.size() - 1;
+    endfunction
+
+endpackage
