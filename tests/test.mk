@@ -54,7 +54,8 @@ test-bench-160:
 # gate held open, removed or opened a cycle late must fail the idle run with its message, and a gate below the
 # root must pass the idle and workload runs with the gated clocks judged, the extra gate counted against the
 # design's own idle run. A word gate of stage 0 without its test enable must fail the scan_mode run, which the
-# design passes with as many gates judged.
+# design passes with as many gates judged. A partition released one edge after the other destinations of the
+# core reset must fail the reset_core run on the reset release alone.
 FAULTS = $(BUILD)/faults
 FAULT_DIR = $(FAULTS)/$(FAULT)
 .PHONY: fault-copy fault-run
@@ -64,6 +65,14 @@ test-bench-faults:
 	$(call fault_fails,root_gate_removed,idle,^BENCH FAIL: gated clocks: no root gate in u_part0$$)
 	$(call fault_fails,root_gate_late,idle,^ERROR .*u_part[0-3]: 0 gated clock edges at the end of cycle [0-9]*$(comma) expected 1 for the sample)
 	$(call fault_fails,word_gate_entry0_test_enable,scan_mode,$(ENTRY0_MISSED))
+	$(call fault_fails,part_reset_late,reset_core,$(PART2_LATE))
+	@log=$(FAULTS)/part_reset_late/reset_core/run.log; \
+	releases=$$(sed -n "s/^reset release: \([0-9]*\) releases\? judged$$/\1/p" $$log); \
+	test -n "$$releases" && test "$$releases" -gt 0 \
+	  && test "$$(grep -c "^ERROR " $$log)" -eq $$((2 * releases)) \
+	  && test "$$(grep -c "$(PART2_LATE)" $$log)" -eq $$releases \
+	  && test "$$(grep -c "$(PART2_REGISTER_LATE)" $$log)" -eq $$releases \
+	  || { echo "part_reset_late: other errors than partition 2 late at each of '$$releases' releases"; exit 1; }
 	@log=$(FAULTS)/word_gate_entry0_test_enable/scan_mode/run.log; \
 	test "$$(grep -c "$(ENTRY0_MISSED)" $$log)" -eq 4 -a "$$(grep -c "^ERROR .*scan mode: clock gate" $$log)" -eq 4 \
 	  || { echo "word_gate_entry0_test_enable: other gates failed than word 0 of stage 0 in each partition"; exit 1; }
@@ -90,6 +99,11 @@ test-bench-faults:
 
 # Word 0 of stage 0 fails in each partition, although it still opens on select[0] once in 32 edges.
 ENTRY0_MISSED = ^ERROR .*scan mode: clock gate [^ ]*u_part[0-3]\.u_fft\.stage\[0\]\.u_butterfly\.addressed\.u_line\.entry\[0\]\.u_gate passed 0 clk edges in cycle [0-9]*.* wrong in [0-9]* of
+
+# Partition 2 leaves the core reset one edge after the other destinations, at its pin and at its distribution
+# register, in every release of the run, and nothing else fails.
+PART2_LATE = ^ERROR .*reset release: pfb_tb\.dut\.u_part2\.rst_n rose at the start of cycle [0-9]*$(comma) 1 clk edge after 
+PART2_REGISTER_LATE = ^ERROR .*reset release: pfb_tb\.dut\.u_reset\.part_rst_n\[2\] rose at the start of cycle [0-9]*$(comma) 1 clk edge after 
 
 # $(call fault_fails,FAULT,RUN,MESSAGE): the run on the copy fails, and its log holds MESSAGE
 define fault_fails
