@@ -2,7 +2,8 @@ VERIFY_THREADS ?= 3
 SIM_THREADS = $(VERIFY_THREADS)
 include tools/sim.mk
 
-.PHONY: verification-checks check-reset-x check-reset-x-netlist check-scan check-scan-part check-scan-top \
+.PHONY: verification-checks check-reset-x check-reset-x-netlist $(addprefix check-reset-x-,$(GRADES)) \
+	$(addprefix check-reset-x-netlist-,$(GRADES)) check-scan check-scan-part check-scan-top \
 	check-idle-power $(addprefix check-idle-power-,$(GRADES))
 
 CHECKS ?= $(BUILD)/checks
@@ -38,21 +39,36 @@ $(CHECKS)/cells/sg13g2_stdcell.v: $(CELL_MODELS)/sg13g2_stdcell.v
 
 # FOUR-STATE RESET
 # From all-X, both resets for their minimum length with the clocks running, then no control output may be
-# unknown. The RTL and the netlists of both levels run the same testbench.
-RESET_X = $(CHECKS)/reset_x
+# unknown. The RTL and the netlists of both levels run the same testbench. Each grade runs it at the clk period
+# of its top design file, in a folder of its own (reset_x at 140 MHz, reset_x_160 at 160 MHz).
+reset_x_dir = $(CHECKS)/reset_x$(call grade_suffix,$(1))
+design_period = $(shell python3 -c 'import json, sys; print([clock["period_ns"] for clock in \
+	json.load(open(sys.argv[1]))["clocks"] if clock["port"] == "clk"][0])' designs/pfb_top$(call grade_suffix,$(1)).json)
+# $(call need_period,GRADE): stop unless the grade's design file gives a clk period
+need_period = @test -n "$(call design_period,$(1))" \
+	|| { echo "designs/pfb_top$(call grade_suffix,$(1)).json gives no period for clk"; exit 1; }
 
 check-reset-x:
-	$(call file_list,$(RESET_X)/rtl.f,+incdir+$(RTL) -y $(RTL) +libext+.v+.sv $(SRAM_MODELS) \
-	  $(TB)/models/sg13g2_slgcp_1.v $(TB)/reset_x_tb.sv)
-	$(call simulate,$(RESET_X)/rtl.f,reset_x_tb,$(RESET_X)/rtl.log)
-	@grep "^RESET X PASS" $(RESET_X)/rtl.log || { tail -5 $(RESET_X)/rtl.log; exit 1; }
+	@$(MAKE) --no-print-directory -k $(addprefix check-reset-x-,$(GRADES))
 
-check-reset-x-netlist: $(CHECKS)/cells/sg13g2_stdcell.v
+check-reset-x-netlist:
+	@$(MAKE) --no-print-directory -k $(addprefix check-reset-x-netlist-,$(GRADES))
+
+$(addprefix check-reset-x-,$(GRADES)): check-reset-x-%:
+	$(call need_period,$*)
+	$(call file_list,$(call reset_x_dir,$*)/rtl.f,+incdir+$(RTL) -y $(RTL) +libext+.v+.sv $(SRAM_MODELS) \
+	  $(TB)/models/sg13g2_slgcp_1.v $(TB)/reset_x_tb.sv)
+	$(call simulate,$(call reset_x_dir,$*)/rtl.f,reset_x_tb,$(call reset_x_dir,$*)/rtl.log,+period_ns=$(call design_period,$*))
+	@grep "^RESET X PASS" $(call reset_x_dir,$*)/rtl.log || { tail -5 $(call reset_x_dir,$*)/rtl.log; exit 1; }
+
+$(addprefix check-reset-x-netlist-,$(GRADES)): check-reset-x-netlist-%: $(CHECKS)/cells/sg13g2_stdcell.v
 	$(call need,$(PART_NETLIST) $(TOP_NETLIST))
-	$(call file_list,$(RESET_X)/$(CHECK_STAGE).f,$(NETLIST_CELLS) $(SRAM_MODELS) $(PART_NETLIST) $(TOP_NETLIST) \
-	  $(TB)/reset_x_tb.sv)
-	$(call simulate,$(RESET_X)/$(CHECK_STAGE).f,reset_x_tb,$(RESET_X)/$(CHECK_STAGE).log,$(SIM_NETLIST))
-	@grep "^RESET X PASS" $(RESET_X)/$(CHECK_STAGE).log || { tail -5 $(RESET_X)/$(CHECK_STAGE).log; exit 1; }
+	$(call need_period,$*)
+	$(call file_list,$(call reset_x_dir,$*)/$(CHECK_STAGE).f,$(NETLIST_CELLS) $(SRAM_MODELS) $(PART_NETLIST) \
+	  $(TOP_NETLIST) $(TB)/reset_x_tb.sv)
+	$(call simulate,$(call reset_x_dir,$*)/$(CHECK_STAGE).f,reset_x_tb,$(call reset_x_dir,$*)/$(CHECK_STAGE).log,$(SIM_NETLIST) \
+	  +period_ns=$(call design_period,$*))
+	@grep "^RESET X PASS" $(call reset_x_dir,$*)/$(CHECK_STAGE).log || { tail -5 $(call reset_x_dir,$*)/$(CHECK_STAGE).log; exit 1; }
 
 # SCAN SHIFT
 # Every chain of the stitched netlist in shift mode: a pattern goes in at scan_in and must come out at

@@ -2,7 +2,6 @@
 
 module reset_x_tb;
 
-    localparam real CLK_PERIOD = 7.14;
     localparam real RING_PERIOD = 50.0;
     localparam real RING_PHASE = 17.3;
     localparam real RESET_NS = 3 * RING_PERIOD;   // minimum low time of both resets
@@ -15,6 +14,7 @@ module reset_x_tb;
     // the datapath shows at the outputs before it ends.
     localparam int WATCH_CYCLES = SWEEP_LAST + DRAIN_LIMIT + LATENCY;
 
+    real clk_period;
     logic clk = 1'b0;
     logic ring_clk = 1'b0;
     logic rst_n;
@@ -50,7 +50,11 @@ module reset_x_tb;
     );
 
     // CLOCKS
-    always #(CLK_PERIOD / 2.0) clk = ~clk;
+    initial begin
+        if (!$value$plusargs("period_ns=%f", clk_period))
+            clk_period = 7.14;
+        forever #(clk_period / 2.0) clk = ~clk;
+    end
 
     initial begin
         #(RING_PHASE);
@@ -95,8 +99,8 @@ module reset_x_tb;
             $display("RESET X FAIL: a control output was unknown in %0d of %0d checks", unknown, checked);
             $error("reset_x_tb: unknown control output after reset");
         end else
-            $display("RESET X PASS: control outputs known in all %0d checks after %0.0f ns of both resets",
-                     checked, RESET_NS);
+            $display("RESET X PASS: control outputs known in all %0d checks after %0.0f ns of both resets, clk %0.3f ns",
+                     checked, RESET_NS, clk_period);
         $finish;
     end
 
