@@ -294,7 +294,7 @@ cell. Where no gate at all is counted, the run prints ``gated clocks: NOT
 JUDGED`` and goes on. A run that counts the top's gates but finds none in a
 partition's clock unit fails.
 
-``make test-bench-faults`` runs the bench on five faulty copies of the RTL,
+``make test-bench-faults`` runs the bench on six faulty copies of the RTL,
 each a patch in ``tests/cases/faults`` applied to a copy under the build
 folder. It passes only when each copy gives the expected result:
 
@@ -329,6 +329,14 @@ folder. It passes only when each copy gives the expected result:
        clock gate pfb_tb.dut.u_part0.u_fft.stage[0].u_butterfly.addressed.u_line.entry[0].u_gate
        passed 0 clk edges in cycle 47385, expected 1, and was wrong in 97
        of 100 cycles``
+   * - ``part_reset_late``
+     - ``part_rst_n[2]`` loads a new register, cleared with it and loading
+       1, so partition 2 leaves the core reset one ``clk`` edge after the
+       other destinations
+     - reset_core run fails at each of its 4 releases, at the pin and at the
+       register and nowhere else, for example: ``reset release:
+       pfb_tb.dut.u_part2.rst_n rose at the start of cycle 32, 1 clk edge
+       after pfb_tb.dut.u_reset.core_rst_n and 8 more`` (see Reset release)
 
 The write pin registers of ``gate_below_root`` load on every edge in the RTL.
 They are read only under ``write_valid``, the registered ``smp_valid``, so
@@ -430,6 +438,86 @@ therefore survives sign-off's draws, and the project's four-state runs and
 ``make test-bench-faults`` are where it is caught. CI fails its bench step if
 the RTL idle run does not print that it judged the gated clocks, and
 ``make test-bench-faults`` fails if the ``scan_mode`` run judged none.
+
+Reset release
+-------------
+
+After every core reset the seven distribution registers of ``u_reset``
+(``core_rst_n``, ``output_rst_n``, ``framer_rst_n`` and ``part_rst_n[3:0]``)
+and the ``rst_n`` pin of every partition must rise on the same ``clk`` edge
+(design plan, Clocks, resets and crossings). A partition released one edge
+late is not seen at the ports. Its first gated edge comes two edges after
+the release, and until then its ungated registers load only reset values
+(design review, C4). The bench therefore watches the eleven resets from
+inside, in every run.
+
+``tb/reset_watch.sv`` binds a small watch module to each of them in
+``top_reset`` and ``pfb_part``. The watch keeps the reset's level by path in
+the package ``reset_watch_pkg``, beside ``gate_watch_pkg``. From each fall of
+``rst_n`` until 8 ``clk`` edges after it rises, the bench reads the levels at
+every falling edge of ``clk``. Each watched reset must be low during the
+reset and then rise once, on the same edge as the other ten. A missing or
+doubled watch stops the run. At its end the run prints how many releases it
+judged.
+
+Every run judges its power-up, so each of the 12 runs judges at least one
+release, 25 in all at each period:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Runs
+     - Releases judged
+   * - workload, idle, backpressure, pattern, ring, bist, reset_ring
+     - 1 each
+   * - reset_both, scan_mode
+     - 2 each
+   * - reset_core, input_saturation
+     - 4 each
+   * - saturate
+     - 6
+
+The reset_core run of the RTL prints:
+
+.. code-block:: text
+
+    reset release: 11 resets watched, the distribution registers of u_reset and the rst_n pins of u_part0 to u_part3
+    reset release: all 11 watched resets rose at the start of cycle 31
+    reset release: all 11 watched resets rose at the start of cycle 48713
+    reset release: all 11 watched resets rose at the start of cycle 54447
+    reset release: all 11 watched resets rose at the start of cycle 58368
+    reset release: 4 releases judged
+
+Only the four-state runs of the RTL from ``tb/pfb_tb.f`` bind the watches.
+Sign-off's design check refuses ``bind``, and a netlist has no
+``top_reset``, so sign-off's runs and the netlist runs of ``make
+check-idle-power`` print ``reset release: NOT JUDGED, no reset watch is
+bound`` and pass on their other checks, as with the gated clocks. ``make
+test-bench`` and ``make test-bench-160`` fail any run that does not print a
+count of at least one. Left without ``tb/reset_watch.sv`` in its file list,
+``make test-bench`` stops after the workload run with ``the workload run
+judged no release of the core reset``.
+
+The copy ``part_reset_late`` gives ``part_rst_n[2]`` a register of its own
+in front of it. Its reset_core run fails with 8 errors, the pin and the
+register of partition 2 at each of the 4 releases, and ``make
+test-bench-faults`` requires exactly that. A copy with partitions 1 and 2
+both late fails that count with ``part_reset_late: other errors than
+partition 2 late at each of '4' releases``.
+
+With the watches left out of the copy's file list, all 12 runs pass on it at
+7.14 ns and at 6.25 ns, the gated clocks and the 249 gates of the
+``scan_mode`` run judged as on the design. No port check of the bench fails
+on the copy, so none was added. The one difference that the review found
+lies in the partition's ``ring_clk`` synchronizer of the core reset. It
+leaves reset one ``ring_clk`` cycle later when a ``ring_clk`` edge falls
+between the two release edges. From the release cycles that the design
+runs print, this happens in none of the 25 releases at 7.14 ns, and in 12 of
+the 25 at 6.25 ns (the power-up of every run and the second release of
+reset_both, each 1.68 ns before a ``ring_clk`` edge). Those runs pass on the
+copy too. Note that this count comes from the edge times, not from a look at
+the synchronizer in the simulation. The record is runs/reset_release_c4.rst.
 
 Figures
 -------
@@ -1164,7 +1252,8 @@ cycle after the others. It passes all 12 runs at 6.25 ns. The locked bench
 does not see this fault, and only the reset block step of ``make
 reset-proof`` catches it. The bench stays as it is for this release, so the
 gap stays open. Note that ``make reset-proof`` is not a CI step, so CI alone
-would pass such a change.
+would pass such a change. Release 3.1 closes the gap in the bench (see
+Reset release).
 
 CI
 ~~
@@ -1194,6 +1283,52 @@ Unchecked
   ran the bench in Verilator on the RTL and the netlists of both grades
   (runs/release_3_0.rst).
 - The four-state reset testbench runs at 7.14 ns only, since its period is
-  fixed in the locked testbench.
+  fixed in the locked testbench. Release 3.1 runs it at both grades.
 - The proof leaves out glitches on clocks and resets, the ``ring_clk``
   crossings and the partition's interior, which is a black box.
+
+Release 3.1: power in the hand-off views
+----------------------------------------
+
+The bench is not locked for this release (design plan, Release 3.1,
+Verification left open in 3.0). It gains the reset release check in every
+run (see Reset release), and ``make test-bench-faults``, which CI runs, gains
+the copy ``part_reset_late``. The cases and the model are unchanged.
+
+Four-state reset in each grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tb/reset_x_tb.sv`` takes the ``clk`` period from ``+period_ns`` (7.14 ns by
+default) and prints it in its result line. Each grade has its own targets,
+``check-reset-x-140`` and ``check-reset-x-160`` for the RTL and
+``check-reset-x-netlist-140`` and ``check-reset-x-netlist-160`` for the
+netlists. Each runs at the ``clk`` period of its top design file
+(``designs/pfb_top.json``, ``designs/pfb_top_160.json``), as ``make
+test-bench-160`` does, and fails when that file gives none. The 140 MHz
+grade keeps the folder ``checks/reset_x`` and the 160 MHz grade writes to
+``checks/reset_x_160``. ``make check-reset-x`` and ``make
+check-reset-x-netlist`` run both grades, and ``make release-checks`` runs all
+four targets.
+
+Run on the 3.1 RTL and on the final netlists of the release 3.0 build:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Run
+     - Result
+   * - ``make check-reset-x-140``
+     - RESET X PASS, 527 checks, clk 7.140 ns
+   * - ``make check-reset-x-160``
+     - RESET X PASS, 527 checks, clk 6.250 ns
+   * - ``make check-reset-x-netlist-140 CHECK_STAGE=final``
+     - RESET X PASS, 527 checks, clk 7.140 ns
+   * - ``make check-reset-x-netlist-160 CHECK_STAGE=final``
+     - RESET X PASS, 527 checks, clk 6.250 ns
+
+A copy of the RTL whose framer leaves ``out_valid`` out of its reset fails
+both RTL targets with ``RESET X FAIL: a control output was unknown in 4 of
+527 checks``, and the 160 MHz run samples at 6.25 ns steps (156.25 ns,
+162.50 ns). A grade without a design file stops with ``designs/pfb_top_170.json
+gives no period for clk``.
