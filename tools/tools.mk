@@ -139,7 +139,7 @@ endef
 SIM_TOOL = poppy
 define bench
 	@mkdir -p $(1)
-	$(SIM_TOOL) sim -f tb/pfb_tb.f --top pfb_tb --seed 1 $(2) > $(1)/run.log 2>&1 \
+	$(SIM_TOOL) sim -f tb/pfb_tb.f --top pfb_tb --seed 1 --threads $(SIM_THREADS) $(2) > $(1)/run.log 2>&1 \
 	  || { tail -20 $(1)/run.log; exit 1; }
 	@tail -1 $(1)/run.log | grep -qx "BENCH PASS" || { tail -20 $(1)/run.log; exit 1; }
 endef
