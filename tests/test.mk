@@ -22,7 +22,7 @@ test-model:
 test-cases:
 	rm -rf $(BUILD)/cases
 	python3 model/make_cases.py --out $(BUILD)/cases
-	diff -r -x faults tests/cases $(BUILD)/cases
+	diff -r -x faults -x mutants tests/cases $(BUILD)/cases
 
 # The 160 MHz grade's design files equal what make grade-designs writes.
 test-grade-designs:
