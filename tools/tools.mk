@@ -134,6 +134,85 @@ define reset_equivalence
 	$(call reference_job,$(1),$(2),golden,equivalence,$(3),$(4),,registers: free|mode: reset|reset: {$(call reset_map,$(5))}|reset_cycles: 1|race: hold)
 endef
 
+# $(call mutant_equivalence,WORK_DIR,TOP,LIBS,CLOCKS,RESETS,SECONDS[,OPTIONS])
+# A mutant against the design, RTL against RTL: in/golden.v (the design) and in/candidate.v (the mutant) are
+# reference netlists of boxed_reference. The claim is from a reset alone, with registers free: the active-low
+# inputs RESETS are held low for one tick of each clock and are free inputs after it, so a reset in mid-run is
+# covered. Unless OPTIONS holds hold, a clear that ends at a clock edge may still act on that edge; with hold it
+# does not, as in reset_equivalence. With edge in OPTIONS, every clear acts at its register's next clock edge
+# instead of at once, which leaves out the part of a cycle between a reset's assertion and that edge. The checker
+# then takes one-bit cells on both sides, so the golden is lowered as the candidate is, and both lowerings are
+# proved first. Each job has SECONDS of wall-clock time.
+define mutant_equivalence
+	$(call lowered_candidate,$(1),$(2))
+	$(call mutant_job,$(1),$(2),candidate.v,lowered.v,lowering,$(3),$(4),registers: paired,$(6),true)
+	$(if $(filter edge,$(7)),$(call lowered_golden,$(1),$(2)))
+	$(if $(filter edge,$(7)),$(call mutant_job,$(1),$(2),golden.v,golden.lowered.v,golden_lowering,$(3),$(4),registers: paired,$(6),true))
+	$(call mutant_job,$(1),$(2),$(if $(filter edge,$(7)),golden.lowered.v,golden.v),lowered.v,equivalence,$(3),$(4),registers: free|mode: reset|reset: {$(call reset_map,$(5))}|reset_cycles: 1$(if $(word 2,$(4)),|settle_on: two_clocks)$(if $(filter hold,$(7)),|race: hold)$(if $(filter edge,$(7)),|clears: at_edge),$(6),$(if $(filter edge,$(7)),false,true))
+endef
+
+# $(call lowered_golden,WORK_DIR,TOP): in/golden.lowered.v from in/golden.v, as lowered_candidate
+define lowered_golden
+	cd -P $(1) && yosys -q -p "read_verilog -lib in/golden.v.boxes; read_verilog -icells in/golden.v; \
+	  hierarchy -top $(2); techmap; setundef -zero; opt_clean; write_verilog -noattr -noexpr in/golden.lowered.v" \
+	  > in/golden.lowered.v.log 2>&1 || { tail -20 in/golden.lowered.v.log; exit 1; }
+endef
+
+# $(call mutant_job,WORK_DIR,TOP,FIRST,SECOND,JOB,LIBS,CLOCKS,CLAIM,SECONDS,COARSE): in/FIRST against in/SECOND, both
+# with the golden's boxes, CLAIM giving the job lines separated by |, COARSE whether the first holds word-level cells
+define mutant_job
+	cd -P $(1) && { \
+	  echo "input_paths:"; \
+	  echo "  - ['in/$(3)', 'in/golden.v.boxes']"; \
+	  echo "  - ['in/$(4)', 'in/golden.v.boxes']"; \
+	  echo "verilog_design1_top: '$(2)'"; \
+	  echo "verilog_design2_top: '$(2)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(6)))]"; \
+	  echo "$(8)" | tr '|' '\n'; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: $(10)"; \
+	  echo "fine_cells: both"; \
+	  echo "clock: [$(subst $(space),$(comma) ,$(strip $(7)))]"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {}"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: $(9)"; \
+	  echo "report_json: $(5).json"; \
+	  echo "trace_vcd: $(5).vcd"; \
+	} > $(5).yaml && start=$$(date +%s.%N) && { $(EQUIVALENCE_TOOL) --config $(5).yaml > $(5).log 2>&1; status=$$?; } ; \
+	end=$$(date +%s.%N); sed -n -e 's/.*\] Verdict: /$(5): /p' -e 's/.*\] Found difference for PO: /$(5): first difference at /p' $(5).log; \
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); points = report["comparison"]; \
+	  print("%s: %d of %d points compared (%d outputs, %d box pins), %d differences, %.1f s" % (sys.argv[2], \
+	  points["compare_points_compared"], points["compare_points_comparable"], report["counted"]["outputs_compared"], \
+	  report["counted"]["box_pins_compared"], points["differences_found"], float(sys.argv[4]) - float(sys.argv[3])))' \
+	  $(5).json $(5) $$start $$end 2>/dev/null; \
+	exit $$status
+endef
+
+# $(call flattened,TOP,FILES,NAME,OUTPUT): the design under TOP as one module NAME, for miter_proof
+define flattened
+	@mkdir -p $(dir $(4))
+	yosys -q -p "read_verilog $(2); hierarchy -top $(1); proc; flatten; rename $(1) $(3); write_verilog -noattr $(4)" \
+	  > $(4).log 2>&1 || { tail -20 $(4).log; exit 1; }
+endef
+
+# $(call miter_proof,WORK_DIR,MITER_TOP,MITER_FILE,SECONDS)
+# The open tools stand in where the checker leaves a proof undecided. in/design.v and in/mutant.v, each written by
+# flattened, are joined by the miter, which sets the start and asserts the ports equal, and property-directed
+# reachability proves the assertion for runs of any length. The clocks are free inputs, so their edges come in any
+# order. Clears act at once, and a clear that ends at a clock edge does not act on that edge, as with hold in
+# mutant_equivalence.
+define miter_proof
+	cd -P $(1) && printf '%s\n' '[options]' 'mode prove' 'multiclock on' 'timeout $(4)' '' '[engines]' 'abc pdr' '' \
+	  '[script]' 'read_verilog -formal design.v mutant.v' 'read_verilog -formal -sv miter.sv' 'prep -top $(2)' '' \
+	  '[files]' 'in/design.v' 'in/mutant.v' 'miter.sv $(abspath $(3))' > miter.sby
+	cd -P $(1) && start=$$(date +%s.%N) && { sby -f miter.sby > miter.log 2>&1; status=$$?; }; end=$$(date +%s.%N); \
+	sed -n -e 's/.*summary: engine_0 (abc pdr) returned /miter: /p' -e 's/.*summary: *\(failed assertion .*\)/miter: \1/p' \
+	  -e 's/.*\(DONE .*\)/miter: \1/p' miter.log; \
+	python3 -c 'import sys; print("miter: %.1f s" % (float(sys.argv[2]) - float(sys.argv[1])))' $$start $$end; \
+	exit $$status
+endef
+
 # $(call bench,RUN_FOLDER,PLUSARGS)
 # The testbench in the four-state simulator, one run per call; it exits non-zero on an error or assertion.
 SIM_TOOL = poppy
