@@ -232,3 +232,4 @@ include scripts/power_breakdown.mk
 include scripts/release_checks.mk
 include scripts/fold_proof.mk
 include scripts/reset_proof.mk
+include scripts/mutant_proof.mk
