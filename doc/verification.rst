@@ -509,38 +509,46 @@ The survivors, as sign-off's notes name them:
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 44 44
+   :widths: 12 36 28 24
 
    * - Draw
      - Survivor
      - Why the bench in sign-off misses it
+     - Covered by
    * - ``pfb_part``, all
      - 9: ``rtl/part_clock.v:17: u_clock.run stuck at 1``
      - root gate held open (see below)
+     - the four-state idle run
    * - ``pfb_part``, all
      - 13: ``rtl/pfb_part.v:130:
        u_fft.stage[0].u_butterfly.addressed.u_line.entry[0].u_gate.test_enable
        stuck at 0``
      - word 0 of stage 0 without its test enable (see below)
+     - the four-state ``scan_mode`` run, ``make test-bench-faults``
    * - ``pfb_part``, all
      - 15: ``rtl/reset_sync.v:11: u_ring.u_core_reset.stage2 is never reset``
      - reset synchronizer stage (see below)
+     - ``make mutant-proof-ring-reset``, proved
    * - ``pfb_part``, control
      - 109: ``rtl/part_history.v:30: u_history.read_valid is never reset``
      - the history's read pin register (see below)
+     - ``make mutant-proof-read-valid``, proved with clears at the clock edge
    * - ``pfb_top``, all
      - 26: ``rtl/pfb_part.v:130:
        u_part3.u_fft.stage[0].u_butterfly.addressed.u_line.entry[0].u_gate.test_enable
        stuck at 0``
      - word 0 of stage 0 without its test enable, in ``u_part3``
+     - as 13
    * - ``pfb_top``, control
      - 96: ``rtl/top_schedule.v:108: u_schedule.start inverted as the
        condition of 'if (start) begin', in the logic of
        u_schedule.sweep_first_output``
      - equivalent at the ports (see below)
+     - ``make mutant-proof-sweep-output``, proved
    * - ``pfb_top``, control
      - 98: ``rtl/top_requant.v:31: u_requant.capture_first is never reset``
      - read only with a reset flag (see below)
+     - ``make mutant-proof-capture-first``, proved
 
 Why each survives:
 
@@ -565,21 +573,39 @@ Why each survives:
   request toggles, where the design refuses it. The specification lets an
   update within one ``ring_clk`` cycle of the start of a reset be taken or
   refused, and the core's copies return to their reset values either way.
+  ``make mutant-proof-ring-reset`` proves the mutant equal to the design at
+  the ring node's ports from a reset, with no update taken at the first
+  ``ring_clk`` edge of a core reset and every core reset lasting past that
+  edge, as the minimum length ensures. Without either condition the proof
+  fails. The equivalence checker leaves it undecided, so the open tools'
+  prover stands in (runs/mutant_proofs.rst).
 - The history's ``read_valid`` pin register (the registered ``rd_valid``)
   without its reset. The partition's clock runs during the reset, and the
   top's ``rd_valid`` register, which drives it, is held at 0 by the same
   reset. The register is therefore cleared at the first edge of every reset.
   Until then it can start one bank read, whose data no valid flag carries.
+  ``make mutant-proof-read-valid`` proves the history equal to the design at
+  every pin, the banks' included, with ``rd_valid`` low in reset and every
+  clear taken to act at the next clock edge. With clears acting at once the
+  same proof fails on that one read, so the part of a cycle before a reset's
+  first edge is shown, not proved.
 - In the top, ``start`` inverted in the logic of ``sweep_first_output``. The
   register is read only as a sweep's tag is pushed, in the cycle after the
   sweep's start. The design then holds the block count of the start cycle and
   the mutant that of the cycle before. The count changes only at a block end,
   so it is the same in both cycles, and the mutant is equivalent at the ports,
-  although sign-off's proof does not show it.
+  although sign-off's proof does not show it. ``make mutant-proof-sweep-output``
+  proves it from a reset, with the schedule and the reorder unit together.
 - In the top, ``capture_first`` of the requantizer without its reset. It is
   read only together with ``capture_valid``, which is reset, and from the
   first edge of a reset it copies ``u_part0``'s ``fft_first``, which the
-  partition's reset clears at the same time.
+  partition's reset clears at the same time. ``make mutant-proof-capture-first``
+  proves it from a reset, with the requantizer and the reorder unit together
+  and ``fft_first`` free, so the proof does not need that clear.
+
+The four proofs run with ``make mutant-proofs``, outside CI, in about 25 s.
+The patches, wrappers and conditions are in tests/cases/mutants, and the run
+record with the failing runs on bad inputs is runs/mutant_proofs.rst.
 
 The top's draw at 2.1 did not pick the root gate held open. The two survivors
 that only a gate count shows stay listed, since sign-off cannot judge the
