@@ -161,7 +161,7 @@ endef
 # $(call mutant_job,WORK_DIR,TOP,FIRST,SECOND,JOB,LIBS,CLOCKS,CLAIM,SECONDS,COARSE): in/FIRST against in/SECOND, both
 # with the golden's boxes, CLAIM giving the job lines separated by |, COARSE whether the first holds word-level cells
 define mutant_job
-	cd -P $(1) && { \
+	status=1; cd -P $(1) && { \
 	  echo "input_paths:"; \
 	  echo "  - ['in/$(3)', 'in/golden.v.boxes']"; \
 	  echo "  - ['in/$(4)', 'in/golden.v.boxes']"; \
@@ -206,7 +206,7 @@ define miter_proof
 	cd -P $(1) && printf '%s\n' '[options]' 'mode prove' 'multiclock on' 'timeout $(4)' '' '[engines]' 'abc pdr' '' \
 	  '[script]' 'read_verilog -formal design.v mutant.v' 'read_verilog -formal -sv miter.sv' 'prep -top $(2)' '' \
 	  '[files]' 'in/design.v' 'in/mutant.v' 'miter.sv $(abspath $(3))' > miter.sby
-	cd -P $(1) && start=$$(date +%s.%N) && { sby -f miter.sby > miter.log 2>&1; status=$$?; }; end=$$(date +%s.%N); \
+	status=1; cd -P $(1) && start=$$(date +%s.%N) && { sby -f miter.sby > miter.log 2>&1; status=$$?; }; end=$$(date +%s.%N); \
 	sed -n -e 's/.*summary: engine_0 (abc pdr) returned /miter: /p' -e 's/.*summary: *\(failed assertion .*\)/miter: \1/p' \
 	  -e 's/.*\(DONE .*\)/miter: \1/p' miter.log; \
 	python3 -c 'import sys; print("miter: %.1f s" % (float(sys.argv[2]) - float(sys.argv[1])))' $$start $$end; \
