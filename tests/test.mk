@@ -1,6 +1,6 @@
 # CONTINUOUS INTEGRATION
 # make test runs every step below, goes on past a failing one, and ends on a count of both.
-TEST_STEPS = test-model test-cases test-grade-designs test-bench test-bench-160 test-bench-faults test-signoff-top test-signoff-part test-place test-early
+TEST_STEPS = test-model test-cases test-grade-designs test-bench test-bench-160 test-bench-faults mutant-proofs test-signoff-top test-signoff-part test-place test-early
 SIGNOFF_OUT = $(BUILD)/signoff/ci
 BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(a.split()[0].split("=")[1] for a in json.load(open("designs/pfb_top.json"))["bench"]["plusargs"]))')
 
