@@ -34,7 +34,11 @@ foreach inst $cells {
 
 # The macros' copies with combinational read arcs would carry the clocks on to their outputs, and a pin on a
 # clock takes the clock's activity, not the one that is set. The power is therefore taken without clocks, as
-# in sign-off, and only the ports' loads and slews stay.
+# in sign-off, and only the ports' loads and slews stay. The VCD reader stops where no clock is defined, so a
+# VCD is read first, and its activities stay set on the pins once the clocks are gone.
+if {![info exists ::env(ACTIVITY)] || $::env(ACTIVITY) eq ""} {
+    read_vcd -scope $::env(VCD_SCOPE) $::env(VCD)
+}
 delete_clock [all_clocks]
 
 # ACTIVITY
@@ -73,8 +77,6 @@ if {[info exists ::env(ACTIVITY)] && $::env(ACTIVITY) ne ""} {
             sta::set_power_input_port_activity $port $density $duty
         }
     }
-} else {
-    read_vcd -scope $::env(VCD_SCOPE) $::env(VCD)
 }
 
 set annotated 0
