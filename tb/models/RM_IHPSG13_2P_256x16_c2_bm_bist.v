@@ -42,8 +42,12 @@ module RM_IHPSG13_2P_256x16_c2_bm_bist (
     logic coupled_value;
     int aggressor;
     int victim;
+    bit collision_stored;               // a collision read gives the stored word, not X
 
+    // With +sram_collision_stored a read of the row that the other port writes gives the stored word. Activity
+    // dumps take it, since every X that a collision leaves would count as toggles in the power runs.
     initial begin
+        collision_stored = $test$plusargs("sram_collision_stored");
         sram_fault_pkg::lookup($sformatf("%m"), 16, fault_mask, fault_value, coupled_bit, coupled_value, aggressor, victim);
         for (int i = 0; i < 256; i++)
             memory[i] = 16'($urandom);
@@ -69,7 +73,8 @@ module RM_IHPSG13_2P_256x16_c2_bm_bist (
             if (A_REN && A_WEN)
                 A_DOUT <= A_DIN;
             else if (A_REN)
-                A_DOUT <= (B_MEN && B_WEN && !B_BIST_EN && B_ADDR == A_ADDR) ? 16'bx : stuck(memory[A_ADDR]);
+                A_DOUT <= (B_MEN && B_WEN && !B_BIST_EN && B_ADDR == A_ADDR && !collision_stored)
+                          ? 16'bx : stuck(memory[A_ADDR]);
         end
     end
 
@@ -86,7 +91,7 @@ module RM_IHPSG13_2P_256x16_c2_bm_bist (
             else if (B_REN) begin
                 // The macro has no conflict handling, so a read of the row that port A writes gives X.
                 if (A_MEN && A_WEN && !A_BIST_EN && A_ADDR == B_ADDR) begin
-                    B_DOUT <= 16'bx;
+                    B_DOUT <= collision_stored ? stuck(memory[B_ADDR]) : 16'bx;
                     $display("SRAM collision: %m row %0d read and written in one cycle", B_ADDR);
                 end else begin
                     B_DOUT <= stuck(memory[B_ADDR]);
