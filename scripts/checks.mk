@@ -59,9 +59,9 @@ check-reset-x-netlist: $(CHECKS)/cells/sg13g2_stdcell.v
 # scan_out exactly as many shifts later as the layout's chain file counts flops.
 SCAN = $(CHECKS)/scan
 
-# $(call scan_shift,LEVEL,NETLISTS,CHAIN_FILE,RING_CHAIN,TOP_PARAMETER)
+# $(call scan_shift,LEVEL,NETLISTS,CHAIN_FILE,RING_CHAIN,TOP_PARAMETER[,OPTIONS])
 # The chain file gives each chain's clock and length. The testbench shifts the last chain on ring_clk and
-# the others on clk, as the interface specification assigns them.
+# the others on clk, as the interface specification assigns them. OPTIONS go to the simulator as they are.
 define scan_shift
 	$(call need,$(2) $(3))
 	@mkdir -p $(SCAN)
@@ -71,7 +71,7 @@ define scan_shift
 	  || { echo "$(3) does not hold chains 0 to $(4)"; exit 1; }
 	$(call file_list,$(SCAN)/$(1).f,$(NETLIST_CELLS) $(SRAM_MODELS) $(2) $(TB)/scan_shift_tb.sv)
 	$(call simulate,$(SCAN)/$(1).f,scan_shift_tb,$(SCAN)/$(1).log,$(SIM_NETLIST) \
-	  $(call sim_parameter,TOP=$(5)) $$(cat $(SCAN)/$(1).chains))
+	  $(call sim_parameter,TOP=$(5)) $$(cat $(SCAN)/$(1).chains) $(6))
 	@grep "^chain [0-9]*:" $(SCAN)/$(1).log
 	@grep "^SCAN SHIFT PASS" $(SCAN)/$(1).log || { tail -5 $(SCAN)/$(1).log; exit 1; }
 endef

@@ -10,31 +10,35 @@ module scan_shift_tb;
     localparam real SHIFT_PERIOD = 50.0;
     localparam real RING_PHASE = 17.3;
     localparam real WATCHDOG_NS = 1.0e6;
+    localparam int FILL_MARGIN = 4;             // shifts past the longest chain before a window opens
 
     logic clk = 1'b0;
     logic ring_clk = 1'b0;
     logic [CHAINS-1:0] scan_in = 'x;
     wire  [CHAINS-1:0] scan_out;
+    logic input_value = 1'bx;                   // on every functional input
 
     // DESIGN
-    // Functional inputs stay unknown, so that a chain cannot lean on them. Both resets are held off.
+    // Functional inputs stay unknown, so that a chain cannot lean on them. Both resets are held off. A run that
+    // dumps a window holds the functional inputs low instead, since an unknown input would toggle X through
+    // the logic that it feeds.
     generate
         if (TOP) begin : level
             pfb_top dut (
                 .clk         (clk),
                 .rst_n       (1'b1),
-                .in_data     (64'bx),
-                .in_valid    (1'bx),
+                .in_data     ({64{input_value}}),
+                .in_valid    (input_value),
                 .out_data    (),
                 .out_channel (),
                 .out_first   (),
                 .out_valid   (),
-                .out_ready   (1'bx),
+                .out_ready   (input_value),
                 .ring_clk    (ring_clk),
                 .ring_rst_n  (1'b1),
-                .ring_si     (1'bx),
-                .ring_shift  (1'bx),
-                .ring_update (1'bx),
+                .ring_si     (input_value),
+                .ring_shift  (input_value),
+                .ring_update (input_value),
                 .ring_so     (),
                 .scan_en     (1'b1),
                 .scan_mode   (1'b1),
@@ -47,26 +51,26 @@ module scan_shift_tb;
                 .rst_n       (1'b1),
                 .ring_clk    (ring_clk),
                 .ring_rst_n  (1'b1),
-                .smp_data    (16'bx),
-                .smp_valid   (1'bx),
-                .smp_index   (10'bx),
-                .rd_valid    (1'bx),
-                .rd_first    (1'bx),
-                .rd_base     (10'bx),
-                .coef_data   (48'bx),
+                .smp_data    ({16{input_value}}),
+                .smp_valid   (input_value),
+                .smp_index   ({10{input_value}}),
+                .rd_valid    (input_value),
+                .rd_first    (input_value),
+                .rd_base     ({10{input_value}}),
+                .coef_data   ({48{input_value}}),
                 .fft_data    (),
                 .fft_valid   (),
                 .fft_first   (),
-                .ctl_run     (1'bx),
-                .bist_en     (1'bx),
-                .bist_write  (1'bx),
-                .bist_read   (1'bx),
-                .bist_addr   (8'bx),
-                .bist_invert (1'bx),
+                .ctl_run     (input_value),
+                .bist_en     (input_value),
+                .bist_write  (input_value),
+                .bist_read   (input_value),
+                .bist_addr   ({8{input_value}}),
+                .bist_invert (input_value),
                 .bist_fail   (),
-                .ring_si     (1'bx),
-                .ring_shift  (1'bx),
-                .ring_update (1'bx),
+                .ring_si     (input_value),
+                .ring_shift  (input_value),
+                .ring_update (input_value),
                 .ring_so     (),
                 .scan_en     (1'b1),
                 .scan_mode   (1'b1),
@@ -109,12 +113,13 @@ module scan_shift_tb;
     // Each bit goes in at a falling edge and is taken at the next rising edge, so after k rising edges the
     // last flop of a chain of length L holds bit k - L, which is read at the falling edge that follows.
     int length [CHAINS];
+    int shifts [CHAINS];
     int checked [CHAINS];
     int wrong [CHAINS];
 
     task automatic shift_chain(input int chain);
         logic expected;
-        for (int k = 0; k < length[chain] + PATTERN; k++) begin
+        for (int k = 0; k < shifts[chain]; k++) begin
             if (chain == RING_CHAIN)
                 @(negedge ring_clk);
             else
@@ -133,6 +138,24 @@ module scan_shift_tb;
         end
     endtask
 
+    // WINDOW
+    // With +window_file, every chain goes on shifting the pattern through a window of +window_cycles shift
+    // cycles, which opens at a falling clk edge once the longest chain holds nothing but the pattern.
+    string window_file = "";
+    int window_cycles = 0;
+    int longest = 0;
+
+    task automatic dump_window();
+        repeat (longest + FILL_MARGIN)
+            @(negedge clk);
+        $display("window from %0.1f to %0.1f ns, %0d shift cycles", $realtime,
+                 $realtime + window_cycles * SHIFT_PERIOD, window_cycles);
+        $dumpfile(window_file);
+        $dumpvars(0, scan_shift_tb.level.dut);
+        #(window_cycles * SHIFT_PERIOD);
+        $dumpoff;
+    endtask
+
     initial begin
         int failed;
         for (int chain = 0; chain < CHAINS; chain++) begin
@@ -140,7 +163,16 @@ module scan_shift_tb;
                 $fatal(1, "scan_shift_tb: no length for chain %0d (+chain%0d=N)", chain, chain);
             checked[chain] = 0;
             wrong[chain] = 0;
+            if (length[chain] > longest)
+                longest = length[chain];
         end
+        if ($value$plusargs("window_file=%s", window_file)) begin
+            if (!$value$plusargs("window_cycles=%d", window_cycles) || window_cycles < 1)
+                $fatal(1, "scan_shift_tb: +window_file needs +window_cycles=N");
+            input_value = 1'b0;
+        end
+        for (int chain = 0; chain < CHAINS; chain++)
+            shifts[chain] = window_file == "" ? length[chain] + PATTERN : longest + FILL_MARGIN + window_cycles + 2;
 
         // Test set-up. The reset synchronizers stay out of the chains and start unknown, so both clocks run
         // for four ring_clk cycles with the reset pins high before the first shift.
@@ -152,19 +184,25 @@ module scan_shift_tb;
                 automatic int number = chain;
                 shift_chain(number);
             join_none
+        if (window_file != "")
+            fork
+                dump_window();
+            join_none
         wait fork;
 
         failed = 0;
         for (int chain = 0; chain < CHAINS; chain++) begin
             $display("chain %0d: %0d flops, %0d of %0d bits wrong", chain, length[chain], wrong[chain], checked[chain]);
-            if (checked[chain] != PATTERN || wrong[chain] != 0)
+            if (checked[chain] != shifts[chain] - length[chain] || wrong[chain] != 0)
                 failed++;
         end
         if (failed) begin
             $display("SCAN SHIFT FAIL: %0d of %0d chains", failed, CHAINS);
             $error("scan_shift_tb: %0d chains failed", failed);
-        end else
+        end else if (window_file == "")
             $display("SCAN SHIFT PASS: %0d chains, %0d bits each", CHAINS, PATTERN);
+        else
+            $display("SCAN SHIFT PASS: %0d chains, every bit out of a full chain checked", CHAINS);
         $finish;
     end
 
