@@ -35,15 +35,24 @@ foreach inst $cells {
 # The macros' copies with combinational read arcs would carry the clocks on to their outputs, and a pin on a
 # clock takes the clock's activity, not the one that is set. The power is therefore taken without clocks, as
 # in sign-off, and only the ports' loads and slews stay. The VCD reader stops where no clock is defined, so a
-# VCD is read first, and its activities stay set on the pins once the clocks are gone. The timer crashes on
-# a design that a window leaves without any activity (a wrong scope), so that case stops here.
+# VCD is read first, and its activities stay set on the pins once the clocks are gone. The timer crashes
+# (signal 11) when it propagates activity through a design that a window leaves partly unset, as a wrong
+# scope does, so the reader's own count is held to the least share before anything is propagated.
 if {![info exists ::env(ACTIVITY)] || $::env(ACTIVITY) eq ""} {
     sta::redirect_string_begin
     read_vcd -scope $::env(VCD_SCOPE) $::env(VCD)
     set message [sta::redirect_string_end]
     puts -nonewline $message
-    if {![regexp {Annotated (\d+) pin activities} $message -> vcd_pins] || $vcd_pins == 0} {
-        error "block power: $::env(VCD) sets no pin under $::env(VCD_SCOPE)"
+    set vcd_pins 0
+    regexp {Annotated (\d+) pin activities} $message -> vcd_pins
+    set leaf_pins 0
+    foreach pin [get_pins -hierarchical *] {
+        if {[get_property $pin direction] ne "internal"} {
+            incr leaf_pins
+        }
+    }
+    if {$leaf_pins == 0 || 100.0 * $vcd_pins / $leaf_pins < $::env(LEAST_ANNOTATED_PCT)} {
+        error "block power: $::env(VCD) sets $vcd_pins pins under $::env(VCD_SCOPE), of $leaf_pins"
     }
 }
 delete_clock [all_clocks]
