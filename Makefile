@@ -233,3 +233,4 @@ include scripts/release_checks.mk
 include scripts/fold_proof.mk
 include scripts/reset_proof.mk
 include scripts/power_views.mk
+include scripts/block_energy.mk
