@@ -234,3 +234,4 @@ include scripts/fold_proof.mk
 include scripts/reset_proof.mk
 include scripts/mutant_proof.mk
 include scripts/power_views.mk
+include scripts/block_energy.mk
