@@ -158,9 +158,8 @@ The project's checks on the 2.1 layouts, from the same build:
   The ``ring_clk`` tree reaches the top's registers at 1.001 ns on average at
   slow (2.0: 1.513 ns).
 - IR drop of both levels together, both strap ends fed: 0.341% (VSS; top's
-  share 0.278%, partition's 0.064%). With the west ends alone: 1.125%, all of
-  it the top's share (``make ir-drop-west``, development build of the same
-  layout).
+  share 0.278%, partition's 0.064%). The figure with the west ends alone is
+  given for the 3.0 layout under Release 3.1.
 - Current density: no element over its limit, the worst at 17.1% (a Metal1
   VSS segment of the top).
 - The stand-alone SDC of every level, mode and corner reads back sign-off's
@@ -210,6 +209,108 @@ ring procedure are the same in both. For the chip this means:
 
 These figures come from the release 3.0 build (clean checkout of 85f7e51,
 ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``; runs/release_3_0.rst).
+
+Release 3.1
+-----------
+
+Release 3.1 changes no layout. The GDS, abstracts, netlists and parasitics of
+both levels are those of 3.0 byte for byte, and so are the pins, the budgets
+and the constraints of both grades. What is new for the chip is power in the
+top's Liberty views:
+
+- Each of the three views of ``pfb_top`` gives the block's leakage at its
+  corner as ``cell_leakage_power``, and ``clk`` and ``ring_clk`` each carry an
+  internal power table. The rise and fall energies of a table add up to the
+  block's energy per cycle of that clock at the testbench's sustained
+  workload, leakage taken out, since a power tool charges a clock pin at both
+  transitions with their mean. The power at either grade is then the energy
+  times the frequency plus the leakage. SRAM power is inside, glitch power is
+  not.
+- The partition's views stay timing only, and must stay so. The top's own
+  flow and sign-off read them and add each copy's own power, so power in
+  them would count every copy twice.
+- The views hold the functional workload. They are not an upper bound: the
+  block draws about 3.9% of it per ``clk`` cycle when idle, and about 1.5
+  times as much per cycle in scan shift, where every word gate is open (see
+  the table below).
+- The typical view is taken from sign-off's power of both levels. Sign-off
+  gives the typical corner only, so the slow and fast views come from the
+  project's own power run at each corner with sign-off's activity and that
+  corner's cell and SRAM Liberty and parasitics. The fast view gives the
+  highest power.
+
+The block at the sustained workload, as the views give it (the energies are
+those of the 140 MHz grade, and the 160 MHz grade's differ by 0.02%):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` energy per cycle (pJ)
+     - ``ring_clk`` energy per cycle (pJ)
+     - Leakage (mW)
+     - Block at 140 MHz (mW)
+     - Block at 160 MHz (mW)
+   * - slow (1.08 V, 125 C)
+     - 1,228.96
+     - 16.66
+     - 0.111
+     - 172.57
+     - 197.11
+   * - typical (1.20 V, 25 C)
+     - 1,466.81
+     - 20.53
+     - 0.025
+     - 205.87
+     - 235.17
+   * - fast (1.32 V, -40 C)
+     - 1,815.03
+     - 24.94
+     - 0.055
+     - 254.76
+     - 291.01
+
+The typical figures are sign-off's (205.87 mW and 235.17 mW), and the others
+come from the project's runs. ``ring_clk`` runs at 20 MHz in both grades.
+
+Idle and scan shift, which the views do not hold, from the project's power
+runs on the idle bench run (``in_valid`` held low after the pipeline has
+drained) and on a window of steady shifting in the scan shift simulation,
+with a random pattern. Shift runs at 50 ns in both grades, and its figure
+holds both clocks, since one shift cycle moves every chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Idle, ``clk`` energy per cycle (pJ), 140 / 160 MHz
+     - Scan shift, energy per 50 ns cycle (pJ)
+     - Workload, ``clk`` energy per cycle (pJ)
+   * - slow
+     - 45.83 / 45.79
+     - 1,862.61
+     - 1,228.96
+   * - typical
+     - 57.09 / 57.04
+     - 2,218.79
+     - 1,466.81
+   * - fast
+     - 69.62 / 69.56
+     - 2,727.01
+     - 1,815.03
+
+When idle the ``ring_clk`` domain keeps its 20.4 pJ per ring cycle, and the
+leakage is that of the table above. In shift the block draws about 44 mW at
+the typical corner (2,218.79 pJ per 50 ns), well below the workload's power,
+but a chip that budgets energy per cycle must take the shift figure. These
+figures come from ``make block-energy`` (runs/block_energy.rst), and the view
+figures from ``make handoff`` (runs/power_views.rst).
+
+With the straps joined at their west ends alone, the IR drop of both levels
+together on the 3.0 layout is 1.125% at 140 MHz and 1.285% at 160 MHz (VSS,
+all of it the top's share), within the top's 1.5% (``make ir-drop-west``,
+runs/release_3_1.rst). It is a figure for a chip that joins one side, not a
+sign-off.
 
 Ports and clocks
 ----------------
@@ -540,7 +641,7 @@ saturation ECO, 41.06 mW for each partition copy) and gives the worse rail.
      - 
      - the west ends of its straps
      - not run for release 2.0
-     - not run for release 2.0
+     - not run for release 2.0; 1.125% on the 3.0 layout (Release 3.1)
 
 - The drop along the straps to their ends is in both columns now. In release
   1.0 sign-off fed the top over the whole of each strap, which gave 0.107%
@@ -884,8 +985,10 @@ commit 2436bcc.
    * - ``layout/``
      - the assembled top GDS and the top's abstract (LEF)
    * - ``timing/``
-     - the top's Liberty views at slow, typical and fast, and the check of
-       their clock arcs
+     - the top's Liberty views at slow, typical and fast with the block's
+       power, the check of their clock arcs, the power figures
+       (``power.json``) and the check of the views' power with its runs on
+       faulty views
    * - ``netlist/``
      - both levels' routed netlists
    * - ``parasitics/``
@@ -913,11 +1016,6 @@ Open points
   told by ``update_refused``. After any core reset the host repeats the
   updates that it issued in the 8 ``ring_clk`` cycles before it, and reloads
   the control levels.
-- The Liberty views of the top and of the partition hold timing only, with
-  no power tables. A chip's power tool must take the sign-off figures under
-  Release 2.0, which hold for the testbench's sustained workload at the
-  typical corner. The figures of both grades of release 3.0 are under
-  Release 3.0.
 
 What was not run, or rests on an estimate:
 
@@ -927,5 +1025,6 @@ What was not run, or rests on an estimate:
   partition copy's current onto its edge vias (see Static IR drop). Those
   vias are therefore judged at more than their share, and the pins between
   them at less.
-- The IR drop and current density with the straps fed at their west ends
-  alone were not run for release 2.0.
+- The current density with the straps fed at their west ends alone was not
+  run after release 1.1. The IR drop of that case was run on the 3.0 layout
+  (Release 3.1).
