@@ -691,7 +691,7 @@ Why each survives:
   proves it from a reset, with the requantizer and the reorder unit together
   and ``fft_first`` free, so the proof does not need that clear.
 
-The four proofs run with ``make mutant-proofs``, outside CI, in about 25 s.
+The four proofs run with ``make mutant-proofs`` in about 20 s, and CI runs them on every landing.
 The patches, wrappers and conditions are in tests/cases/mutants, and the run
 record with the failing runs on bad inputs is runs/mutant_proofs.rst.
 
@@ -1295,7 +1295,9 @@ Release 3.0 adds these steps to ``make test``:
 
 ``test-signoff-top`` and ``test-signoff-part`` still run sign-off's bench in
 Verilator on the 140 MHz configurations alone. The 160 MHz configurations
-get it in ``make signoff``. ``make reset-proof``, ``make fold-proof`` and the
+get it in ``make signoff``. Release 3.1 adds ``mutant-proofs``, the proofs of
+sign-off's four equivalent survivors (about 20 s), after
+``test-bench-faults``. ``make reset-proof``, ``make fold-proof`` and the
 four-state reset runs are outside CI.
 
 Unchecked
