@@ -469,7 +469,8 @@ the reset fault that the 3.0 bench missed. It found the five faults below.
        power. The partition's views stay timing only.
      - Sign-off's power on ``pfb_top`` and ``pfb_top_160`` in the 3.1
        release build, and the combined IR check at both grades.
-     - open
+     - closed by the release 3.1 build: 205.87 and 235.17 mW, combined IR
+       drop 0.341% and 0.390%, as at 3.0
    * - C2. The slow and fast views have no sign-off figure to be held to
      - Sign-off gives power at the typical corner only. A scan flop's clock
        energy is 0.80 times the typical one at slow (1.08 V) and 1.22 times
@@ -483,7 +484,8 @@ the reset fault that the 3.0 bench missed. It found the five faults below.
        activity and that corner's cell and SRAM Liberty and parasitics. The
        integration notes give all three.
      - The hand-off power check at each corner and grade.
-     - open
+     - closed by the release 3.1 build: 6 readbacks within 1%, the slow
+       and fast views from the project's corner runs
    * - C3. A 1% check of the total cannot see the ``ring_clk`` table or the
        leakage
      - The ring nodes draw about 0.9 mW of the block's 206 mW and
@@ -498,7 +500,8 @@ the reset fault that the 3.0 bench missed. It found the five faults below.
        the ``ring_clk`` table, on one with the leakage in the wrong unit and
        on one with the energy in both transitions.
      - The hand-off power check and its recorded failing runs.
-     - open
+     - closed by the release 3.1 build: the three faulty views fail
+       with their own misses
    * - C4. A port-level bench check cannot see a partition released one
        cycle late
      - With ``in_valid`` high in the first cycle after the distribution
@@ -515,7 +518,8 @@ the reset fault that the 3.0 bench missed. It found the five faults below.
        with one ``part_rst_n`` delayed by one register must fail it. A
        port-level check is added only if it is seen failing on that copy.
      - ``make test-bench-faults`` in CI, with the new copy failing.
-     - open
+     - closed: ``part_reset_late`` fails the reset release check, and no
+       port check fails on it, so none was added
    * - C5. In scan shift the view's energy is not an upper bound
      - In shift every word gate is open, so the 1,568 line flops of a
        partition that the workload clocks once in D edges are clocked in
@@ -528,4 +532,11 @@ the reset fault that the 3.0 bench missed. It found the five faults below.
        simulation's activity as a figure, with the idle figure beside it.
      - The integration notes' power table, from the project's power runs on
        the idle and scan shift activity.
-     - open
+     - closed by the release 3.1 build: a partition takes 467 to 480 pJ
+       per shift cycle at typical, against 293 pJ at the workload
+
+The release 3.1 build (clean checkout of 5a9da8a, runs/release_3_1.rst)
+closed C1 to C5. The views are written and checked by ``make handoff``
+(runs/power_views.rst), the idle and shift figures come from ``make
+block-energy`` (runs/block_energy.rst), and the reset release check from the
+bench (runs/reset_release_c4.rst).

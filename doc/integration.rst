@@ -14,8 +14,9 @@ otherwise. The top that is handed off is the layout of the saturation ECO
 (``pfb_top_input_saturation``), the functional ECO of release 1.2 (commit
 fb2f5a9) that adds the per-input saturation bits to the top's status. The
 project's checks below ran on that layout. What release 2.1 (commit
-ffa09c0) changes for the chip is under Release 2.1, and what release 3.0
-(commit 85f7e51), the release to integrate, changes is under Release 3.0.
+ffa09c0) changes for the chip is under Release 2.1, what release 3.0
+(commit 85f7e51) changes is under Release 3.0, and what release 3.1 (commit
+5a9da8a), the release to integrate, changes is under Release 3.1.
 
 Release 2.0
 -----------
@@ -213,8 +214,11 @@ These figures come from the release 3.0 build (clean checkout of 85f7e51,
 Release 3.1
 -----------
 
-Release 3.1 changes no layout. The GDS, abstracts, netlists and parasitics of
-both levels are those of 3.0 byte for byte, and so are the pins, the budgets
+Release 3.1 changes no layout. Its release build (clean checkout of
+5a9da8a, ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``;
+runs/release_3_1.rst) gave SIGNOFF PASS on all four configurations with the
+figures of 3.0. The GDS, abstracts, netlists and parasitics of both levels
+are those of 3.0 byte for byte, and so are the pins, the budgets
 and the constraints of both grades. What is new for the chip is power in the
 top's Liberty views:
 
@@ -303,8 +307,9 @@ When idle the ``ring_clk`` domain keeps its 20.4 pJ per ring cycle, and the
 leakage is that of the table above. In shift the block draws about 44 mW at
 the typical corner (2,218.79 pJ per 50 ns), well below the workload's power,
 but a chip that budgets energy per cycle must take the shift figure. These
-figures come from ``make block-energy`` (runs/block_energy.rst), and the view
-figures from ``make handoff`` (runs/power_views.rst).
+figures come from ``make block-energy`` and the view figures from ``make
+handoff``, both in the release build (runs/block_energy.rst,
+runs/power_views.rst).
 
 With the straps joined at their west ends alone, the IR drop of both levels
 together on the 3.0 layout is 1.125% at 140 MHz and 1.285% at 160 MHz (VSS,
@@ -975,7 +980,8 @@ stops it. The readback compares with the sign-off reports and runs only when
 the report of the handed-off top says PASS, so ``make signoff`` builds the
 package after the sign-off runs of all three configurations. The package of
 the release 2.0 build holds 41 files besides its manifest, which names
-commit 2436bcc.
+commit 2436bcc. That of the release 3.1 build holds 56, with the power
+figures and checks of the views, and names commit 5a9da8a.
 
 .. list-table::
    :header-rows: 1

@@ -1194,3 +1194,59 @@ A miss after three different, well-founded attempts stays in
 ``signoff/pending`` of the 160 configurations with the best period reached
 and what limits it. The 140 MHz grade stays signed off and released, and the
 rest of the release goes on.
+
+Release 3.1: power in the hand-off views
+----------------------------------------
+
+Up to 3.0 the hand-off views carry timing only, and the chip's power tool
+sees the block draw nothing. Release 3.1 puts the block's power into the
+views and closes the verification items that the 3.0 lock left open. No
+layout changes: the DEF, GDS, netlists and SPEF of both levels stay those of
+3.0 byte for byte, and every limit of both grades stays.
+
+Power tables
+~~~~~~~~~~~~
+
+- Only the top's three views carry power, since the chip reads them for the
+  whole block. The partition's views stay timing only, because the top's own
+  flow and sign-off read them and sign-off adds each copy's own run (design
+  review, C1).
+- Each top view gets the block's leakage at its corner as
+  ``cell_leakage_power``. ``clk`` gets an internal power table whose rise and
+  fall energies add up to the block's energy per ``clk`` cycle at the
+  testbench's sustained workload, leakage taken out, and ``ring_clk`` gets
+  the ``ring_clk`` domain's energy per ring cycle in the same way. A power
+  tool charges a clock pin at both transitions with their mean, so either
+  grade's power is the energy times the frequency plus the leakage. SRAM
+  power is inside and glitch power is not, as in sign-off.
+- The typical view comes from sign-off's power of both levels. Sign-off
+  gives the typical corner only, so the slow and fast views come from our
+  own power run at each corner, with sign-off's activity and that corner's
+  cell and SRAM Liberty and parasitics (C2). Each cell is counted in the
+  domain of the clock that it switches with.
+- The integration notes give the idle energy per cycle (``in_valid`` held
+  low) and the scan shift energy per cycle from the scan shift simulation's
+  activity, and say that the views hold the functional workload, which is
+  not a bound in shift (C5).
+- The hand-off reads each view back in a one-instance wrapper at each
+  grade's ``clk`` and at ``ring_clk``, and holds the ``clk`` energy, the
+  ``ring_clk`` energy and the leakage each to its own source within 1%. It
+  must be seen failing on a view without the ``ring_clk`` table, one with the
+  leakage in the wrong unit and one with the energy in both transitions
+  (C3). The block's figures must equal 3.0's.
+
+Verification left open in 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The four-state bench asserts that every partition's reset pin and every
+  reset distribution register release on the same ``clk`` edge. A faulty
+  copy with one ``part_rst_n`` delayed by one register must fail it in
+  ``make test-bench-faults``. A port-level check is added only if one is seen
+  failing on that copy (C4).
+- The four-state reset testbench runs at both grades.
+- Sign-off's survivors that the documents call equivalent at the ports get a
+  bench check that kills them or a proof of the mutated RTL against the
+  design under the stated conditions. An undecided proof is listed.
+- ``make ir-drop-west`` runs on the 3.0 layout.
+- The bench is not locked. Sign-off's mutants and coverage stay at or above
+  3.0's on both levels.
