@@ -36,6 +36,7 @@ module pfb_top #(
     wire       ring_node_rst_n;
     wire [3:0] part_ring_rst_n;
     wire       core_rst_ring_n;
+    wire       ring_live;
 
     top_reset u_reset (
         .clk             (clk),
@@ -48,6 +49,7 @@ module pfb_top #(
         .part_rst_n      (part_rst_n),
         .ring_node_rst_n (ring_node_rst_n),
         .part_ring_rst_n (part_ring_rst_n),
+        .ring_live       (ring_live),
         .core_rst_ring_n (core_rst_ring_n)
     );
 
@@ -432,6 +434,7 @@ module pfb_top #(
     ) u_ring (
         .ring_clk        (ring_clk),
         .ring_rst_n      (ring_node_rst_n),
+        .ring_live       (ring_live),
         .core_rst_ring_n (core_rst_ring_n),
         .clk             (clk),
         .rst_n           (core_rst_n),

@@ -27,10 +27,8 @@ module ring_link #(
     wire             ctl_busy;
     wire             ctl_accept;
 
-    // A ring reset drops an accepted update whose request has not toggled yet.
-    // Once the request has toggled, only a core reset stops the transfer.
-    wire pending_rst_n = ring_rst_n & core_rst_ring_n;
-
+    // An accepted update is in flight: the ring reset does not stop it, so every node that accepted it on
+    // one edge toggles its request on the next. Only a core reset drops it.
     always @(posedge ring_clk or negedge core_rst_ring_n) begin
         if (!core_rst_ring_n)
             core_ready <= 1'b0;
@@ -53,8 +51,8 @@ module ring_link #(
             ctl_hold <= seg_ctl;
     end
 
-    always @(posedge ring_clk or negedge pending_rst_n) begin
-        if (!pending_rst_n)
+    always @(posedge ring_clk or negedge core_rst_ring_n) begin
+        if (!core_rst_ring_n)
             ctl_pending <= 1'b0;
         else
             ctl_pending <= ctl_accept;

@@ -10,13 +10,13 @@ module top_reset (
     output reg  [3:0] part_rst_n,
     output reg        ring_node_rst_n,  // top ring segment
     output reg  [3:0] part_ring_rst_n,
+    output reg        ring_live,        // ring_rst_n sampled on ring_clk: gates the top's ring input registers
     output wire       core_rst_ring_n   // rst_n released on ring_clk
 );
 
     // SYNCHRONIZERS
 
     wire core_sync_n;
-    wire ring_sync_n;
 
     reset_sync u_core_sync (
         .clk       (clk),
@@ -24,11 +24,23 @@ module top_reset (
         .rst_out_n (core_sync_n)
     );
 
-    reset_sync u_ring_sync (
-        .clk       (ring_clk),
-        .rst_in_n  (ring_rst_n),
-        .rst_out_n (ring_sync_n)
-    );
+    // The ring reset is taken on one ring_clk edge for every ring node. Only ring_stage1 sees the pin; its
+    // second stage, ring_live, has no reset, so it changes on ring_clk edges alone, in assertion as in release.
+    // It gates the top's ring input registers at once and clears the five node registers one edge later, so
+    // an update that a node register takes before the ring reset is accepted by every node with its segment
+    // still whole, and one that arrives after it is ignored by all of them.
+    reg ring_stage1;
+
+    always @(posedge ring_clk or negedge ring_rst_n) begin
+        if (!ring_rst_n)
+            ring_stage1 <= 1'b0;
+        else
+            ring_stage1 <= 1'b1;
+    end
+
+    always @(posedge ring_clk) begin
+        ring_live <= ring_stage1;
+    end
 
     reset_sync u_core_ring_sync (
         .clk       (ring_clk),
@@ -56,14 +68,11 @@ module top_reset (
         end
     end
 
-    always @(posedge ring_clk or negedge ring_rst_n) begin
-        if (!ring_rst_n) begin
-            ring_node_rst_n <= 1'b0;
-            part_ring_rst_n <= 4'b0000;
-        end else begin
-            ring_node_rst_n <= ring_sync_n;
-            part_ring_rst_n <= {4{ring_sync_n}};
-        end
+    // The ring node registers are cleared and released by ring_live over timed paths, so every node's ring
+    // reset asserts and releases on the same ring_clk edge.
+    always @(posedge ring_clk) begin
+        ring_node_rst_n <= ring_live;
+        part_ring_rst_n <= {4{ring_live}};
     end
 
 endmodule

@@ -4,6 +4,7 @@ module top_ring #(
 ) (
     input  wire        ring_clk,
     input  wire        ring_rst_n,       // top ring node
+    input  wire        ring_live,        // ring reset taken on ring_clk, one edge ahead of ring_rst_n
     input  wire        core_rst_ring_n,
     input  wire        clk,
     input  wire        rst_n,
@@ -32,6 +33,9 @@ module top_ring #(
     localparam REQUANT_RESET = FFT_WIDTH - 8;
 
     // RING INPUT REGISTERS
+    // node_update is the update of all five nodes. It takes ring_update only while ring_live is high, so it
+    // changes on ring_clk edges alone and every node reads the same value; the nodes' ring reset follows
+    // ring_live one edge later, after the last update that it let through has been accepted.
 
     reg ring_si_in;
 
@@ -41,8 +45,8 @@ module top_ring #(
             node_update <= 1'b0;
             ring_si_in  <= 1'b0;
         end else begin
-            node_shift  <= ring_shift & !ring_update;
-            node_update <= ring_update;
+            node_shift  <= ring_live & ring_shift & !ring_update;
+            node_update <= ring_live & ring_update;
             ring_si_in  <= ring_si;
         end
     end

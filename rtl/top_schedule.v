@@ -129,7 +129,9 @@ module top_schedule (
             overrun <= 1'b0;
     end
 
-    assign busy = sample_valid | sweep_valid;
+    // A sample that does not end a block starts no sweep, so only a block end or a running sweep keeps the
+    // datapath busy for the ring's commands.
+    assign busy = block_end | sweep_valid;
 
     // CTL_RUN
 
