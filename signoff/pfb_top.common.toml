@@ -59,9 +59,9 @@ reason = "the core reset pin reaches only a two-stage synchronizer on clk and on
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
-to = ["u_reset.part_ring_rst_n", "u_reset.ring_node_rst_n", "u_reset.u_ring_sync.stage1", "u_reset.u_ring_sync.stage2"]
+to = ["u_reset.ring_stage1"]
 modes = ["func"]
-reason = "the ring reset pin is released through a two-stage synchronizer on ring_clk that feeds one distribution register per ring node, all cleared by the pin"
+reason = "the ring reset pin reaches only a two-stage synchronizer on ring_clk whose second stage has no reset, so it asserts and releases on ring_clk edges; it gates the top's ring input registers and feeds one distribution register per ring node, which clear the nodes one edge later over timed paths"
 
 [[crossing]]
 scheme = "qualified"
