@@ -555,7 +555,8 @@ Reorder and back-pressure
 Two reorder buffers (lanes 0-1 and 2-3) hold four slots of 64 words. A new
 block is written into the lowest-numbered free slot, never into the slot that
 is being sent. Its read, in natural order, starts exactly 50 cycles after its
-first write. If the framer is still sending the previous block at that moment
+first write. When the previous block's last word has not been transferred
+before the cycle in which the new block's channel 0 is due on ``out_data``
 (``out_ready`` was low), the new block is dropped whole: its slot is freed,
 ``overflow`` is set and ``drop_count`` is incremented (saturating at 255), and
 the block after it starts on its own schedule. Every delivered block is
@@ -598,7 +599,9 @@ is taken and the shift is ignored.
 An update (``ring_update`` high for one cycle, acting at the next edge)
 makes every node copy its segment into its held control register and start a
 transfer to ``clk``. The node then loads its status snapshot into the segment.
-Control fields not shown in the status layout read 0.
+Control fields not shown in the status layout read 0. A refused update loads
+the status like any other, with ``update_refused`` as it was before that
+update. During a core reset every core status field loads as 0.
 
 Top segment, control (written by an update)
 
@@ -693,9 +696,10 @@ input i's I and Q. When that word is written and the requantization clamped
 input i's I value, its Q value or both, bit 35 + i is set, and bit 10 is set
 whenever any of the four is. Every block that is not suppressed is written,
 one dropped later for back-pressure included, so its clamps count; a clamp
-in a suppressed block sets neither. Where a clamp is written in the
-same ``clk`` cycle as ``clear_status`` acts, the clamp wins: the bit reads 1
-afterwards, and only a later ``clear_status`` clears it. The core reset clears
+in a suppressed block sets neither. The words written in the cycle in which
+an update's commands act and in the next cycle are requantized with the
+previous ``requant_shift``, and a clamp in either is kept: the bit reads 1
+after that update's ``clear_status``, and only a later one clears it. The core reset clears
 all five bits and the ring reset keeps them. The status that an update loads
 carries these bits with the same age as the rest (never older than 8
 ``ring_clk`` cycles at the update's edge). Releases 1.0 and 1.1 have no
@@ -733,8 +737,11 @@ Each update transfers the whole control register of every node. A level field
 acts once, when the update reaches ``clk``. A coefficient write and a BIST
 start are accepted only while the datapath is empty: no sweep running, FFTs
 drained, no reorder slot in use and the framer idle. Otherwise the command is
-dropped and ``cmd_rejected`` is set. A coefficient write during a BIST run is
-rejected too. Coefficient writes take effect for sweeps that start after them.
+dropped and ``cmd_rejected`` is set. A coefficient write or a BIST start during
+a BIST run is rejected too. A sample that does not end a block keeps no command
+out. Coefficient writes take effect for sweeps that start after them. A level
+may change inside a block: ``requant_shift`` from one channel on, in FFT output
+order, and ``lane_mute`` from one FFT input position on.
 
 Transfer to and from ``clk``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -742,16 +749,21 @@ Transfer to and from ``clk``
 Control goes to ``clk`` by a toggle handshake: the node holds the segment in a
 register without reset, toggles a request, and the core loads the held value
 once the toggle has passed a two-stage synchronizer, then returns an
-acknowledge toggle. An update that comes while the previous handshake of the
-node is still in flight is refused and sets ``update_refused``. The host must
-leave at least 8 ``ring_clk`` cycles between updates.
+acknowledge toggle. An update's commands act and its levels take effect in one
+``clk`` cycle, between one and two ``ring_clk`` cycles after the edge at which
+the update acts. An update that comes while the previous handshake of the node
+is still in flight is refused and sets ``update_refused``. After ``ring_update``
+is high in cycle c, it may be high again from cycle c + 8 on.
 
 Status comes back by a second handshake that runs all the time: the core
 captures a snapshot, the ring side loads it once the request has passed its
 synchronizer, and the core captures the next snapshot when the acknowledge
 returns. The status that an update loads is never older than 8 ``ring_clk``
 cycles at the update's edge. An event that happened at least 8 ``ring_clk``
-cycles before the update's edge is therefore seen.
+cycles before the update's edge is therefore seen. An update's
+``clear_status`` also clears every event that happened after the snapshot that
+it loads, so such events are never read. A host that reads and clears
+``drop_count`` in one update counts too few by those events.
 
 Resets
 ------
@@ -759,6 +771,11 @@ Resets
 Both resets are active low, asserted asynchronously and released through a
 two-stage synchronizer on their own clock. ``rst_n`` is also synchronized into
 the ``ring_clk`` domain, where it holds the ring side of both handshakes idle.
+``ring_rst_n`` is taken on one ``ring_clk`` edge for all five ring nodes. The
+ring ignores ``ring_shift`` and ``ring_update`` from the second ``ring_clk``
+edge after ``ring_rst_n`` falls (the third, where the fall meets the first
+edge), and every node's segment and ``update_refused`` are cleared one edge
+later.
 
 .. list-table::
    :header-rows: 1
@@ -770,11 +787,16 @@ the ``ring_clk`` domain, where it holds the ring side of both handshakes idle.
      - 3 ``ring_clk`` periods (150 ns)
      - 3 ``ring_clk`` periods
    * - first ``in_valid`` taken
-     - 4 ``clk`` cycles after the release
+     - sampled at the fifth ``clk`` rising edge after the release, and at every
+       later one; at earlier edges it may be ignored
      - not affected
    * - first ring access
-     - ``ring_update`` 4 ``ring_clk`` cycles after the release
-     - ``ring_shift`` or ``ring_update`` 4 ``ring_clk`` cycles after the release
+     - ``ring_update`` sampled at the fifth ``ring_clk`` rising edge after the
+       release, and at every later one; at earlier edges the update may be
+       refused
+     - ``ring_shift`` or ``ring_update`` sampled at the fifth ``ring_clk``
+       rising edge after the release, and at every later one; at earlier edges
+       it may be ignored
    * - datapath
      - emptied; sample index, block count and start-up suppression restart
      - not affected
