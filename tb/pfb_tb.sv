@@ -1154,6 +1154,190 @@ module pfb_tb;
         $display("FIGURE latency_spread_cycles %0d", latency_max - latency_min);
     endtask
 
+    // LONE SAMPLES
+    // A coefficient write or BIST start needs an empty datapath, and a sample that does not end a block starts no
+    // sweep. A command that reaches clk with such a sample in the input register must therefore be accepted. The
+    // transfer's latency in clk cycles is not given, so a sweep sends one command per position, each with one
+    // sample in cycle LONE_FIRST to LONE_LAST after its update's edge and the datapath otherwise empty.
+    localparam int LONE_FIRST = 4;
+    localparam int LONE_LAST = 16;
+    localparam int LONE_POSITIONS = LONE_LAST - LONE_FIRST + 1;
+    localparam int BIST_CYCLES = 2700;      // a BIST run takes fewer
+    localparam int FIRST_OUTPUT_SAMPLE = 269;
+
+    // in_valid high in cycle at alone, with the filler's noise
+    task automatic lone_noise(input int at);
+        if (at <= cycle + 1)
+            finish_fail($sformatf("bench: a lone sample due in cycle %0d in cycle %0d", at, cycle));
+        fork
+            begin
+                automatic int target = at;
+                @(posedge clk);
+                #(drive_ns / 2.0);
+                while (cycle < target) begin
+                    @(posedge clk);
+                    #(drive_ns / 2.0);
+                end
+                burst_left = 1;
+            end
+        join_none
+    endtask
+
+    // Blocks 1 to 5 after a BIST run, the samples in bursts of 54 started every BURST_SPACING cycles, so that no
+    // block is skipped. Sets probe_last_sample to the cycle of the last sample once it is known.
+    localparam int BURST_SPACING = 66;
+    int probe_last_sample;
+
+    task automatic probe_blocks();
+        probe_last_sample = -1;
+        fork
+            begin
+                @(posedge clk);
+                #(drive_ns / 2.0);
+                for (int b = 0; b < 5; b++) begin
+                    burst_left = 54;
+                    if (b == 4) begin
+                        probe_last_sample = cycle + 53;
+                    end else begin
+                        repeat (BURST_SPACING) @(posedge clk);
+                        #(drive_ns / 2.0);
+                    end
+                end
+            end
+        join_none
+    endtask
+
+    // Ring seg1 loads set B. Its first block ends with its 54th sample, so the writes of LONE_POSITIONS words go
+    // last, each with the next of seg1's first samples, and the stream of seg1 judges every word. Returns the
+    // line after the last sample sent.
+    task automatic load_with_lone_samples(output int next_line);
+        logic [91:0] ignored;
+        logic [91:0] status;
+        bit lone [0:63];
+        int address;
+        int line;
+        int rejected;
+        foreach (lone[q])
+            lone[q] = 1'b0;
+        for (int k = 0; k < LONE_POSITIONS; k++)
+            lone[5 * k] = 1'b1;
+
+        // Every other word
+        for (int q = 0; q < 64; q++)
+            if (!lone[q])
+                ring_access(control(6'(q), coef_file[q], 1'b1, level_shift, 1'b0, 1'b0, level_mute, 4'd0), 1'b1, ignored);
+
+        line = 0;
+        rejected = 0;
+        for (int k = 0; k < LONE_POSITIONS; k++) begin
+            address = 5 * k;
+            if (coef_file[address] === coef_loaded[address])
+                finish_fail($sformatf("%s seg%0d: word %0d is the same in both sets, so its write would not show",
+                                      case_name, segment, address));
+            while (line < stim_length && stim[line][64] !== 1'b1)
+                line++;
+            if (line >= block_line(0))
+                finish_fail($sformatf("%s seg%0d: fewer than %0d samples before its first block ends", case_name, segment,
+                                      LONE_POSITIONS + 1));
+            ring_access(control(6'(address), coef_file[address], 1'b1, level_shift, 1'b0, 1'b0, level_mute, 4'd0), 1'b1, ignored);
+            play(line, line + 1, edge_cycle(last_update_edge) + LONE_FIRST + k);
+            read_status(status);
+            check_status(status, '0, '1, $sformatf("coefficient write %0d with a lone sample %0d cycles after its update edge",
+                                                   address, LONE_FIRST + k));
+            if (status[44] !== 1'b0) begin
+                rejected++;
+                set_levels(level_shift, level_mute, 1'b1);
+            end
+            line++;
+        end
+        $display("%s seg%0d: %0d of %0d coefficient writes with a lone sample %0d to %0d cycles after their update edge accepted",
+                 case_name, segment, LONE_POSITIONS - rejected, LONE_POSITIONS, LONE_FIRST, LONE_LAST);
+        foreach (coef_loaded[q])
+            coef_loaded[q] = coef_file[q];
+        coef_known = 1'b1;
+        next_line = line;
+    endtask
+
+    // Each start, from the idle with no fault armed, must clear the result and show bist_busy and then bist_done
+    // with no fail bit. The lone sample is taken if it comes before the start acts and discarded if it comes
+    // after, so along the sweep the samples are taken up to one position and discarded from the next on, and
+    // bist_discard is cleared after each run. After each run blocks 1 to 5 are sent, and the first block offered
+    // must be the one that sample 269 ends, as with a sample index that restarted at the end of the run. Returns
+    // with the index at 270.
+    task automatic bist_with_lone_samples();
+        logic [91:0] ignored;
+        logic [91:0] status;
+        logic [91:0] want;
+        logic [91:0] care;
+        logic [91:0] start_control;
+        realtime update_edge;
+        logic discarded;
+        int accepted;
+        int lone;
+        int taken_last;
+        int discarded_first;
+        string what;
+
+        sb_mode = 0;
+        care = ~lane_flags() & ~saturation_flags();
+        start_control = control(6'd0, 48'd0, 1'b0, level_shift, 1'b1, 1'b0, level_mute, 4'd0);
+        accepted = 0;
+        taken_last = -1;
+        discarded_first = -1;
+        set_levels(level_shift, level_mute, 1'b1);
+        ring_shift_word(start_control, ignored);
+        for (int k = 0; k < LONE_POSITIONS; k++) begin
+            lone = LONE_FIRST + k;
+            what = $sformatf("BIST start with a lone sample %0d cycles after its update edge", lone);
+            ring_pulse(1'b1);
+            update_edge = last_update_edge;
+            lone_noise(edge_cycle(update_edge) + lone);
+
+            // During the run
+            read_status(status);
+            discarded = status[43];
+            accepted += status[46] === 1'b1 && status[44] === 1'b0;
+            want = status_word(4'd0, '0, 1'b0, 1'b1, 1'b0, 1'b0, discarded, 1'b0, 1'b0, 1'b0, 8'd0, 4'd0, 4'd0, 4'd0);
+            check_status(status, want, care, {what, ", during the run"});
+            if (status[43] === 1'b1 && discarded_first < 0)
+                discarded_first = lone;
+            else if (status[43] === 1'b0 && discarded_first >= 0)
+                fail($sformatf("%s: the sample was taken, where the one %0d cycles after the edge was discarded", what,
+                               discarded_first));
+            else if (status[43] === 1'b0)
+                taken_last = lone;
+
+            // After the run, with the next start shifted in behind the status
+            while ($realtime < update_edge + 2 * RING_PERIOD + BIST_CYCLES * clk_period)
+                @(posedge clk);
+            first_offer_cycle = -1;
+            probe_blocks();
+            ring_access(control(6'd0, 48'd0, 1'b0, level_shift, 1'b0, 1'b1, level_mute, 4'd0), 1'b1, ignored);
+            ring_shift_word(k < LONE_POSITIONS - 1 ? start_control : idle_control(), status);
+            want = status_word(4'd0, '0, 1'b1, 1'b0, 1'b0, 1'b0, discarded, 1'b0, 1'b0, 1'b0, 8'd0, 4'd0, 4'd0, 4'd0);
+            check_status(status, want, care, {what, ", after the run"});
+            while (probe_last_sample < 0 || (first_offer_cycle < 0 && cycle < probe_last_sample + FIRST_OFFER + 64))
+                @(posedge clk);
+            if (first_offer_cycle != probe_last_sample + FIRST_OFFER)
+                fail($sformatf("%s: channel 0 first offered after the run in cycle %0d, expected %0d, %0d cycles after sample %0d",
+                               what, first_offer_cycle, probe_last_sample + FIRST_OFFER, FIRST_OFFER, FIRST_OUTPUT_SAMPLE));
+        end
+        if (discarded_first < 0)
+            fail($sformatf("BIST starts with lone samples: none of the samples %0d to %0d cycles after the update edge was discarded, so the sweep does not reach the cycle in which a start acts",
+                           LONE_FIRST, LONE_LAST));
+        else if (taken_last < 0)
+            fail($sformatf("BIST starts with lone samples: every sample from %0d cycles after the update edge on was discarded, so the sweep starts too late",
+                           LONE_FIRST));
+        else
+            $display("BIST starts with lone samples: %0d of %0d accepted, the sample taken up to %0d cycles after the update edge and discarded from %0d on",
+                     accepted, LONE_POSITIONS, taken_last, discarded_first);
+        expect_fail = '0;
+        expect_done = 1'b1;
+        expect_discard = 1'b0;
+        coef_known = 1'b0;
+        samples = FIRST_OUTPUT_SAMPLE + 1;
+    endtask
+
     // RUNS
     task automatic test_workload();
         real elapsed_ns;
@@ -1246,6 +1430,7 @@ module pfb_tb;
     endtask
 
     task automatic test_ring();
+        int line;
         logic [91:0] first;
         logic [91:0] second;
         logic [91:0] ignored;
@@ -1283,13 +1468,15 @@ module pfb_tb;
         expect_rejected = 1'b1;
         check_segment_status('1);
 
-        // Set B, new levels, a BIST start while streaming
+        // Set B, written with lone samples of seg1 (see LONE SAMPLES), new levels, a BIST start while streaming
         set_levels(level_shift, level_mute, 1'b1);
-        prepare_segment("ring", 1);
+        load_case("ring", 1);
         if (config_restart)
             fail("ring seg1 should continue seg0");
+        load_with_lone_samples(line);
+        prepare_segment("ring", 1);
         scoreboard_start(1, 1'b0);
-        play(0, stim_length, cycle + 2);
+        play(line, stim_length, cycle + 2);
         ring_shift_word(control(6'd0, 48'd0, 1'b0, level_shift, 1'b1, 1'b0, level_mute, 4'd0), ignored);
         while (sb_delivered < 2)
             @(posedge clk);
@@ -1455,6 +1642,9 @@ module pfb_tb;
         expect_fail = fail_mask;
         want = status_word(4'd0, fail_mask, 1'b1, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 8'd0, 4'd0, 4'd0, 4'd0);
         check_status(status, want, ~lane_flags() & ~saturation_flags(), "BIST with faults");
+
+        // Starts with a lone sample, from the idle at sample index 0 (see LONE SAMPLES)
+        bist_with_lone_samples();
 
         // Without faults: the next start clears the result, and a coefficient write is rejected. The filler runs
         // from mid-run on, and the first block after the run tells the cycle of its first sample.

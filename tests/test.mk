@@ -55,7 +55,9 @@ test-bench-160:
 # root must pass the idle and workload runs with the gated clocks judged, the extra gate counted against the
 # design's own idle run. A word gate of stage 0 without its test enable must fail the scan_mode run, which the
 # design passes with as many gates judged. A partition released one edge after the other destinations of the
-# core reset must fail the reset_core run on the reset release alone.
+# core reset must fail the reset_core run on the reset release alone. A datapath made busy by a lone sample in
+# the input register must reject exactly one coefficient write of the ring run and one BIST start of the bist
+# run, those whose command reaches clk with the sample.
 FAULTS = $(BUILD)/faults
 FAULT_DIR = $(FAULTS)/$(FAULT)
 .PHONY: fault-copy fault-run
@@ -82,6 +84,12 @@ test-bench-faults:
 	copy=$$(sed -n "s/^scan mode: \([0-9]*\) clock gates judged.*/\1/p" $(FAULTS)/word_gate_entry0_test_enable/scan_mode/run.log); \
 	test -n "$$design" && test "$$copy" = "$$design" \
 	  || { echo "word_gate_entry0_test_enable: '$$copy' gates judged, the design '$$design'"; exit 1; }
+	$(call fault_fails,busy_lone_sample,ring,$(LONE_WRITE_REJECTED))
+	@test "$$(grep -c "$(LONE_WRITE_REJECTED)" $(FAULTS)/busy_lone_sample/ring/run.log)" -eq 1 \
+	  || { echo "busy_lone_sample: not exactly one coefficient write rejected"; exit 1; }
+	$(call fault_fails,busy_lone_sample,bist,$(LONE_START_REJECTED))
+	@test "$$(grep -c "$(LONE_START_REJECTED)" $(FAULTS)/busy_lone_sample/bist/run.log)" -eq 1 \
+	  || { echo "busy_lone_sample: not exactly one BIST start rejected"; exit 1; }
 	@$(MAKE) --no-print-directory fault-copy FAULT=gate_below_root
 	@for run in idle workload; do \
 	  $(MAKE) --no-print-directory fault-run FAULT=gate_below_root RUN=$$run || exit 1; \
@@ -105,6 +113,10 @@ ENTRY0_MISSED = ^ERROR .*scan mode: clock gate [^ ]*u_part[0-3]\.u_fft\.stage\[0
 PART2_LATE = ^ERROR .*reset release: pfb_tb\.dut\.u_part2\.rst_n rose at the start of cycle [0-9]*$(comma) 1 clk edge after 
 PART2_REGISTER_LATE = ^ERROR .*reset release: pfb_tb\.dut\.u_reset\.part_rst_n\[2\] rose at the start of cycle [0-9]*$(comma) 1 clk edge after 
 
+# The write or BIST start whose command reaches clk with the lone sample is rejected.
+LONE_WRITE_REJECTED = ^ERROR .*coefficient write [0-9]* with a lone sample [0-9]* cycles after its update edge: .*wrong: cmd_rejected$$
+LONE_START_REJECTED = ^ERROR .*BIST start with a lone sample [0-9]* cycles after its update edge$(comma) during the run: .*wrong: .*cmd_rejected$$
+
 # $(call fault_fails,FAULT,RUN,MESSAGE): the run on the copy fails, and its log holds MESSAGE
 define fault_fails
 	@$(MAKE) --no-print-directory fault-copy FAULT=$(1)
@@ -123,8 +135,11 @@ fault-copy:
 	sed 's|rtl$$|$(FAULT_DIR)/rtl|' tb/pfb_tb.f > $(FAULT_DIR)/bench.f
 	@test "$$(grep -c '$(FAULT_DIR)/rtl$$' $(FAULT_DIR)/bench.f)" -eq 2 || { echo "tb/pfb_tb.f names the RTL otherwise"; exit 1; }
 
+# $(call run_plusargs,RUN): the plusargs that the design file gives the run
+run_plusargs = $(shell python3 -c 'import json; print([a for a in json.load(open("designs/pfb_top.json"))["bench"]["plusargs"] if a.split()[0] == "+test=$(1)"][0])')
+
 fault-run:
-	$(call simulate,$(FAULT_DIR)/bench.f,pfb_tb,$(FAULT_DIR)/$(RUN)/run.log,+test=$(RUN))
+	$(call simulate,$(FAULT_DIR)/bench.f,pfb_tb,$(FAULT_DIR)/$(RUN)/run.log,$(call run_plusargs,$(RUN)))
 	@tail -1 $(FAULT_DIR)/$(RUN)/run.log | grep -qx "BENCH PASS" || { tail -20 $(FAULT_DIR)/$(RUN)/run.log; exit 1; }
 
 # Sign-off's function checks on the sources. Mutants are drawn over all the RTL at the top level, and coverage
