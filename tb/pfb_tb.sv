@@ -1876,6 +1876,164 @@ module pfb_tb;
             fail($sformatf("block n = %0d was not delivered", blocks[index][31:16]));
     endtask
 
+    // RING RESET SPLIT
+    // An update within one ring_clk cycle of the start of the ring reset must be taken whole or refused whole,
+    // by every node, and one sampled more than a cycle after the start must be ignored. Each node clears its
+    // own copy of the ring reset, so one copy falling after the request edge while the others fall before it
+    // must not split an update. The four-state runs bind tb/ring_reset_skew.sv, which makes one node's copy
+    // fall SKEW_NS late and shows every node's core-side control in ring_skew_pkg. Other runs say that they
+    // did not judge this. Times are given from the edge that samples ring_update, and the request edge, at
+    // which every node that accepted the update toggles its request, is two periods later.
+    localparam realtime SKEW_NS = 75.0;
+    localparam int SPLIT_STEPS = 28;
+    localparam realtime SPLIT_STEP_NS = RING_PERIOD / 8.0;
+    localparam realtime SPLIT_FIRST_NS = -1.5 * RING_PERIOD + 2.1;  // no fall on a ring_clk edge
+    localparam logic [5:0] SPLIT_ADDRESS = 6'd63;
+
+    function automatic string signed_ns(input realtime value);
+        return $sformatf("%s%0.1f", value < 0 ? "-" : "+", value < 0 ? -value : value);
+    endfunction
+
+    function automatic string node_name(input int node);
+        return node == 0 ? "top" : $sformatf("u_part%0d", node - 1);
+    endfunction
+
+    // Core-side control of every node: 0 kept, 1 took the whole update, 2 anything else
+    function automatic int split_outcome(input int node, input int writes, input int clears [0:3], output string seen);
+        bit kept;
+        bit took;
+        if (node == 0) begin
+            seen = $sformatf("requant_shift %0d, %0d coefficient writes", ring_skew_pkg::requant_shift,
+                             ring_skew_pkg::coef_writes - writes);
+            kept = ring_skew_pkg::requant_shift === 3'd3 && ring_skew_pkg::coef_writes == writes;
+            took = ring_skew_pkg::requant_shift === 3'd4 && ring_skew_pkg::coef_writes == writes + 1
+                   && ring_skew_pkg::coef_address === SPLIT_ADDRESS && ring_skew_pkg::coef_word === coef_loaded[SPLIT_ADDRESS];
+        end else begin
+            seen = $sformatf("lane_mute %b, %0d clears", ring_skew_pkg::lane_mute[node - 1],
+                             ring_skew_pkg::lane_clears[node - 1] - clears[node - 1]);
+            kept = ring_skew_pkg::lane_mute[node - 1] === 1'b0 && ring_skew_pkg::lane_clears[node - 1] == clears[node - 1];
+            took = ring_skew_pkg::lane_mute[node - 1] === 1'b1 && ring_skew_pkg::lane_clears[node - 1] == clears[node - 1] + 1;
+        end
+        return kept ? 0 : took ? 1 : 2;
+    endfunction
+
+    task automatic restore_split_levels(input logic [91:0] old_control, input string what);
+        logic [91:0] ignored;
+        int clears [0:3];
+        string seen;
+        ring_access(old_control, 1'b1, ignored);
+        repeat (4) ring_next();
+        foreach (clears[i])
+            clears[i] = ring_skew_pkg::lane_clears[i];
+        for (int node = 0; node < 5; node++)
+            if (split_outcome(node, ring_skew_pkg::coef_writes, clears, seen) != 0)
+                finish_fail($sformatf("ring reset split: %s: %s does not hold the old control (%s)", what, node_name(node), seen));
+    endtask
+
+    task automatic ring_reset_split();
+        logic [91:0] old_control;
+        logic [91:0] new_control;
+        logic [91:0] ignored;
+        realtime offset;
+        realtime sample_edge;
+        realtime request_edge;
+        int late;
+        int drive;
+        int writes;
+        int clears [0:3];
+        int outcome [0:4];
+        string seen [0:4];
+        string falls;
+        string outcomes;
+        int early;
+        int judged;
+        int taken;
+        int exposed;
+        bit split;
+
+        if (!ring_skew_pkg::bound) begin
+            $display("ring reset split: NOT JUDGED, no node's ring reset is skewed");
+            return;
+        end
+        old_control = control(6'd0, 48'd0, 1'b0, 3'd3, 1'b0, 1'b0, 4'b0000, 4'd0);
+        new_control = control(SPLIT_ADDRESS, coef_loaded[SPLIT_ADDRESS], 1'b1, 3'd4, 1'b0, 1'b0, 4'b1111, 4'b1111);
+        restore_split_levels(old_control, "before the first update");
+        judged = 0;
+        taken = 0;
+        exposed = 0;
+        for (int k = 0; k < SPLIT_STEPS; k++) begin
+            late = k % 5;
+            offset = SPLIT_FIRST_NS + k * SPLIT_STEP_NS;
+            ring_skew_pkg::node = late;
+            ring_skew_pkg::late_ns = SKEW_NS;
+            -> ring_skew_pkg::arm;
+            ring_shift_word(new_control, ignored);
+            writes = ring_skew_pkg::coef_writes;
+            foreach (clears[i])
+                clears[i] = ring_skew_pkg::lane_clears[i];
+
+            // The update is driven in ring_clk cycle drive, and so sampled by the edge that starts cycle drive + 1.
+            drive = ring_cycle + 3;
+            sample_edge = RING_PHASE + drive * RING_PERIOD;
+            request_edge = sample_edge + 2 * RING_PERIOD;
+            fork
+                begin
+                    ring_wait_until(drive);
+                    ring_next();
+                    ring_update = 1'b1;
+                    ring_next();
+                    ring_update = 1'b0;
+                end
+                begin
+                    #(sample_edge + offset - $realtime);
+                    ring_reset(RESET_NS);
+                end
+            join
+            ring_wait_until(ring_release + START_WAIT);
+
+            // Judged at the minimum wait, well after the request edge
+            falls = "";
+            early = 0;
+            for (int node = 0; node < 5; node++) begin
+                falls = {falls, " ", signed_ns(ring_skew_pkg::fell[node] - sample_edge)};
+                if (node != late && ring_skew_pkg::fell[node] < request_edge - 0.5)
+                    early++;
+                outcome[node] = split_outcome(node, writes, clears, seen[node]);
+            end
+            if (early == 4 && ring_skew_pkg::fell[late] > request_edge + 0.5)
+                exposed++;
+            split = 1'b0;
+            outcomes = "";
+            for (int node = 0; node < 5; node++) begin
+                split |= outcome[node] != outcome[0];
+                outcomes = {outcomes, $sformatf("%s%s %s", node == 0 ? "" : ", ", node_name(node),
+                                                outcome[node] == 0 ? "kept the old control" :
+                                                outcome[node] == 1 ? "took the update" : $sformatf("holds %s", seen[node]))};
+            end
+            falls = $sformatf("ring_rst_n at %s ns, %s late, node resets at%s ns (request edge %s)", signed_ns(offset),
+                              node_name(late), falls, signed_ns(request_edge - sample_edge));
+            if (split || outcome[0] == 2)
+                fail($sformatf("ring reset split: %s: %s", falls, outcomes));
+            else if (offset < -RING_PERIOD && outcome[0] != 0)
+                fail($sformatf("ring reset split: %s: an update sampled more than one ring_clk cycle after the reset started was taken",
+                               falls));
+            else
+                $display("ring reset split: %s: %s by every node", falls, outcome[0] == 1 ? "taken whole" : "ignored");
+            judged++;
+            taken += !split && outcome[0] == 1;
+            if (outcome[0] != 0 || split)
+                restore_split_levels(old_control, $sformatf("after the update with ring_rst_n at %s ns", signed_ns(offset)));
+        end
+        ring_skew_pkg::node = -1;
+        -> ring_skew_pkg::arm;
+        level_shift = 3'd3;
+        level_mute = 4'd0;
+        $display("ring reset split: %0d updates judged, %0d taken whole by every node, %0d with one node's reset after the request edge and the other four before it",
+                 judged, taken, exposed);
+        if (exposed == 0)
+            fail("ring reset split: no update had one node's reset after the request edge and the other four before it");
+    endtask
+
     task automatic test_reset_ring();
         logic [91:0] probe;
         logic [91:0] first;
@@ -1967,6 +2125,9 @@ module pfb_tb;
             if (block_mute[b] !== mute_of[state])
                 fail($sformatf("block n = %0d has lanes %b muted, expected %b", blocks[b][31:16], block_mute[b], mute_of[state]));
         check_segment_status(~lane_flags() & ~saturation_flags());
+
+        // An update split by one node's late ring reset, from the idle (see RING RESET SPLIT)
+        ring_reset_split();
     endtask
 
     // INPUT SATURATION

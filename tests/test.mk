@@ -29,7 +29,8 @@ test-grade-designs:
 	python3 scripts/grade_designs.py --check
 
 # Every bench run in the four-state simulator; sign-off runs the same bench in Verilator. Each run must judge
-# the release of the core reset, which only these runs can.
+# the release of the core reset, and the reset_ring run updates against a skewed ring reset, which only these
+# runs can.
 BENCH_OUT ?= $(BUILD)/bench
 BENCH_PERIOD ?=
 test-bench:
@@ -41,6 +42,8 @@ test-bench:
 	done
 	@grep "^gated clocks: [1-9]" $(BENCH_OUT)/idle/run.log \
 	  || { echo "the idle run did not judge the partitions' gated clocks"; exit 1; }
+	@grep "^ring reset split: [1-9][0-9]* updates judged" $(BENCH_OUT)/reset_ring/run.log \
+	  || { echo "the reset_ring run judged no update against a skewed ring reset"; exit 1; }
 bench-run:
 	$(call bench,$(BENCH_OUT)/$(RUN),$(ARGS))
 
@@ -57,7 +60,9 @@ test-bench-160:
 # design passes with as many gates judged. A partition released one edge after the other destinations of the
 # core reset must fail the reset_core run on the reset release alone. A datapath made busy by a lone sample in
 # the input register must reject exactly one coefficient write of the ring run and one BIST start of the bist
-# run, those whose command reaches clk with the sample.
+# run, those whose command reaches clk with the sample. A ring reset that clears each node's accepted update
+# must split every update of the reset_ring run whose late node's reset falls after the request edge while
+# the other four fall before it, and no other.
 FAULTS = $(BUILD)/faults
 FAULT_DIR = $(FAULTS)/$(FAULT)
 .PHONY: fault-copy fault-run
@@ -90,6 +95,13 @@ test-bench-faults:
 	$(call fault_fails,busy_lone_sample,bist,$(LONE_START_REJECTED))
 	@test "$$(grep -c "$(LONE_START_REJECTED)" $(FAULTS)/busy_lone_sample/bist/run.log)" -eq 1 \
 	  || { echo "busy_lone_sample: not exactly one BIST start rejected"; exit 1; }
+	$(call fault_fails,ring_pending_reset,reset_ring,$(RING_SPLIT))
+	@log=$(FAULTS)/ring_pending_reset/reset_ring/run.log; \
+	exposed=$$(sed -n "s/^ring reset split: [0-9]* updates judged.*, \([0-9]*\) with one node's reset after the request edge .*/\1/p" $$log); \
+	test -n "$$exposed" && test "$$exposed" -gt 0 \
+	  && test "$$(grep -c "^ERROR " $$log)" -eq "$$exposed" \
+	  && test "$$(grep -c "$(RING_SPLIT)" $$log)" -eq "$$exposed" \
+	  || { echo "ring_pending_reset: other errors than a split at each of '$$exposed' updates with one node's reset late"; exit 1; }
 	@$(MAKE) --no-print-directory fault-copy FAULT=gate_below_root
 	@for run in idle workload; do \
 	  $(MAKE) --no-print-directory fault-run FAULT=gate_below_root RUN=$$run || exit 1; \
@@ -116,6 +128,9 @@ PART2_REGISTER_LATE = ^ERROR .*reset release: pfb_tb\.dut\.u_reset\.part_rst_n\[
 # The write or BIST start whose command reaches clk with the lone sample is rejected.
 LONE_WRITE_REJECTED = ^ERROR .*coefficient write [0-9]* with a lone sample [0-9]* cycles after its update edge: .*wrong: cmd_rejected$$
 LONE_START_REJECTED = ^ERROR .*BIST start with a lone sample [0-9]* cycles after its update edge$(comma) during the run: .*wrong: .*cmd_rejected$$
+
+# The late node takes the update alone, and the other four drop it.
+RING_SPLIT = ^ERROR .*ring reset split: ring_rst_n at [-+][0-9.]* ns$(comma) [a-z_0-9]* late$(comma) .*: .* took the update
 
 # $(call fault_fails,FAULT,RUN,MESSAGE): the run on the copy fails, and its log holds MESSAGE
 define fault_fails

@@ -132,3 +132,22 @@ package reset_watch_pkg;
     endfunction
 
 endpackage
+
+// One node's ring reset made to fall late, and the core-side control of every node, for the four-state runs'
+// check of an update split by the ring reset (tb/ring_reset_skew.sv). Node 0 is the top and node 1 + i is
+// partition i.
+package ring_skew_pkg;
+
+    bit bound = 1'b0;
+    event arm;                  // take node and late_ns
+    int node = -1;              // none
+    realtime late_ns = 0.0;
+    realtime fell [0:4];        // last fall of each node's ring reset
+    logic [2:0] requant_shift;
+    int coef_writes = 0;
+    logic [5:0] coef_address;
+    logic [47:0] coef_word;
+    logic [3:0] lane_mute;
+    int lane_clears [0:3];
+
+endpackage
