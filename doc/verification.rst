@@ -60,7 +60,7 @@ to the opposite of VALUE sets that bit of row VICTIM to VALUE. With aggressor
 254, victim 255 and VALUE 1, March C- reads the wrong bit only in its very last
 read, so the fault also checks that the result waits for the last compare.
 Faults act only while the bench arms them, which the ``bist`` run does for its
-first and third BIST runs, so the streams stay clean. The expected fail bits
+first and last BIST runs, so the streams stay clean. The expected fail bits
 are given as ``+bist_fail=MASK`` in hex.
 
 A model of the kit's clock-gate cell (``sg13g2_slgcp_1``) is there for
@@ -108,20 +108,25 @@ Runs
        power-up. Coefficient set A, then set B with ``requant_shift`` 2 and
        ``lane_mute`` 0100 after an idle (case ring). A coefficient write and a
        BIST start while streaming are rejected with ``cmd_rejected``.
-       ``clear_status`` clears it. An overrun is seen by an update 8
-       ``ring_clk`` cycles later. An update one cycle after another is refused
-       with ``update_refused`` in every node, which ``clear_status`` keeps.
+       ``clear_status`` clears it. Thirteen words of set B are written each
+       with a lone sample in the input register, and every write must be
+       accepted (see Commands with a lone sample). An overrun is seen by an
+       update 8 ``ring_clk`` cycles later. An update one cycle after another
+       is refused with ``update_refused`` in every node, which
+       ``clear_status`` keeps.
      - R4, S3
    * - ``+test=bist``
      - BIST after an idle with a fault in one bank of every partition, in the
        coefficient store and in the reorder buffer of lanes 2-3: exactly those
        fail bits, ``bist_done``, and ``bist_discard`` from 120 samples sent
-       during the run. A second run without faults clears the result at its
-       start and rejects a coefficient write. The filler runs from its middle
-       on, and the first block after it gives the cycle of the first sample
-       taken. A third run with the faults, after the passing one, starts a
-       whole number of common clock periods later, and sample 0 of bist seg1
-       comes in that same cycle after it. The sample must be taken and must
+       during the run. Thirteen runs from the idle follow, each started with a
+       lone sample in the input register, and every start must be accepted
+       (see Commands with a lone sample). A run without faults clears the
+       result at its start and rejects a coefficient write. The filler runs
+       from its middle on, and the first block after it gives the cycle of
+       the first sample taken. A last run with the faults, after the passing
+       one, starts a whole number of common clock periods later, and sample 0
+       of bist seg1 comes in that same cycle after it. The sample must be taken and must
        not set ``bist_discard``. Case bist seg1 then goes on after reloading
        the coefficients, bit-exact with its suppressed blocks.
      - R4, S3
@@ -148,7 +153,9 @@ Runs
        each of the six ``ring_clk`` cycles from an update onwards, twice each.
        The update changes every bit of ``requant_shift`` and mutes or unmutes
        all lanes, and the next block must show exactly the old or the new
-       value.
+       value. In the four-state runs, 28 updates with one node's ring reset
+       late must each be taken or refused by every node (see Ring reset
+       split).
      - R2, S2
    * - ``+test=reset_both``
      - Both resets together at the minimum length, at power-up and in
@@ -294,9 +301,10 @@ cell. Where no gate at all is counted, the run prints ``gated clocks: NOT
 JUDGED`` and goes on. A run that counts the top's gates but finds none in a
 partition's clock unit fails.
 
-``make test-bench-faults`` runs the bench on six faulty copies of the RTL,
+``make test-bench-faults`` runs the bench on eight faulty copies of the RTL,
 each a patch in ``tests/cases/faults`` applied to a copy under the build
-folder. It passes only when each copy gives the expected result:
+folder. Each run takes the plusargs that ``designs/pfb_top.json`` gives it.
+It passes only when each copy gives the expected result:
 
 .. list-table::
    :header-rows: 1
@@ -337,6 +345,19 @@ folder. It passes only when each copy gives the expected result:
        register and nowhere else, for example: ``reset release:
        pfb_tb.dut.u_part2.rst_n rose at the start of cycle 32, 1 clk edge
        after pfb_tb.dut.u_reset.core_rst_n and 8 more`` (see Reset release)
+   * - ``busy_lone_sample``
+     - the datapath counts as busy while the input register holds any
+       sample (``busy = sample_valid | sweep_valid``)
+     - ring run fails with exactly one write rejected, ``coefficient write 25
+       with a lone sample 9 cycles after its update edge: ... wrong:
+       cmd_rejected``, and bist run with exactly one start rejected, at the
+       same position (see Commands with a lone sample)
+   * - ``ring_pending_reset``
+     - each node's ring reset clears its accepted update
+       (``ctl_pending``) before the request toggles
+     - reset_ring run fails at each of its 8 updates with one node's reset
+       after the request edge and the other four before it, and nowhere
+       else (see Ring reset split)
 
 The write pin registers of ``gate_below_root`` load on every edge in the RTL.
 They are read only under ``write_valid``, the registered ``smp_valid``, so
@@ -519,6 +540,111 @@ reset_both, each 1.68 ns before a ``ring_clk`` edge). Those runs pass on the
 copy too. Note that this count comes from the edge times, not from a look at
 the synchronizer in the simulation. The record is runs/reset_release_c4.rst.
 
+Commands with a lone sample
+---------------------------
+
+A coefficient write or a BIST start is accepted only while the datapath is
+empty, and a sample that does not end a block starts no sweep (interface
+specification, Commands and levels). A command that reaches ``clk`` while
+the input register holds such a sample must therefore be accepted. The
+specification gives no latency in ``clk`` cycles from an update's edge to
+its command, so the bench sweeps the sample over the cycles 4 to 16 after
+the edge, one command for each cycle, with ``in_valid`` high in that cycle
+alone and the datapath otherwise empty. The edge is the ``ring_clk`` edge at
+which the update acts, and the cycle is counted from the one that holds it.
+
+- The ring run writes 13 words of set B this way (addresses 0, 5, ..., 60),
+  after the other 51, with the first 13 samples of ring seg1 as the lone
+  samples. Seg1's first block ends with its 54th sample, so none of them ends
+  a block. After each write the status must read all zero, and seg1 then
+  runs bit-exact on the written words.
+- The bist run gives 13 BIST starts from the idle, at sample index 0 for the
+  first and 270 for the others, so no lone sample ends a block. During each
+  run the status must show ``bist_busy``, ``bist_done`` cleared, no fail bit
+  and no ``cmd_rejected``, and after it ``bist_done``. A sample that comes
+  before the start acts is taken and one that comes after it is discarded,
+  so ``bist_discard`` must be clear up to one position of the sweep and set
+  from the next on, and both must occur, which shows that the sweep covers
+  the cycle in which the start acts. ``clear_status`` follows each run.
+  After each run the bench sends 270 samples in bursts of 54 spaced 66
+  cycles apart, so that no block is skipped, and the first block offered
+  must be the one that sample 269 ends, 142 cycles after it, as with a
+  sample index that restarted at the end of the run.
+
+The design prints, at 7.14 ns and at 6.25 ns:
+
+.. code-block:: text
+
+    ring seg1: 13 of 13 coefficient writes with a lone sample 4 to 16 cycles after their update edge accepted
+    BIST starts with lone samples: 13 of 13 accepted, the sample taken up to 9 cycles after the update edge and discarded from 10 on
+    BIST starts with lone samples: 13 of 13 accepted, the sample taken up to 10 cycles after the update edge and discarded from 11 on
+
+A start thus acts in cycle 10 after the edge at 7.14 ns and in cycle 11 at
+6.25 ns, where the sample sent one cycle earlier sits in the input register.
+The copy ``busy_lone_sample`` rejects exactly that write and that start at
+each period (positions 9 and 10), and ``make test-bench-faults`` requires one
+rejected write in its ring run and one rejected start in its bist run. The
+checks use the ports alone and run in sign-off's runs too.
+
+Ring reset split
+----------------
+
+Each update transfers the whole control register of every node, and an
+update within one ``ring_clk`` cycle of the start of the ring reset is taken
+whole or refused whole (interface specification, Commands and levels, and
+Resets). The five nodes (the top and ``u_part0`` to ``u_part3``) clear their
+ring logic each from its own copy of the ring reset, and in the layout these
+copies arrive at different times. A zero-delay simulation drops all five at
+one instant, so the bench makes one of them late.
+
+``tb/ring_reset_skew.sv`` is bound to the bench in the four-state runs, like
+the reset watches. It forces the ring reset input of one node
+(``u_ring.ring_rst_n`` or ``u_partN.ring_rst_n``) to a copy of its register
+in ``u_reset`` that falls 75 ns (1.5 ``ring_clk`` periods) later and rises
+with it, and it shows each node's core-side control in the package
+``ring_skew_pkg``: ``requant_shift`` and the coefficient write strobe of the
+top, and ``lane_mute`` and the ``clear_status`` strobe of each partition.
+
+At its end the reset_ring run gives 28 updates from the idle. Each carries
+``requant_shift`` 3 to 4 with a coefficient write in the top segment and
+``lane_mute`` 0 to 1 with ``clear_status`` in every partition segment.
+``ring_rst_n`` falls from 72.9 ns before the edge that samples
+``ring_update`` to 95.8 ns after it, in steps of 6.25 ns, so that no fall
+meets a ``ring_clk`` edge. The request edge, at which every node that
+accepted the update toggles its request, is 100 ns after that edge. The late
+node moves on by one at each update. Every node must either hold its whole
+new control or keep the old one, and an update sampled more than one
+``ring_clk`` period after the reset started must be kept by every node. Each
+update prints a line, for example:
+
+.. code-block:: text
+
+    ring reset split: ring_rst_n at -22.9 ns, u_part2 late, node resets at +50.0 +50.0 +50.0 +125.0 +50.0 ns (request edge +100.0): taken whole by every node
+    ring reset split: 28 updates judged, 24 taken whole by every node, 8 with one node's reset after the request edge and the other four before it
+
+The node resets are listed for the top and ``u_part0`` to ``u_part3``. The
+run fails if no update had one node's reset after the request edge and the
+other four before it. ``make test-bench`` and ``make test-bench-160`` fail if
+the reset_ring run did not judge at least one update. Sign-off's runs
+cannot bind the module and print ``ring reset split: NOT JUDGED, no node's
+ring reset is skewed``.
+
+The copy ``ring_pending_reset`` puts back the clear of ``ctl_pending`` by the
+node's ring reset in ``ring_link``. The four nodes whose reset falls with the
+update's accepting edge then drop it, and the late one takes it. Its
+reset_ring run fails at each of the 8 updates with one node's reset after the
+request edge and the other four before it, and ``make test-bench-faults``
+requires exactly those errors, for example:
+
+.. code-block:: text
+
+    ring reset split: ring_rst_n at -22.9 ns, u_part2 late, node resets at +50.0 +50.0 +50.0 +125.0 +50.0 ns (request edge +100.0): top kept the old control, u_part0 kept the old control, u_part1 kept the old control, u_part2 took the update, u_part3 kept the old control
+
+Note that the late copy is one that the top's reset stages cannot give by
+themselves, since they drop all five node registers on one ``ring_clk`` edge.
+The check holds the nodes to the rule whatever the arrival of their resets,
+as a layout with skew between them needs.
+
 Figures
 -------
 
@@ -534,15 +660,19 @@ Limits
 
 - When the core takes the update from the muted state, the new
   ``requant_shift`` is hidden, so a mixed value is caught only on the way back.
-- ``ring_rst_n`` is started 5 ns into each cycle. Other phases within a cycle
-  are not tried.
+- In the handshake part of the reset_ring run ``ring_rst_n`` is started 5 ns
+  into each cycle. Other phases within a cycle are tried only by the ring
+  reset split updates, in steps of 6.25 ns and in the four-state runs alone.
+- The lone-sample sweeps cover cycles 4 to 16 after the update's edge. They
+  rest on the design's latency from that edge, which the bist run shows to
+  lie inside the sweep.
 - The scan chains are not exercised here, since they exist only in the layout.
   The ``scan_mode`` run leaves ``scan_en`` low, and the scan shift simulation
   covers it.
 - The ``scan_mode`` run judges the clock gates only where the bench's model
   of the cell is simulated, which sign-off's runs cannot do (see Gated
   clocks).
-- The third BIST run needs the two clocks to return to the same phase. At
+- The last BIST run needs the two clocks to return to the same phase. At
   7.14 ns, 357 ``ring_clk`` cycles are exactly 2500 ``clk`` cycles. A ``clk``
   period with no common period within 5000 ``ring_clk`` cycles fails the run.
 - Whether a partition's clock stops at its root is not seen at the ports. The
