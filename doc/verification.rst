@@ -627,7 +627,9 @@ run fails if no update had one node's reset after the request edge and the
 other four before it. ``make test-bench`` and ``make test-bench-160`` fail if
 the reset_ring run did not judge at least one update. Sign-off's runs
 cannot bind the module and print ``ring reset split: NOT JUDGED, no node's
-ring reset is skewed``.
+ring reset is skewed``. Left without ``tb/ring_reset_skew.sv`` in its file
+list, ``make test-bench`` stops after all 12 runs with ``the reset_ring run
+judged no update against a skewed ring reset``.
 
 The copy ``ring_pending_reset`` puts back the clear of ``ctl_pending`` by the
 node's ring reset in ``ring_link``. The four nodes whose reset falls with the
