@@ -85,8 +85,8 @@ update's accepting edge::
 ``make test-bench`` and ``make test-bench-160`` passed all 12 runs on
 cde1cf6 (17.2 s and 18.6 s). ``make test-bench-faults`` passed, with every
 copy failing as required. Sign-off's bench check (``--only lock,design,bench``)
-passed all 12 runs in Verilator, where the reset_ring run prints ``ring reset
-split: NOT JUDGED``.
+passed in Verilator on ``pfb_top``, ``pfb_top_160`` and ``pfb_part``, where
+the reset_ring run prints ``ring reset split: NOT JUDGED``.
 
 Run times
 ---------
