@@ -133,11 +133,11 @@ plan gives those derivations.
        or 000, and the ring reset leaves the wrong value in place.
      - high
      - The ring reset stays off the control and status handshakes. Their
-       toggles, held data and core end keep their state, so a started update
-       completes. Only the core reset clears both ends of each handshake. A
-       pending stage on the ring side, cleared by either reset, sits between
-       the held data and the request toggle, so an update within one
-       ``ring_clk`` cycle of a reset's start is taken whole or refused whole.
+       pending stage, toggles, held data and core end keep their state, so an
+       accepted update completes. Only the core reset clears both ends of
+       each handshake. The ring reset is taken on one ``ring_clk`` edge for
+       all nodes (D2), so an update within one ``ring_clk`` cycle of its start
+       is taken whole or refused whole.
      - ``+test=reset_ring`` (``ring_rst_n`` in each cycle of a handshake).
      - closed
    * - S3. Stale status hides a failed BIST
@@ -540,3 +540,58 @@ closed C1 to C5. The views are written and checked by ``make handoff``
 (runs/power_views.rst), the idle and shift figures come from ``make
 block-energy`` (runs/block_energy.rst), and the reset release check from the
 bench (runs/reset_release_c4.rst).
+
+Release 3.2: commands beside a lone sample, and the ring reset
+--------------------------------------------------------------
+
+Two faults of the 3.1 RTL were found after its release, by working single
+samples and a ring reset near an update's edges through the RTL. Both are
+mended in the RTL, and both levels were laid out again in both grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 8 26 20 6
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - D1. A command is rejected because one sample sits in the input
+       register
+     - With no block in flight and the framer idle, a coefficient write or a
+       BIST start reaches ``clk`` in the cycle in which a single sample, not
+       the last of its block, enters the input register (8 ``clk`` cycles
+       after the update's edge at 140 MHz, 9 at 160 MHz). The schedule counted
+       that register's valid as a busy datapath, so ``cmd_rejected`` was set
+       and the command had no effect.
+     - medium
+     - Only a block end starts a sweep, so the schedule's busy term is the
+       block end or a running sweep. A BIST start accepted in that cycle
+       leaves the sample to the history, which the march overwrites, and the
+       sample index restarts after the run.
+     - The ``ring`` and ``bist`` bench runs, with a lone sample swept over
+       the cycles around each command's arrival, and the faulty copy
+       ``busy_lone_sample`` in ``make test-bench-faults``.
+     - closed by the release 3.2 build
+   * - D2. A ring reset at the request edge splits one update between the
+       nodes
+     - All five nodes accept an update at one edge, and ``ring_rst_n`` falls
+       near the next edge, at which each node toggles its request from its
+       pending stage. Each node's pending stage was cleared by its own copy of
+       the ring reset, cleared straight from the pin and placed beside its
+       node, so some nodes dropped the update while others took it. A
+       zero-delay simulation clears all five at once and shows one outcome.
+     - high
+     - The pending stage is cleared by the core reset alone. The ring reset
+       pin reaches only the first stage of a synchronizer whose second stage
+       has no reset. That stage gates the top's ring input registers at once
+       and clears the five node reset registers one edge later, over timed
+       paths, so every node accepts an update with its segment whole or none
+       does.
+     - The ``reset_ring`` bench run in the four-state simulator, with one
+       node's reset copy skewed past the request edge and the ring reset
+       swept around an update, and the faulty copy ``ring_pending_reset`` in
+       ``make test-bench-faults``.
+     - closed by the release 3.2 build

@@ -447,7 +447,8 @@ Clocks and resets
 the 160 MHz grade. ``ring_clk`` runs at 20 MHz in both. The two clocks are
 asynchronous to each other, and the block needs no phase relation between
 them. Both clocks must run while a reset is released, since each reset is
-released through a synchronizer inside the block.
+released through a synchronizer inside the block, and ``ring_clk`` must also
+run while ``ring_rst_n`` is low, since the ring reset acts on its edges.
 
 Both resets are active low and may be asserted asynchronously, together or
 alone. Their minimum low times and the waits before the first transfer after

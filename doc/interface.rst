@@ -768,14 +768,14 @@ it loads, so such events are never read. A host that reads and clears
 Resets
 ------
 
-Both resets are active low, asserted asynchronously and released through a
-two-stage synchronizer on their own clock. ``rst_n`` is also synchronized into
+Both resets are active low, may be asserted asynchronously and are released
+through a two-stage synchronizer on their own clock. ``rst_n`` is also synchronized into
 the ``ring_clk`` domain, where it holds the ring side of both handshakes idle.
 ``ring_rst_n`` is taken on one ``ring_clk`` edge for all five ring nodes. The
 ring ignores ``ring_shift`` and ``ring_update`` from the second ``ring_clk``
 edge after ``ring_rst_n`` falls (the third, where the fall meets the first
 edge), and every node's segment and ``update_refused`` are cleared one edge
-later.
+later, so ``ring_clk`` must run while ``ring_rst_n`` is low.
 
 .. list-table::
    :header-rows: 1

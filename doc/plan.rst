@@ -380,9 +380,13 @@ gate is a ``cell_clock_gate`` whose test enable is ``scan_mode`` or
 
 The top holds one ``reset_sync`` per reset. The synchronized ``rst_n``
 reaches all four partitions through one register stage each, so they leave
-reset in lock step. ``ring_rst_n`` is distributed the same way on
-``ring_clk``, and the top's own ring node takes it through an equal stage, so
-every ring node leaves ring reset on the same edge. ``rst_n`` is also
+reset in lock step. ``ring_rst_n`` goes through a two-stage synchronizer on
+``ring_clk`` whose second stage has no reset, so the ring reset asserts as
+well as releases on a ``ring_clk`` edge. That stage gates the top's ring input
+registers at once, and one register stage a node, the top's own included,
+clears the five ring nodes an edge later. Every node therefore enters and
+leaves ring reset on the same edge, and an update that the input registers
+let through is accepted by every node before its segment is cleared. ``rst_n`` is also
 synchronized into the ``ring_clk`` domain, where it holds the ring side of
 both handshakes idle.
 
@@ -391,8 +395,9 @@ node. Control goes to ``clk`` by a toggle handshake. The node keeps the
 segment in a held data register without reset, toggles a request, and the
 core loads the held value once the toggle has passed a ``cell_sync``, then
 returns an acknowledge toggle. A pending stage on the ring side, cleared by
-either reset, sits between the held data and the request toggle, so an update
-that meets the start of a reset is taken whole or refused whole. Status comes
+the core reset alone, sits between the held data and the request toggle. An
+accepted update therefore completes in every node through a ring reset, and
+one that meets the start of a core reset is lost in every node. Status comes
 back by a second handshake that runs all the time, so the status that an
 update loads is always recent.
 
@@ -400,9 +405,9 @@ update loads is always recent.
   control copies to their reset values, empties the datapath and clears the
   core's sticky status. An update that comes during it is refused and sets
   ``update_refused``.
-- The ring reset clears the ring segments, ``update_refused`` and the pending
-  stage. It stays off the handshakes, whose toggles, held data and core end
-  keep their state, so an update that has started completes.
+- The ring reset clears the ring segments and ``update_refused``. It stays off
+  the handshakes, whose pending stage, toggles, held data and core end keep
+  their state, so an update that has been accepted completes.
 - The minimum reset lengths, the waits before the first access and the
   spacing of updates are given in the interface specification (Resets, and
   Transfer to and from ``clk``).
