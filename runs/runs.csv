@@ -48,3 +48,5 @@ run,block,stage,outline_um,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,ce
 47,pfb_top,route,2925 x 2040,0.010,0.000,0.099,0,-,191789,82.26,9771,6e761c3 + working tree (a buffer per distribution register beside the synchronizer),release_3_0.rst
 48,pfb_top,route,2925 x 2040,0.043,0.000,0.102,0,-,189093,82.21,9466,765b1b3 (BIST background registers held east),release_3_0.rst
 49,pfb_top,route,2925 x 2040,0.104,0.000,0.054,0,0,189953,82.23,9598,9b6dc7c (SRAM clock pins together; own buffer above 0.30 ns lead),release_3_0.rst
+50,pfb_part,route,2415 x 460,1.029,0.000,0.077,0,0,407053,58.72,22665,cde1cf6 (ring link pending stage on the core reset alone),release_3_2.rst
+51,pfb_top,route,2925 x 2040,0.043,0.000,0.061,0,0,191250,82.25,9725,cde1cf6 (lone-sample busy term; ring reset taken on one ring_clk edge),release_3_2.rst
