@@ -17,7 +17,7 @@ LAYER_MAP = $(PLATFORM_DIR)/sg13g2.map
 include tools/tools.mk
 
 .PHONY: all part top signoff synth-part floorplan-part pdn-part place-part cts-part route-part views-part synth-top \
-	floorplan-top pdn-top place-top cts-top route-top images check-floorplan equiv-part clean FORCE
+	floorplan-top pdn-top place-top cts-top route-top eco-top images check-floorplan equiv-part clean FORCE
 all: part top check-floorplan images
 
 # CONTENT STAMPS
@@ -127,6 +127,7 @@ pdn-top: $(TOP)/3_pdn.odb
 place-top: $(TOP)/4_place.odb
 cts-top: $(TOP)/5_cts.odb
 route-top: $(TOP)/6_route.odb
+eco-top: $(TOP)/7_eco.odb
 top: $(TOP)/final.gds
 
 $(TOP)/synth.sum: $(TOP_RTL) $(TOP_SDC) $(PART_VIEWS) tools/synth.tcl FORCE
@@ -159,7 +160,12 @@ $(TOP)/route.sum: $(TOP)/5_cts.odb $(PART_VIEWS) $(TOP_FLOW) flow/pfb_top/route.
 $(TOP)/6_route.odb: $(TOP)/route.sum
 	$(call layout,flow/pfb_top/route.tcl,$(TOP),6_route,$(TOP_SETTINGS))
 
-$(TOP)/final.def $(TOP)/final.v: $(TOP)/6_route.odb ;
+$(TOP)/eco.sum: $(TOP)/6_route.odb $(PART_VIEWS) $(TOP_FLOW) flow/pfb_top/eco.tcl $(TOP_SDC) FORCE
+	$(stamp)
+$(TOP)/7_eco.odb: $(TOP)/eco.sum
+	$(call layout,flow/pfb_top/eco.tcl,$(TOP),7_eco,$(TOP_SETTINGS))
+
+$(TOP)/final.def $(TOP)/final.v: $(TOP)/7_eco.odb ;
 
 $(TOP)/final.gds: $(TOP)/final.def $(PART)/final.gds flow/merge_gds.py
 	$(call merge_gds,$<,$(TECH_LEF) $(TOP_LEFS),$(CELL_GDS) $(foreach macro,$(TOP_MACROS),$(SRAM_DIR)/gds/$(macro).gds) $(PART)/final.gds,$@)

@@ -5,9 +5,9 @@ include tools/layout_checks.mk
 # report folder and the copy of the sources that it was built from. Make only requires such a layout's files
 # to exist and never builds them for a check.
 CHECK_TOP ?= $(TOP)
-CHECK_TOP_STAGE ?= 6_route
+CHECK_TOP_STAGE ?= 7_eco
 CHECK_TOP_NAME ?= pfb_top
-CHECK_TOP_SPEF ?= $(CHECK_TOP)/6_route.spef
+CHECK_TOP_SPEF ?= $(CHECK_TOP)/7_eco.spef
 CHECK_SRC ?= .
 LAYOUT_CHECKS_DIR ?= $(BUILD)/checks
 

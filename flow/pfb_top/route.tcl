@@ -38,8 +38,6 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 save_stage 6_route
-write_def $build_dir/final.def
-write_verilog $build_dir/final.v
 
 # EXTRACTED TIMING
 set_extraction_rc
