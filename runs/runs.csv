@@ -50,3 +50,4 @@ run,block,stage,outline_um,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,ce
 49,pfb_top,route,2925 x 2040,0.104,0.000,0.054,0,0,189953,82.23,9598,9b6dc7c (SRAM clock pins together; own buffer above 0.30 ns lead),release_3_0.rst
 50,pfb_part,route,2415 x 460,1.029,0.000,0.077,0,0,407053,58.72,22665,cde1cf6 (ring link pending stage on the core reset alone),release_3_2.rst
 51,pfb_top,route,2925 x 2040,0.043,0.000,0.061,0,0,191250,82.25,9725,cde1cf6 (lone-sample busy term; ring reset taken on one ring_clk edge),release_3_2.rst
+52,pfb_top,eco,2925 x 2040,0.043,0.000,0.061,0,0,191249,82.25,9725,86d94fd (out_ready delay cell sd3 to sd2 on the routed top; flat 160 MHz setup -0.015 to +0.041 ns),release_3_2.rst
