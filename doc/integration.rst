@@ -8,177 +8,42 @@ valid/ready link. A host sets it up and reads its status through a serial
 register ring on its own clock. The outline is 2,925 x 2,040 um, and the
 placement of its parts is in the plan (Floorplan).
 
-Release 2.0 is commit 2436bcc. Every figure below comes from its build, a
-clean ``make signoff THREADS=8`` (runs/release_2_0.rst), unless it says
-otherwise. The top that is handed off is the layout of the saturation ECO
-(``pfb_top_input_saturation``), the functional ECO of release 1.2 (commit
-fb2f5a9) that adds the per-input saturation bits to the top's status. The
-project's checks below ran on that layout. What release 2.1 (commit
-ffa09c0) changes for the chip is under Release 2.1, what release 3.0
-(commit 85f7e51) changes is under Release 3.0, and what release 3.1 (commit
-5a9da8a), the release to integrate, changes is under Release 3.1.
+Release 3.2 is commit bfd5855, the release to integrate. Every figure below
+comes from its release build, a clean checkout built with ``make signoff
+THREADS=8 SIGNOFF_FLAGS=--release`` (runs/release_3_2.rst), unless it says
+otherwise. One layout of each level is signed off in two grades, 140 MHz
+(7.14 ns) and 160 MHz (6.25 ns).
 
-Release 2.0
+Release 3.2
 -----------
 
-Release 2.0 lays the partition out again to cut its power at the workload.
-FFT stages 0 to 3 keep their delay lines as addressed words, each behind a
-clock gate of its own, instead of shift registers (plan, FFT delay lines).
-Function, latency and every port behave as in release 1.2. The top, its
-strap ECO and the saturation ECO were built again around the new partition
-views by the same scripts. For the chip this means:
+Release 3.2 mends two faults of the ring's commands and lays both levels out
+again. For the chip this means:
 
-- The pins, the pin plan, the outline, the partition budgets and the
-  constraints are those of release 1.2. The pin plan generated from the 2.0
-  routed DEFs differs only in the commit that it names.
-- The GDS is new.
-- The Liberty views of the top and of the partition are new. Their timing
-  arcs and clock insertion have moved (see Insertion delay and Timing at the
-  pins).
-- Power has dropped. The views hold no power tables, so the figures are given
-  here, from sign-off's power check at the testbench's sustained workload and
-  the typical corner.
+- A coefficient write or a BIST start is no longer rejected when a single
+  sample, not the last of its block, enters the input register as the
+  command reaches ``clk``.
+- The ring reset is taken on one ``ring_clk`` edge for all five ring nodes.
+  The ring ignores ``ring_shift`` and ``ring_update`` from the second
+  ``ring_clk`` edge after ``ring_rst_n`` falls and clears its segments one
+  edge later, so ``ring_clk`` must run while ``ring_rst_n`` is low. An update
+  that the nodes have accepted completes through a ring reset. The interface
+  specification (Resets) gives the edges.
+- The GDS, abstracts, Liberty views, routed netlists and parasitics of both
+  levels are new. The pins, the pin plan, the outlines, the strap ends and
+  feed points, the partition budgets and the constraints of both grades are
+  those of release 3.1.
+- The clock insertion has moved, by up to 0.63 ns at slow, so the chip's
+  tree must be balanced to the table under Insertion delay. Every other
+  timing and power figure below is that of the 3.2 layouts.
 
-.. list-table::
-   :header-rows: 1
+Grades
+------
 
-   * - Power (mW)
-     - 1.2
-     - 2.0
-   * - ``pfb_part``, each of the four copies
-     - 53.64
-     - 41.06
-   * - block, with the saturation ECO (handed off)
-     - 256.0
-     - 206.23
-   * - block, ``pfb_top`` without the ECO
-     - 255.8
-     - 206.07
-
-Release 2.1
------------
-
-Release 2.1 builds the top again from one RTL and one set of scripts. The
-saturation status of release 1.2 is now in the top's RTL, and the power grid
-script lays the north VDD strap that the 1.1 ECO drew, so one make run gives
-the handed-off top with no ECO stage. The 2.1 top RTL is proved equal to the
-2.0 top with the saturation patch (``make fold-proof``). Inside the top, the
-SRAM clock pins now lead their units' registers, the ``ring_clk`` tree is
-shallower, the reorder's control registers sit beside its buffers and the
-top's scan segments are balanced (plan, Release 2.1). For the chip this
-means:
-
-- The top's GDS, abstract (LEF), Liberty views at the three corners, routed
-  netlist and parasitics are new.
-- The pins, the pin plan, the outline, the partition budgets and the
-  constraints are those of release 2.0. The function is that of 1.2 and 2.0,
-  with ``input_saturation`` in status bits 38:35.
-- The straps end where they did. The committed feed points
-  (``signoff/pfb_top_both.sources.toml`` and
-  ``signoff/pfb_top_west.sources.toml``) are unchanged, and ``make
-  power-sources-check`` found them equal to those written from the 2.1
-  routed top.
-- There is no ECO stage and no ECO configuration. The top that is handed off
-  is ``pfb_top`` as routed.
-- The partition is that of release 2.0 byte for byte, with the same GDS,
-  abstract, Liberty views, netlist and parasitics.
-- Each ``clk`` scan chain holds 201 of the top's flops, 1,926 or 1,927 flops
-  with the partition's. At 2.0 the top's segments held 51 to 380. The chain
-  count, the scan ports and the make-up of each chain (a top segment, then
-  a partition chain) are unchanged.
-
-The figures below come from the release 2.1 build (clean checkout of
-ffa09c0, ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``;
-runs/release_2_1.rst), which gave SIGNOFF PASS on both levels, and from
-``make sram-paths`` on the same top layout.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - 2.0
-     - 2.1
-   * - block power at the workload, typical (mW)
-     - 206.23
-     - 205.39
-   * - ``pfb_part`` power, each copy (mW)
-     - 41.06
-     - 41.06
-   * - ``pfb_top`` alone, ``func`` setup WNS at slow (ns)
-     - +0.841
-     - +0.622
-   * - ``pfb_top`` alone, ``func`` hold WNS at fast (ns)
-     - +0.032
-     - +0.094
-   * - ``pfb_top`` alone, ``shift`` setup WNS at slow / hold WNS at fast (ns)
-     - +26.287 / +0.032
-     - +26.338 / +0.094
-   * - ``pfb_part``, ``func`` setup WNS at slow / hold WNS at fast (ns)
-     - +1.114 / +0.061
-     - +1.114 / +0.061
-   * - mean ``clk`` arrival at the top's registers, slow / typical / fast (ns)
-     - 2.320 / 1.463 / 0.983
-     - 2.080 / 1.318 / 0.885
-   * - mean ``ring_clk`` arrival at the top's registers, slow (ns)
-     - 1.521
-     - 0.953
-   * - static IR drop, ``pfb_top`` alone, sign-off, worse rail
-     - 0.164% (1.963 mV, VSS)
-     - 0.163% (1.95 mV, VDD)
-   * - worst hold into a top SRAM at fast (ns)
-     - +0.0317
-     - +0.1387
-   * - worst SRAM read into its capture register at slow (ns)
-     - +0.8408
-     - +0.9594
-
-- The power is sign-off's power check at the testbench's sustained
-  workload and the typical corner, with each partition copy at the 41.06 mW
-  of its own run.
-- The top's worst ``func`` figure at slow is now a recovery check, ``rst_n``
-  to ``u_reset.part_rst_n[0]``. Its worst setup path proper is +0.854 ns. The
-  worst hold at fast is ``scan_in[2]`` to ``u_coef.memory_data[30]``, and it
-  meets the +0.060 ns that the plan asks of 2.1.
-- The mean arrivals are sign-off's, the reference from which the port
-  budgets count (see Timing at the pins). The ``clk`` figures are 0.10 to
-  0.24 ns earlier than at 2.0, so the chip's clock tree must be balanced to
-  the 2.1 insertion given below, not to the 2.0 table under Insertion delay.
-- The SRAM rows come from ``make sram-paths`` (slow with max RC, fast with
-  min RC). The worst hold at 2.0 was ``u_reorder.read_address[5]`` to B_ADDR
-  of ``u_reorder.u_buffer0``, and at 2.1 it is ``u_reorder.read_address[2]``
-  to B_ADDR of ``u_reorder.u_buffer1``. The SRAM clock pins lead their
-  units' mean register arrival by 0.135 to 0.217 ns at slow and 0.063 to
-  0.085 ns at fast, against 0.038 to 0.057 ns and 0.021 to 0.025 ns at 2.0.
-
-The project's checks on the 2.1 layouts, from the same build:
-
-- Flat timing across both levels: setup +0.647 ns (func, slow), hold
-  +0.061 ns (func, fast, inside a partition).
-- Clock insertion over every flop and SRAM of both levels: 1.983 to
-  2.257 ns at slow, a window of 0.275 ns (2.0: 2.326 to 2.560 ns, 0.234 ns).
-  The ``ring_clk`` tree reaches the top's registers at 1.001 ns on average at
-  slow (2.0: 1.513 ns).
-- IR drop of both levels together, both strap ends fed: 0.341% (VSS; top's
-  share 0.278%, partition's 0.064%). The figure with the west ends alone is
-  given for the 3.0 layout under Release 3.1.
-- Current density: no element over its limit, the worst at 17.1% (a Metal1
-  VSS segment of the top).
-- The stand-alone SDC of every level, mode and corner reads back sign-off's
-  slack on the hand-off netlists (HAND-OFF SDC READBACK PASSED, 12 runs), and
-  the timing views pass their check (3 views).
-
-The chip's clock tree must be balanced to these insertions, not to the 2.0
-table under Insertion delay, which the sections below still give for
-reference where no 2.1 table replaces it.
-
-Release 3.0
------------
-
-Release 3.0 adds a 160 MHz grade. The chip may clock the block at up to
-160 MHz (6.25 ns) with the same pins, pin plan, outline and strap ends, and
-with ``ring_clk`` and scan shift at 20 MHz as before. One layout of each level
-is signed off in both grades, and the function, the cycle latencies and the
-ring procedure are the same in both. For the chip this means:
+The chip may clock the block at up to 160 MHz (6.25 ns) with the same pins,
+pin plan, outline and strap ends, and with ``ring_clk`` and scan shift at
+20 MHz. The function, the cycle latencies and the ring procedure are the same
+in both grades.
 
 - Two port budgets follow the period. ``rst_n`` and the ``clk`` scan ports
   have 2.856 ns outside the block at 140 MHz and 2.50 ns at 160 MHz (Timing
@@ -186,12 +51,10 @@ ring procedure are the same in both. For the chip this means:
   by about 0.27 ns. The sample input keeps 3.2 ns, the correlator side
   3.6 ns and the ring ports 20 ns.
 - The supply must carry more current at 160 MHz. At the testbench's
-  sustained workload and the typical corner, sign-off's power check of the
-  release 3.0 build gives 205.87 mW for the block at 140 MHz (41.06 mW a
-  partition) and 235.17 mW at 160 MHz (46.91 mW a partition), about 435.6 pJ
-  per input sample in both grades. The combined static IR drop is 0.341% at
-  140 MHz and 0.390% at 160 MHz, and the worst supply element carries 28.8%
-  and 32.9% of its current limit.
+  sustained workload and the typical corner, sign-off's power check gives
+  206.17 mW for the block at 140 MHz (41.06 mW a partition) and 235.50 mW at
+  160 MHz (46.92 mW a partition), about 436 pJ per input sample in both
+  grades.
 - The abstract, the Liberty views, the GDS, the netlists and the parasitics
   serve both grades. The stand-alone SDC, the budgets and the flat timing
   results come for each grade. The ``func`` SDC of a level and corner is
@@ -199,28 +62,8 @@ ring procedure are the same in both. For the chip this means:
   ``pfb_<level>_func160_<corner>.sdc`` for the 160 MHz grade, and the
   ``shift`` SDC is common to both.
 
-- The top's GDS, abstract, Liberty views, routed netlist and parasitics are
-  new; the partition's are those of 2.0 and 2.1. The top's reset pin now
-  reaches only its synchronizers, and the top's reset registers release on
-  the same edge as before.
-- Clock insertion over every flop and SRAM of both levels is 1.644 to
-  2.076 ns at the slow corner, a window of 0.433 ns (2.1: 1.983 to
-  2.257 ns, 0.275 ns). The earliest sinks are the top's SRAM clock pins,
-  which lead the read capture registers by 0.19 to 0.27 ns.
-
-These figures come from the release 3.0 build (clean checkout of 85f7e51,
-``make signoff THREADS=8 SIGNOFF_FLAGS=--release``; runs/release_3_0.rst).
-
-Release 3.1
------------
-
-Release 3.1 changes no layout. Its release build (clean checkout of
-5a9da8a, ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``;
-runs/release_3_1.rst) gave SIGNOFF PASS on all four configurations with the
-figures of 3.0. The GDS, abstracts, netlists and parasitics of both levels
-are those of 3.0 byte for byte, and so are the pins, the budgets
-and the constraints of both grades. What is new for the chip is power in the
-top's Liberty views:
+Power in the views
+------------------
 
 - Each of the three views of ``pfb_top`` gives the block's leakage at its
   corner as ``cell_leakage_power``, and ``clk`` and ``ring_clk`` each carry an
@@ -234,9 +77,9 @@ top's Liberty views:
   flow and sign-off read them and add each copy's own power, so power in
   them would count every copy twice.
 - The views hold the functional workload. They are not an upper bound: the
-  block draws about 3.9% of it per ``clk`` cycle when idle, and about 1.5
-  times as much per cycle in scan shift, where every word gate is open (see
-  the table below).
+  block draws about 4.0% of it per ``clk`` cycle when idle, and about
+  1.5 times as much per cycle in scan shift, where every word gate is
+  open (see the table below).
 - The typical view is taken from sign-off's power of both levels. Sign-off
   gives the typical corner only, so the slow and fast views come from the
   project's own power run at each corner with sign-off's activity and that
@@ -256,26 +99,26 @@ those of the 140 MHz grade, and the 160 MHz grade's differ by 0.02%):
      - Block at 140 MHz (mW)
      - Block at 160 MHz (mW)
    * - slow (1.08 V, 125 C)
-     - 1,228.96
-     - 16.66
-     - 0.111
-     - 172.57
-     - 197.11
+     - 1,230.23
+     - 18.38
+     - 0.112
+     - 172.78
+     - 197.35
    * - typical (1.20 V, 25 C)
-     - 1,466.81
-     - 20.53
+     - 1,468.63
+     - 22.66
      - 0.025
-     - 205.87
-     - 235.17
+     - 206.17
+     - 235.50
    * - fast (1.32 V, -40 C)
-     - 1,815.03
-     - 24.94
-     - 0.055
-     - 254.76
-     - 291.01
+     - 1,817.86
+     - 27.61
+     - 0.056
+     - 255.21
+     - 291.52
 
-The typical figures are sign-off's (205.87 mW and 235.17 mW), and the others
-come from the project's runs. ``ring_clk`` runs at 20 MHz in both grades.
+The typical figures are sign-off's, and the others come from the project's
+runs. ``ring_clk`` runs at 20 MHz in both grades.
 
 Idle and scan shift, which the views do not hold, from the project's power
 runs on the idle bench run (``in_valid`` held low after the pipeline has
@@ -291,31 +134,24 @@ holds both clocks, since one shift cycle moves every chain.
      - Scan shift, energy per 50 ns cycle (pJ)
      - Workload, ``clk`` energy per cycle (pJ)
    * - slow
-     - 45.83 / 45.79
-     - 1,862.61
-     - 1,228.96
+     - 47.52 / 47.48
+     - 1,898.56
+     - 1,230.23
    * - typical
-     - 57.09 / 57.04
-     - 2,218.79
-     - 1,466.81
+     - 59.10 / 59.05
+     - 2,262.72
+     - 1,468.63
    * - fast
-     - 69.62 / 69.56
-     - 2,727.01
-     - 1,815.03
+     - 72.00 / 71.94
+     - 2,782.12
+     - 1,817.86
 
-When idle the ``ring_clk`` domain keeps its 20.4 pJ per ring cycle, and the
-leakage is that of the table above. In shift the block draws about 44 mW at
-the typical corner (2,218.79 pJ per 50 ns), well below the workload's power,
-but a chip that budgets energy per cycle must take the shift figure. These
-figures come from ``make block-energy`` and the view figures from ``make
-handoff``, both in the release build (runs/block_energy.rst,
-runs/power_views.rst).
-
-With the straps joined at their west ends alone, the IR drop of both levels
-together on the 3.0 layout is 1.125% at 140 MHz and 1.285% at 160 MHz (VSS,
-all of it the top's share), within the top's 1.5% (``make ir-drop-west``,
-runs/release_3_1.rst). It is a figure for a chip that joins one side, not a
-sign-off.
+When idle the ``ring_clk`` domain keeps its energy per ring cycle, and the
+leakage is that of the table above. In shift the block draws about
+45 mW at the typical corner (2,262.72 pJ per 50 ns), well below the workload's power, but a
+chip that budgets energy per cycle must take the shift figure. These figures
+come from ``make block-energy`` and the view figures from ``make handoff``
+(runs/block_energy.rst, runs/power_views.rst).
 
 Ports and clocks
 ----------------
@@ -467,7 +303,7 @@ Insertion delay
 
 The table gives the arrival of the active edge at every register and SRAM
 clock pin of both levels, counted from the edge at the clock pin, in ns. The
-``clk`` sinks are 1,620 in the top and 3,459 in each partition, and the
+``clk`` sinks are 1,622 in the top and 3,459 in each partition, and the
 ``ring_clk`` sinks are 180 in the top and 24 in each partition.
 
 .. list-table::
@@ -479,28 +315,28 @@ clock pin of both levels, counted from the edge at the clock pin, in ns. The
      - Partitions, min / mean / max
    * - ``clk``
      - slow
-     - 2.371 / 2.436 / 2.560
-     - 2.326 / 2.405 / 2.484
+     - 2.214 / 2.492 / 2.703
+     - 2.456 / 2.561 / 2.652
    * - ``clk``
      - typical
-     - 1.493 / 1.536 / 1.579
-     - 1.462 / 1.528 / 1.585
+     - 1.408 / 1.583 / 1.651
+     - 1.542 / 1.602 / 1.658
    * - ``clk``
      - fast
-     - 1.000 / 1.032 / 1.054
-     - 0.974 / 1.030 / 1.073
+     - 0.937 / 1.073 / 1.121
+     - 1.002 / 1.058 / 1.103
    * - ``ring_clk``
      - slow
-     - 1.578 / 1.597 / 1.656
-     - 1.520 / 1.579 / 1.650
+     - 0.991 / 1.025 / 1.070
+     - 1.002 / 1.027 / 1.058
    * - ``ring_clk``
      - typical
-     - 0.999 / 1.017 / 1.038
-     - 0.949 / 0.998 / 1.034
+     - 0.628 / 0.660 / 0.686
+     - 0.656 / 0.667 / 0.681
    * - ``ring_clk``
      - fast
-     - 0.679 / 0.694 / 0.710
-     - 0.637 / 0.676 / 0.698
+     - 0.423 / 0.453 / 0.468
+     - 0.452 / 0.463 / 0.471
 
 - All three corners come from the flat timing sessions of
   ``make clock-insertion`` (see Flat timing below), in mode ``func``, which
@@ -508,6 +344,9 @@ clock pin of both levels, counted from the edge at the clock pin, in ns. The
   fast sessions are those of ``make flat-timing``, and mode ``shift`` gives
   the same arrivals. The typical session uses the nominal RC and is judged
   only for insertion and skew.
+- The ``clk`` sinks span 2.214 to 2.703 ns at slow, a window of 0.489 ns.
+  The earliest are the top's SRAM clock pins, which lead the read capture
+  registers by design (plan, Clocking).
 - The flat figures are late arrivals. They include the 5% late derate and the
   ``sg13g2_buf_4`` driver that the constraints put at every input, with the
   wire behind the clock pin up to the first clock buffer. Divided by 1.05 the
@@ -528,33 +367,34 @@ clock pin of both levels, counted from the edge at the clock pin, in ns. The
      - Max arc
    * - ``clk``
      - slow
-     - 2.097
-     - 2.319
+     - 2.003
+     - 2.469
    * - ``clk``
      - typical
-     - 1.326
-     - 1.443
+     - 1.284
+     - 1.522
    * - ``clk``
      - fast
-     - 0.892
-     - 0.986
+     - 0.861
+     - 1.036
    * - ``ring_clk``
      - slow
-     - 1.414
-     - 1.543
+     - 0.823
+     - 0.899
    * - ``ring_clk``
      - typical
-     - 0.885
-     - 0.968
+     - 0.531
+     - 0.586
    * - ``ring_clk``
      - fast
-     - 0.596
-     - 0.664
+     - 0.366
+     - 0.413
 
 The hand-off also checks every clock-to-output arc of each view against the
-mean clock arrival at the top's registers. The fastest, ``out_data[10]`` on
-``clk`` and ``scan_out[8]`` on ``ring_clk``, are 2.738 ns and 3.469 ns at
-slow, against mean arrivals of 2.320 ns and 1.521 ns.
+mean clock arrival at the top's registers in sign-off's timing. The fastest,
+``out_channel[4]`` on ``clk`` and ``scan_out[8]`` on ``ring_clk``, are
+2.799 ns and 2.450 ns at slow, against mean arrivals of 2.374 ns and
+0.976 ns (``timing/views_check.txt`` in the package).
 
 Power
 -----
@@ -602,10 +442,6 @@ therefore reach the straps only at their ends:
   in line with it. Each strap stops 1.44 um inside the west edge and 1.80 um
   inside the east edge, so the chip's metal has to reach that far into the
   outline to meet it.
-- In release 1.0 the strap at y = 2,026.00 ran only from x = 188.94 to
-  2,661.54 um and could not be joined. Release 1.1 redraws it across the core
-  by a metal-only ECO (runs/release_1_1.rst), so every strap of both nets can
-  now be joined at both ends.
 - ``signoff/pfb_top_both.sources.toml`` lists the joins as sign-off takes
   them: the center of each strap's last 6 x 6 um, at both ends, 102 points a
   net. ``make power-sources`` writes it from the routed DEF, and the IR
@@ -617,8 +453,8 @@ Static IR drop
 The limit is 3% of the supply per rail (36 mV) for the block, and it is
 shared between the levels because their drops add. The chip's own drop up to
 the ends of the straps comes on top of it. Every figure uses the testbench's
-sustained workload at sign-off's power (206.2 mW for the block with the
-saturation ECO, 41.06 mW for each partition copy) and gives the worse rail.
+sustained workload at sign-off's power (206.17 mW for the block at 140 MHz,
+41.06 mW for each partition copy) and gives the worse rail.
 
 .. list-table::
    :header-rows: 1
@@ -631,43 +467,38 @@ saturation ECO, 41.06 mW for each partition copy) and gives the worse rail.
    * - ``pfb_part``
      - 1.5% (18 mV)
      - its TopMetal1 pins
-     - 0.049% (0.591 mV, VSS)
-     - 0.064% (0.762 mV, VSS)
+     - 0.045% (0.541 mV, VSS)
+     - 0.062% (0.747 mV, VSS)
    * - ``pfb_top``
      - 1.5% (18 mV)
      - both ends of its TopMetal2 straps
-     - 0.164% (1.963 mV, VSS)
-     - 0.279% (3.345 mV, VSS, at the pins of ``u_part1``)
+     - 0.229% (2.75 mV, VSS)
+     - 0.277% (3.329 mV, VSS, at the pins of ``u_part1``)
    * - both levels together
      - 3% (36 mV)
      - both ends of the top's straps
      - not judged
-     - 0.342% (4.107 mV, VSS, a cell of ``u_part1``)
+     - 0.340% (4.076 mV, VSS, a cell of ``u_part1``)
    * - ``pfb_top``, west ends alone
      - 
      - the west ends of its straps
-     - not run for release 2.0
-     - not run for release 2.0; 1.125% on the 3.0 layout (Release 3.1)
+     - not run
+     - 1.136% (13.631 mV, VSS, the top's own cells); 1.298% at 160 MHz
 
-- The drop along the straps to their ends is in both columns now. In release
-  1.0 sign-off fed the top over the whole of each strap, which gave 0.107%
-  and left that drop out, and the integration notes estimated it by hand
-  (0.31% fed at both ends).
-- The west-only feed was not run for release 2.0. In release 1.1 a chip that
-  could join only one side of the block paid about three times the drop of
-  both ends: 1.397% (16.8 mV) in the project's check, within the top's 1.5%
-  share by only 1.2 mV. A chip that joins one side only must have that case
-  run again on this layout. It is a figure for planning, not a sign-off, and
-  sign-off runs it with ``-D feed=west`` and an output folder of its own.
-- The project's check (``make ir-drop``) solves each level with sign-off's
-  power of every instance, fed at the same points. Each partition copy draws
-  the partition's own sign-off power at its pins in the top, and a partition
-  cell sees the top's drop at its copy's pins plus the partition's own.
-- Sign-off reads the top's drop lower than the check does (1.963 mV against
-  3.345 mV). Its solver draws a partition copy's current through the TopVia2
+- At 160 MHz the drop of both levels together is 0.388% (VSS; top's share
+  0.317%, partition's 0.071%).
+- The project's check (``make ir-drop-140``, ``-160``) solves each level with
+  sign-off's power of every instance, fed at the same points. Each partition
+  copy draws the partition's own sign-off power at its pins in the top, and a
+  partition cell sees the top's drop at its copy's pins plus the partition's
+  own.
+- Sign-off reads the top's drop lower than the check does (2.75 mV against
+  3.329 mV). Its solver draws a partition copy's current through the TopVia2
   arrays at the copy's west and east edges, as if the copy's supply pins were
   one node, while the check draws it evenly over all of them, as the
   north-south pins carry it. We take the check's figure as the block's.
+- The west-only row is ``make ir-drop-west``, for a chip that joins one side
+  only. It is a figure for planning, not a sign-off.
 
 Current density
 ~~~~~~~~~~~~~~~
@@ -679,7 +510,7 @@ figure times the cuts on a via (0.4 mA for Via1 to Via4, 1.4 mA for TopVia1,
 10 mA for TopVia2). The SG13G2 Process Specification (section 2.15, Maximum
 Current Densities) gives the same figures per via and per um, rated for
 11 years at 105 C. The check applies them at the typical corner's currents
-without derating. No element of either level is over its limit.
+without derating. No element of either level is over its limit. At 140 MHz:
 
 .. list-table::
    :header-rows: 1
@@ -689,30 +520,30 @@ without derating. No element of either level is over its limit.
      - Current (mA)
      - Share of its limit
    * - anywhere
-     - a Metal1 cell pin stub of the top, 0.26 um
-     - 0.054
-     - 20.8%
+     - a Metal1 VSS segment of the top, 0.26 um
+     - 0.048
+     - 18.3%
    * - partition supply pins
-     - TopMetal1 pin of ``u_part1``
-     - 2.122
+     - TopMetal1 pin of a partition (VSS)
+     - 2.120
      - 4.7%
    * - strap ends
-     - TopMetal2 at a west end (y = 773.78 um)
-     - 2.435
+     - TopMetal2 at a west end (VSS, y = 773.78 um)
+     - 2.405
      - 2.5%
    * - SRAM hookups
-     - Metal4 pin of ``u_reorder.u_buffer0``
-     - 0.207
-     - 3.7%
+     - Metal4 VDD pin of a reorder buffer
+     - 0.205
+     - 3.6%
    * - the partition alone
-     - a Metal1 rail, 0.44 um
-     - 0.065
-     - 14.7%
+     - a Metal1 VSS rail, 0.165 um
+     - 0.022
+     - 13.2%
 
-The west-only feed was not run for release 2.0. In release 1.1 it stayed
-within the limits (12.6% at the partition pins, 6.0% at the strap ends). The
-check leaves out signal nets, AC, RMS and peak current, the currents inside
-cells and macros, and self-heating.
+At 160 MHz the worst element is the same Metal1 segment at 20.9%. The
+current density with the west ends alone was not run. The check leaves out
+signal nets, AC, RMS and peak current, the currents inside cells and macros,
+and self-heating.
 
 Timing at the pins
 ------------------
@@ -765,88 +596,69 @@ In ``shift`` both clocks run at 50 ns, and every port has 40% of that period.
 synchronizers, 7.14 ns or 6.25 ns, and ``ring_rst_n`` to 50 ns.
 
 The mean ``clk`` arrival at the top's registers, from which these budgets
-count, is 2.320 ns at slow, 1.463 ns at typical and 0.983 ns at fast in
-sign-off's timing of the handed-off top.
+count, is 2.374 ns at slow, 1.507 ns at typical and 1.022 ns at fast in
+sign-off's timing of the handed-off top, and that of ``ring_clk`` 0.976 ns,
+0.628 ns and 0.431 ns.
 
 Partition budgets
 ~~~~~~~~~~~~~~~~~
 
 The partition has one budget set for each grade, a 50/50 split of the period
-on every registered port, and the rule by which each placed copy is held to it is in
-the plan (Partition port budgets). ``make partition-budgets`` checks every pin
-of ``u_part0`` to ``u_part3`` from the flat timing, in both modes at both
-corners, and passes. The table gives the budget outside the partition and the
-worst late and early margin of each copy over both corners, in ns.
-
-The split gives each side of a ``clk`` port 3.57 ns at 140 MHz and 3.125 ns
-at 160 MHz, and 25 ns to each side of a ring port in both grades. The table
-below is for the 140 MHz grade.
+on every registered port, and the rule by which each placed copy is held to
+it is in the plan (Partition port budgets). ``make partition-budgets`` checks
+every pin of ``u_part0`` to ``u_part3`` from the flat timing, in both modes
+at both corners, and passes in both grades. The split gives each side of a
+``clk`` port 3.57 ns at 140 MHz and 3.125 ns at 160 MHz, and 25 ns to each
+side of a ring port in both grades. The table gives the worst late and early
+margin of each copy over both modes and corners of the 140 MHz grade, in ns.
 
 .. list-table::
    :header-rows: 1
 
    * - Pins
-     - Mode
-     - Outside, max / min
      - ``u_part0``
      - ``u_part1``
      - ``u_part2``
      - ``u_part3``
    * - ``clk`` inputs
-     - ``func``
-     - 3.57 / 0
-     - 2.134 / 0.140
-     - 2.565 / 0.142
-     - 2.576 / 0.136
-     - 2.026 / 0.146
+     - 2.432 / 0.170
+     - 2.667 / 0.180
+     - 2.676 / 0.159
+     - 2.130 / 0.129
    * - ``clk`` outputs
-     - ``func``
-     - 3.57 / 0
-     - 1.177 / 0.088
-     - 2.626 / 0.094
-     - 2.319 / 0.089
-     - 2.472 / 0.082
+     - 2.230 / 0.132
+     - 2.464 / 0.159
+     - 2.313 / 0.189
+     - 2.543 / 0.194
    * - resets
-     - ``func``
-     - 3.57 (``rst_n``), 25 (``ring_rst_n``) / 0
-     - 0.215 / 0.201
-     - 2.326 / 0.277
-     - 2.414 / 0.275
-     - 1.927 / 0.401
+     - 2.972 / 0.083
+     - 3.035 / 0.083
+     - 3.011 / 0.087
+     - 3.130 / 0.033
    * - scan
-     - ``func``
-     - 3.57 (``clk``), 25 (``ring_clk``) / 0
-     - 1.746 / 0.295
-     - 0.486 / 0.182
-     - 1.690 / 0.203
-     - 1.698 / 0.195
-   * - ``clk`` inputs and outputs, resets, scan
-     - ``shift``
-     - 25 / 0
-     - 21.645 / 0.088
-     - 21.916 / 0.094
-     - 23.120 / 0.089
-     - 3.392 / 0.082
+     - 1.643 / 0.221
+     - 1.578 / 0.246
+     - 1.818 / 0.198
+     - 1.614 / 0.194
    * - ``ring_clk`` inputs
-     - both
-     - 25 / 0
-     - 22.360 / 0.540
-     - 22.578 / 0.410
-     - 20.765 / 0.305
-     - 20.721 / 0.379
-   * - ``ring_so``
-     - both
-     - 25 / 0
-     - 23.800 / 0.338
-     - 23.990 / 0.226
-     - 23.863 / 0.304
-     - 2.498 / 0.744
+     - 22.378 / 0.408
+     - 22.754 / 0.347
+     - 21.975 / 0.374
+     - 22.110 / 0.343
+   * - ``ring_clk`` outputs
+     - 23.988 / 0.286
+     - 23.902 / 0.312
+     - 23.931 / 0.281
+     - 2.393 / 0.818
 
-- The late margins of ``u_part3``'s ``ring_so`` and, in ``shift``, its
-  ``scan_out[2]`` are small because both run to ports of the top, whose
-  output delay of 20 ns takes most of the partition's outside half.
-- The least late margin in ``func`` is that of ``u_part0``'s ``rst_n`` at
-  slow, 0.215 ns, and the next is ``u_part1``'s ``scan_in[0]`` at 0.486 ns.
+- At 160 MHz every ``clk`` late margin is 0.445 ns less, and the least is
+  1.133 ns (``u_part1``'s scan pins). The ring margins are those above.
+- The late margin of ``u_part3``'s ring outputs is small because they run to
+  ports of the top, whose output delay of 20 ns takes most of the
+  partition's outside half.
+- The least late margin is that of ``u_part1``'s ``scan_out[0]`` at slow,
+  1.578 ns, and the least early margin that of ``u_part3``'s resets,
+  0.033 ns.
 - ``scan_en`` and ``scan_mode`` are constant in each mode and are not timed.
   ``fft_first`` and ``fft_valid`` of ``u_part1`` to ``u_part3`` drive nothing,
   since the top takes both from ``u_part0``.
@@ -856,8 +668,8 @@ below is for the 140 MHz grade.
   ``sg13g2_buf_4`` fed by an edge of 1.0 ns with 5 fF outside the pin, and
   each output loaded with 20 fF. In the four contexts every input transition
   stays within what the partition saw alone, and no output carries more
-  than 11.9 fF (``bist_fail[3]`` of ``u_part1``). The least transition margin
-  is 0.0005 ns, at ``scan_in[2]`` of ``u_part0`` at slow.
+  than 12.65 fF (``fft_data[27]`` of ``u_part2``). The least transition
+  margin is 0.006 ns, at ``ring_si`` of ``u_part0`` at slow.
 
 Constraints
 -----------
@@ -866,7 +678,7 @@ The SDC of each level and mode is in constraints/. It takes each clock's
 budget reference from sign-off's helper, which finds the register nearest the
 mean clock arrival once the tree is built, and the chip's tools do not have
 that helper. The hand-off therefore carries a stand-alone SDC for each level,
-mode and corner (12 files), in which every port delay is a number against the
+mode, corner and grade, in which every port delay is a number against the
 clock's own edge. Each file is written in a session that reads the hand-off
 netlist and the parasitics of its corner, and the committed SDC as sign-off
 reads it. The reference register's late arrival goes with each ``-max`` delay
@@ -875,8 +687,9 @@ the timing exceptions are kept, and every file names its reference register
 and ends with ``set_propagated_clock``.
 
 Each file is then read alone in a fresh session, and its WNS and TNS must
-equal those of the committed SDC and of sign-off's report within 1 ps. In the
-release build all 12 files do, with TNS 0 in every run.
+equal those of the committed SDC and of sign-off's report within 1 ps. All
+18 files do, against 24 sign-off figures of the four configurations, with
+TNS 0 in every run.
 
 .. list-table::
    :header-rows: 1
@@ -887,20 +700,28 @@ release build all 12 files do, with TNS 0 in every run.
      - Hold WNS, fast
    * - ``pfb_part``
      - ``func``
-     - +1.114
-     - +0.061
+     - +0.991
+     - +0.064
+   * - ``pfb_part``
+     - ``func160``
+     - +0.101
+     - +0.064
    * - ``pfb_part``
      - ``shift``
-     - +22.620
-     - +0.061
+     - +22.451
+     - +0.064
    * - ``pfb_top``
      - ``func``
-     - +0.841
-     - +0.032
+     - +0.932
+     - +0.095
+   * - ``pfb_top``
+     - ``func160``
+     - +0.042
+     - +0.095
    * - ``pfb_top``
      - ``shift``
-     - +26.287
-     - +0.032
+     - +26.369
+     - +0.095
 
 Flat timing
 -----------
@@ -913,7 +734,7 @@ The flat timing run times both levels together, as the chip will see them.
   times.
 - The partition's parasitics are read once for each instance
   (``read_spef -path u_part0`` to ``u_part3``), and the top's for the rest.
-- Each mode (``func``, ``shift``) at each corner gets a session of its own:
+- Each mode (``func``, ``func160``, ``shift``) at each corner gets a session of its own:
   slow with the max RC and fast with the min RC. A session reads the mode's
   SDC with its 5% derates, propagates the clocks and reads the parasitics
   again after the SDC, since a load that the SDC sets is otherwise timed
@@ -928,8 +749,7 @@ level's routed DEF in OpenROAD with the resistance of every layer and cut
 taken from the technology LEF, as sign-off does, and the parasitics equal
 sign-off's net by net. That extraction is the nominal corner. The max and min
 corners scale its capacitance by 1.12 and 0.88 and keep the resistance, as
-sign-off's corners do. Before commit 2fb4be8 the corners came from the
-router's own extraction, whose cut resistances were a tenth of the kit's.
+sign-off's corners do.
 
 Results in ns:
 
@@ -942,35 +762,43 @@ Results in ns:
      - Hold WNS
    * - ``func``
      - slow
-     - +0.841
-     - +0.176
+     - +0.931
+     - +0.242
    * - ``func``
      - fast
-     - +2.508
-     - +0.032
+     - +2.528
+     - +0.064
+   * - ``func160``
+     - slow
+     - +0.041
+     - +0.242
+   * - ``func160``
+     - fast
+     - +1.638
+     - +0.064
    * - ``shift``
      - slow
-     - +26.291
-     - +0.176
+     - +26.307
+     - +0.242
    * - ``shift``
      - fast
-     - +28.461
-     - +0.032
+     - +28.506
+     - +0.064
 
-No path has negative slack, and TNS is 0 in every session. The session at
-the typical corner behind the insertion table (``make clock-insertion``)
-gives setup +2.035 ns and hold +0.105 ns in ``func``. Over the same sessions
-the ``clk`` sinks arrive from 2.326 to 2.560 ns at slow, a window of
-0.234 ns, and from 0.974 to 1.073 ns at fast, a window of 0.099 ns
-(``make clock-insertion``). Each level alone, sign-off gives setup +1.114 ns
-for the partition and +0.841 ns for the top at slow, and hold +0.061 ns and
-+0.032 ns at fast.
+No path has negative slack, and TNS is 0 in every session. Each level alone,
+sign-off gives setup +0.991 ns for the partition and +0.932 ns for the top
+at slow at 140 MHz (+0.101 ns and +0.042 ns at 160 MHz), and hold +0.064 ns
+and +0.095 ns at fast.
 
-The top's worst paths are the same in the flat run and in its own sign-off.
-At slow it is the read of the reorder buffer ``u_reorder.u_buffer1`` into
-its capture register (``u_reorder.read_data[36]``). At fast it is the hold
-of the read address of ``u_reorder.u_buffer0`` from its register
-(``u_reorder.read_address[5]``), which has little margin left.
+At slow the worst path is the read of the reorder buffer
+``u_reorder.u_buffer1`` into its capture register
+(``u_reorder.read_data[49]``), in the flat run as in the top's own sign-off.
+At fast it is the hold of a history bank's write address inside each
+partition (``u_history.write_index[8]`` to ``u_history.u_bank2``), which
+the partition's own sign-off gives too. Before the top's ECO stage, the flat
+run at 160 MHz missed by 0.015 ns on ``out_ready`` into the framer's output
+gate, since the flat budget reference lies later than the top's own. The
+ECO stage mends it (runs/release_3_2.rst).
 
 Hand-off
 --------
@@ -979,10 +807,8 @@ Hand-off
 manifest of each file's SHA-256 and size. A missing, empty or unlisted file
 stops it. The readback compares with the sign-off reports and runs only when
 the report of the handed-off top says PASS, so ``make signoff`` builds the
-package after the sign-off runs of all three configurations. The package of
-the release 2.0 build holds 41 files besides its manifest, which names
-commit 2436bcc. That of the release 3.1 build holds 56, with the power
-figures and checks of the views, and names commit 5a9da8a.
+package after the sign-off runs of all four configurations. The package of
+the release 3.2 build holds 56 files and names commit bfd5855.
 
 .. list-table::
    :header-rows: 1
@@ -1033,5 +859,4 @@ What was not run, or rests on an estimate:
   vias are therefore judged at more than their share, and the pins between
   them at less.
 - The current density with the straps fed at their west ends alone was not
-  run after release 1.1. The IR drop of that case was run on the 3.0 layout
-  (Release 3.1).
+  run.

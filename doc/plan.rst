@@ -1255,3 +1255,26 @@ Verification left open in 3.0
 - ``make ir-drop-west`` runs on the 3.0 layout.
 - The bench is not locked. Sign-off's mutants and coverage stay at or above
   3.0's on both levels.
+
+Release 3.2: ring commands and the ring reset
+---------------------------------------------
+
+Release 3.2 mends two faults of the 3.1 RTL (design review, D1 and D2) and
+lays both levels out again with the same scripts, outlines, pins, budgets and
+constraints. Every limit of both grades stays.
+
+- The schedule reports the datapath busy for a block end or a running sweep,
+  not for every sample in the input register, so a lone sample keeps no
+  coefficient write or BIST start out (D1).
+- The ring reset passes a two-stage synchronizer whose second stage has no
+  reset. It gates the top's ring input registers at once and clears the five
+  node reset registers one edge later, over timed ``ring_clk`` paths, so all
+  nodes enter and leave ring reset on one edge. The pending stage of each
+  handshake answers to the core reset alone (D2). The reset crossing entry
+  of the top names the synchronizer's first stage only.
+- The bench gets a lone sample swept over the cycles around each command's
+  arrival in its ``ring`` and ``bist`` runs, and a four-state check of an
+  update met by a ring reset with one node's copy skewed past the request
+  edge. A faulty copy of each fault must fail in ``make test-bench-faults``.
+- A scripted ECO stage on the routed top may mend the last misses that only
+  flat timing sees, and is listed with its reason in the run table.
