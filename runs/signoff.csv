@@ -41,7 +41,7 @@ pfb_top,bench_latency_spread_cycles,0
 pfb_top,bench_stream_from_ns,318862
 pfb_top,bench_stream_to_ns,333484
 pfb_top,block_latency_run_spread_cycles,0
-pfb_top,cell_area_um2,194440
+pfb_top,cell_area_um2,194438
 pfb_top,core_area_um2,5.93076e+06
 pfb_top,die_area_um2,5.967e+06
 pfb_top,excepted_endpoints,752
@@ -53,14 +53,14 @@ pfb_top,power_mw,206.168
 pfb_top,setup_slack_ns,0.931558
 pfb_top,synth_cells,5580
 pfb_top,timed_endpoints,9206
-pfb_top,wire_length_um,930621
+pfb_top,wire_length_um,930622
 pfb_top_160,bench_block_latency_cycles,205
 pfb_top_160,bench_channel_msps,160
 pfb_top_160,bench_latency_spread_cycles,0
 pfb_top_160,bench_stream_from_ns,318272
 pfb_top_160,bench_stream_to_ns,331072
 pfb_top_160,block_latency_run_spread_cycles,0
-pfb_top_160,cell_area_um2,194440
+pfb_top_160,cell_area_um2,194438
 pfb_top_160,core_area_um2,5.93076e+06
 pfb_top_160,die_area_um2,5.967e+06
 pfb_top_160,excepted_endpoints,752
@@ -72,4 +72,4 @@ pfb_top_160,power_mw,235.499
 pfb_top_160,setup_slack_ns,0.041558
 pfb_top_160,synth_cells,5580
 pfb_top_160,timed_endpoints,9206
-pfb_top_160,wire_length_um,930621
+pfb_top_160,wire_length_um,930622
