@@ -586,10 +586,9 @@ mended in the RTL, and both levels were laid out again in both grades.
      - high
      - The pending stage is cleared by the core reset alone. The ring reset
        pin reaches only the first stage of a synchronizer whose second stage
-       has no reset. That stage gates the top's ring input registers at once
-       and clears the five node reset registers one edge later, over timed
-       paths, so every node accepts an update with its segment whole or none
-       does.
+       has no reset. The top's ring input registers and the five node reset
+       registers sample that stage on the same edge, over timed paths, so
+       every node accepts an update with its segment whole or none does.
      - The ``reset_ring`` bench run in the four-state simulator, with one
        node's reset copy skewed past the request edge and the ring reset
        swept around an update, and the faulty copy ``ring_pending_reset`` in

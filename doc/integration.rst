@@ -23,12 +23,11 @@ again. For the chip this means:
 - A coefficient write or a BIST start is no longer rejected when a single
   sample, not the last of its block, enters the input register as the
   command reaches ``clk``.
-- The ring reset is taken on one ``ring_clk`` edge for all five ring nodes.
-  The ring ignores ``ring_shift`` and ``ring_update`` from the second
-  ``ring_clk`` edge after ``ring_rst_n`` falls and clears its segments one
-  edge later, so ``ring_clk`` must run while ``ring_rst_n`` is low. An update
-  that the nodes have accepted completes through a ring reset. The interface
-  specification (Resets) gives the edges.
+- The ring reset is taken on one ``ring_clk`` edge for all five ring nodes,
+  so ``ring_clk`` must run while ``ring_rst_n`` is low. An update that the
+  nodes have accepted completes through a ring reset. The interface
+  specification (Resets) gives the edges at which the ring ignores its inputs
+  and clears its segments.
 - The GDS, abstracts, Liberty views, routed netlists and parasitics of both
   levels are new. The pins, the pin plan, the outlines, the strap ends and
   feed points, the partition budgets and the constraints of both grades are

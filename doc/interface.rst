@@ -774,8 +774,8 @@ the ``ring_clk`` domain, where it holds the ring side of both handshakes idle.
 ``ring_rst_n`` is taken on one ``ring_clk`` edge for all five ring nodes. The
 ring ignores ``ring_shift`` and ``ring_update`` from the second ``ring_clk``
 edge after ``ring_rst_n`` falls (the third, where the fall meets the first
-edge), and every node's segment and ``update_refused`` are cleared one edge
-later, so ``ring_clk`` must run while ``ring_rst_n`` is low.
+edge), and at that edge every node's segment and ``update_refused`` are
+cleared, so ``ring_clk`` must run while ``ring_rst_n`` is low.
 
 .. list-table::
    :header-rows: 1
@@ -818,8 +818,8 @@ later, so ``ring_clk`` must run while ``ring_rst_n`` is low.
 
 No port accepts a transfer while the logic behind it is in reset: ``in_valid``
 is ignored and ``out_valid`` is low while the core is in reset, ``ring_shift``
-and ``ring_update`` are ignored during the ring reset, and an update during the
-core reset is refused and sets ``update_refused``. An update within one
+and ``ring_update`` are ignored from the edge given above, and an update
+during the core reset is refused and sets ``update_refused``. An update within one
 ``ring_clk`` cycle of the start of either reset is taken whole or refused
 whole; which one is free. The coefficient store is not cleared by any reset,
 so the host loads it after power-up and after every BIST run.

@@ -382,11 +382,12 @@ The top holds one ``reset_sync`` per reset. The synchronized ``rst_n``
 reaches all four partitions through one register stage each, so they leave
 reset in lock step. ``ring_rst_n`` goes through a two-stage synchronizer on
 ``ring_clk`` whose second stage has no reset, so the ring reset asserts as
-well as releases on a ``ring_clk`` edge. That stage gates the top's ring input
-registers at once, and one register stage a node, the top's own included,
-clears the five ring nodes an edge later. Every node therefore enters and
+well as releases on a ``ring_clk`` edge. That stage feeds the top's ring
+input registers and one reset register a node, the top's own included, and
+all of them sample it on the same edge. Every node therefore enters and
 leaves ring reset on the same edge, and an update that the input registers
-let through is accepted by every node before its segment is cleared. ``rst_n`` is also
+took before it is accepted by every node before its segment is cleared. The
+interface specification (Resets) gives the edges. ``rst_n`` is also
 synchronized into the ``ring_clk`` domain, where it holds the ring side of
 both handshakes idle.
 
@@ -1267,8 +1268,8 @@ constraints. Every limit of both grades stays.
   not for every sample in the input register, so a lone sample keeps no
   coefficient write or BIST start out (D1).
 - The ring reset passes a two-stage synchronizer whose second stage has no
-  reset. It gates the top's ring input registers at once and clears the five
-  node reset registers one edge later, over timed ``ring_clk`` paths, so all
+  reset. The top's ring input registers and the five node reset registers
+  sample that stage on the same edge, over timed ``ring_clk`` paths, so all
   nodes enter and leave ring reset on one edge. The pending stage of each
   handshake answers to the core reset alone (D2). The reset crossing entry
   of the top names the synchronizer's first stage only.

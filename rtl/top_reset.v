@@ -26,9 +26,10 @@ module top_reset (
 
     // The ring reset is taken on one ring_clk edge for every ring node. Only ring_stage1 sees the pin; its
     // second stage, ring_live, has no reset, so it changes on ring_clk edges alone, in assertion as in release.
-    // It gates the top's ring input registers at once and clears the five node registers one edge later, so
-    // an update that a node register takes before the ring reset is accepted by every node with its segment
-    // still whole, and one that arrives after it is ignored by all of them.
+    // The top's ring input registers and the five node reset registers all sample it on the same edge. From
+    // the edge at which they take its fall, the ring's inputs are ignored and every node is cleared, so an
+    // update that the input registers took on the edge before is accepted by every node at that edge with
+    // its segment still whole, and one that comes later is ignored by all of them.
     reg ring_stage1;
 
     always @(posedge ring_clk or negedge ring_rst_n) begin

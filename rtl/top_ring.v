@@ -34,8 +34,9 @@ module top_ring #(
 
     // RING INPUT REGISTERS
     // node_update is the update of all five nodes. It takes ring_update only while ring_live is high, so it
-    // changes on ring_clk edges alone and every node reads the same value; the nodes' ring reset follows
-    // ring_live one edge later, after the last update that it let through has been accepted.
+    // changes on ring_clk edges alone and every node reads the same value. The nodes' reset registers sample
+    // ring_live on the same edge as these registers, so the last update let through is accepted by every node
+    // at the edge at which their ring reset asserts, ahead of the clear.
 
     reg ring_si_in;
 

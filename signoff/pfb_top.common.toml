@@ -61,7 +61,7 @@ scheme = "reset"
 from = ["ring_rst_n"]
 to = ["u_reset.ring_stage1"]
 modes = ["func"]
-reason = "the ring reset pin reaches only a two-stage synchronizer on ring_clk whose second stage has no reset, so it asserts and releases on ring_clk edges; it gates the top's ring input registers and feeds one distribution register per ring node, which clear the nodes one edge later over timed paths"
+reason = "the ring reset pin reaches only a two-stage synchronizer on ring_clk whose second stage has no reset, so it asserts and releases on ring_clk edges; the top's ring input registers and one distribution register per ring node sample it on the same edge over timed paths"
 
 [[crossing]]
 scheme = "qualified"
