@@ -1683,6 +1683,17 @@ module pfb_tb;
         play_segment(cycle + 2, 1'b0, '0, first_valid_line() + 1);
         finish_segment(1);
         check_segment_status('1);
+
+        // Start after streaming, seg1's coefficients and blocks still in the top's SRAMs
+        // Word 0 must differ from the background 0, so that a read of address 0 ahead of the march would fail.
+        if (!coef_known || coef_loaded[0] === '0)
+            finish_fail("bist seg1: coefficient word 0 is not loaded or is zero, so the start after streaming would find the store at its background");
+        set_levels(level_shift, level_mute, 1'b1);
+        run_bist(BIST_QUIET, 1'b0, 0, -1, status);
+        want = status_word(4'd0, '0, 1'b1, 1'b0, expect_refused, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 8'd0, {4{expect_refused}}, 4'd0, 4'd0);
+        check_status(status, want, ~lane_flags() & ~saturation_flags(), "BIST start after streaming with loaded coefficients");
+        $display("BIST start after streaming with loaded coefficients (word 0 %h): done %b, fail bits %h",
+                 coef_loaded[0], status[47], status[66:48]);
     endtask
 
     // A reset keeps the coefficient store, so the cases after one use the loaded set.

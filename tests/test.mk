@@ -62,7 +62,8 @@ test-bench-160:
 # the input register must reject exactly one coefficient write of the ring run and one BIST start of the bist
 # run, those whose command reaches clk with the sample. A ring reset that clears each node's accepted update
 # must split every update of the reset_ring run whose late node's reset falls after the request edge while
-# the other four fall before it, and no other.
+# the other four fall before it, and no other. A BIST start that also issues the access left over from the run
+# before must fail the three top SRAMs in the bist run's start after streaming, and nothing else.
 FAULTS = $(BUILD)/faults
 FAULT_DIR = $(FAULTS)/$(FAULT)
 .PHONY: fault-copy fault-run
@@ -102,6 +103,12 @@ test-bench-faults:
 	  && test "$$(grep -c "^ERROR " $$log)" -eq "$$exposed" \
 	  && test "$$(grep -c "$(RING_SPLIT)" $$log)" -eq "$$exposed" \
 	  || { echo "ring_pending_reset: other errors than a split at each of '$$exposed' updates with one node's reset late"; exit 1; }
+	$(call fault_fails,bist_start_access,bist,$(START_AFTER_STREAMING))
+	@log=$(FAULTS)/bist_start_access/bist/run.log; \
+	test "$$(grep -c "^ERROR " $$log)" -eq 2 \
+	  && test "$$(grep -c "$(START_AFTER_STREAMING)" $$log)" -eq 1 \
+	  && test "$$(grep -c "$(TOP_SRAMS_FAILING)" $$log)" -eq 1 \
+	  || { echo "bist_start_access: other errors than the top SRAMs failing in the start after streaming"; exit 1; }
 	@$(MAKE) --no-print-directory fault-copy FAULT=gate_below_root
 	@for run in idle workload; do \
 	  $(MAKE) --no-print-directory fault-run FAULT=gate_below_root RUN=$$run || exit 1; \
@@ -128,6 +135,10 @@ PART2_REGISTER_LATE = ^ERROR .*reset release: pfb_tb\.dut\.u_reset\.part_rst_n\[
 # The write or BIST start whose command reaches clk with the lone sample is rejected.
 LONE_WRITE_REJECTED = ^ERROR .*coefficient write [0-9]* with a lone sample [0-9]* cycles after its update edge: .*wrong: cmd_rejected$$
 LONE_START_REJECTED = ^ERROR .*BIST start with a lone sample [0-9]* cycles after its update edge$(comma) during the run: .*wrong: .*cmd_rejected$$
+
+# The start after streaming reads address 0 of the three top SRAMs with the background of the run before.
+START_AFTER_STREAMING = ^ERROR .*BIST start after streaming with loaded coefficients: ring [0-9a-f]*$(comma) expected [0-9a-f]* under [0-9a-f]*$(comma) wrong: bist_fail$$
+TOP_SRAMS_FAILING = ^ERROR .*BIST: fail bits 00007 during a run with no fault$$
 
 # The late node takes the update alone, and the other four drop it.
 RING_SPLIT = ^ERROR .*ring reset split: ring_rst_n at [-+][0-9.]* ns$(comma) [a-z_0-9]* late$(comma) .*: .* took the update
