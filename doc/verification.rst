@@ -60,8 +60,8 @@ to the opposite of VALUE sets that bit of row VICTIM to VALUE. With aggressor
 254, victim 255 and VALUE 1, March C- reads the wrong bit only in its very last
 read, so the fault also checks that the result waits for the last compare.
 Faults act only while the bench arms them, which the ``bist`` run does for its
-first and last BIST runs, so the streams stay clean. The expected fail bits
-are given as ``+bist_fail=MASK`` in hex.
+first BIST run and for the one after the passing run, so the streams stay
+clean. The expected fail bits are given as ``+bist_fail=MASK`` in hex.
 
 A model of the kit's clock-gate cell (``sg13g2_slgcp_1``) is there for
 simulators that have no cell library. It also counts the rising edges of its
@@ -124,11 +124,16 @@ Runs
        (see Commands with a lone sample). A run without faults clears the
        result at its start and rejects a coefficient write. The filler runs
        from its middle on, and the first block after it gives the cycle of
-       the first sample taken. A last run with the faults, after the passing
+       the first sample taken. A run with the faults, after the passing
        one, starts a whole number of common clock periods later, and sample 0
        of bist seg1 comes in that same cycle after it. The sample must be taken and must
        not set ``bist_discard``. Case bist seg1 then goes on after reloading
-       the coefficients, bit-exact with its suppressed blocks.
+       the coefficients, bit-exact with its suppressed blocks. A last run
+       without faults starts after that stream, with seg1's coefficients in
+       the store and its blocks in the reorder buffers. It must show
+       ``bist_busy`` and then ``bist_done`` with no fail bit, and the bench
+       stops if seg1's coefficient word 0 is zero (see BIST start after
+       streaming).
      - R4, S3
    * - ``+test=reset_core``
      - ``rst_n`` alone in mid-traffic, at its minimum length after an odd
@@ -200,7 +205,7 @@ partition has no part in it. Every run is in ``tb/pfb_tb.sv`` and its cases
 in ``tests/cases``.
 
 The ``bist`` run takes ``+test=bist
-+sram_fault=u_coef.u_store.:17,u_reorder.u_buffer1.:30:1:254:255,u_part0.u_history.u_bank0.:15:0,u_part1.u_history.u_bank3.:2:1:254:255,u_part2.u_history.u_bank1.:5,u_part3.u_history.u_bank2.:9:0
++sram_fault=u_coef*u_store.:17,u_reorder*u_buffer1.:30:1:254:255,u_part0.*u_history.u_bank0.:15:0,u_part1.*u_history.u_bank3.:2:1:254:255,u_part2.*u_history.u_bank1.:5,u_part3.*u_history.u_bank2.:9:0
 +bist_fail=2140d``.
 
 FFT clamps
@@ -301,7 +306,7 @@ cell. Where no gate at all is counted, the run prints ``gated clocks: NOT
 JUDGED`` and goes on. A run that counts the top's gates but finds none in a
 partition's clock unit fails.
 
-``make test-bench-faults`` runs the bench on eight faulty copies of the RTL,
+``make test-bench-faults`` runs the bench on nine faulty copies of the RTL,
 each a patch in ``tests/cases/faults`` applied to a copy under the build
 folder. Each run takes the plusargs that ``designs/pfb_top.json`` gives it.
 It passes only when each copy gives the expected result:
@@ -358,6 +363,14 @@ It passes only when each copy gives the expected result:
      - reset_ring run fails at each of its 8 updates with one node's reset
        after the request edge and the other four before it, and nowhere
        else (see Ring reset split)
+   * - ``bist_start_access``
+     - the BIST controller sets ``op_valid`` with a start, so the top's
+       SRAMs get one more access in the next cycle, with the element and
+       address left by the run before
+     - bist run fails at its last start alone, with exactly two errors:
+       ``BIST: fail bits 00007 during a run with no fault`` and ``BIST start
+       after streaming with loaded coefficients: ... wrong: bist_fail`` (see
+       BIST start after streaming)
 
 The write pin registers of ``gate_below_root`` load on every edge in the RTL.
 They are read only under ``write_valid``, the registered ``smp_valid``, so
@@ -586,6 +599,47 @@ each period (positions 9 and 10), and ``make test-bench-faults`` requires one
 rejected write in its ring run and one rejected start in its bist run. The
 checks use the ports alone and run in sign-off's runs too.
 
+BIST start after streaming
+--------------------------
+
+At the end of a BIST run ``bist_fail`` shows each SRAM that read a wrong bit
+(interface specification, BIST), so a run on good memories must end with no
+fail bit whatever they held at its start. The first start of the bist run
+is the first since power-up, and every later one comes after another BIST
+run. A run leaves 0 in every word, and the blocks computed on its data with
+no coefficients loaded leave 0 in the reorder buffers too. A start that also
+read a word before the march had written it would still pass at each of
+them, as long as it expected 0.
+
+The last start of the bist run comes after bist seg1 instead, with its
+coefficients loaded and its blocks passed through the reorder buffers.
+``clear_status`` goes first. During the run the status must show
+``bist_busy`` with ``bist_done`` cleared and no fail bit, and after it
+``bist_done`` with ``bist_busy`` and every fail bit cleared. A read of
+address 0 against the background 0 can only fail if the store holds other
+data there, so the run stops with ``bist seg1: coefficient word 0 is not loaded or is
+zero, so the start after streaming would find the store at its background``
+when seg1's word 0 is 0. It did so on a scratch copy of the cases with that
+word cleared. The design prints, at 7.14 ns and at 6.25 ns:
+
+.. code-block:: text
+
+    BIST start after streaming with loaded coefficients (word 0 ff96f4007000): done 1, fail bits 00000
+
+The copy ``bist_start_access`` sets ``op_valid`` with the start, so the
+three top SRAMs get one more access in the next cycle from the element and
+address where the run before stopped. After a finished run that is a read of
+address 0 expecting 0, and after power-up it is the march's first write.
+Every other start of the bist run passes on the copy, and without this start
+the whole run does. Here all three top SRAMs are reported failing and no
+partition bank, and ``make test-bench-faults`` requires exactly these two
+errors:
+
+.. code-block:: text
+
+    ERROR cycle 168654 (1204192000 ps): BIST: fail bits 00007 during a run with no fault
+    ERROR cycle 171287 (1222992000 ps): BIST start after streaming with loaded coefficients: ring 00000000007800000000000, expected 00000000000800000000000 under fffff87fffffbfffcfcfcfc, wrong: bist_fail
+
 Ring reset split
 ----------------
 
@@ -674,9 +728,10 @@ Limits
 - The ``scan_mode`` run judges the clock gates only where the bench's model
   of the cell is simulated, which sign-off's runs cannot do (see Gated
   clocks).
-- The last BIST run needs the two clocks to return to the same phase. At
-  7.14 ns, 357 ``ring_clk`` cycles are exactly 2500 ``clk`` cycles. A ``clk``
-  period with no common period within 5000 ``ring_clk`` cycles fails the run.
+- The BIST run with the faults after the passing one needs the two clocks
+  to return to the same phase. At 7.14 ns, 357 ``ring_clk`` cycles are
+  exactly 2500 ``clk`` cycles. A ``clk`` period with no common period within
+  5000 ``ring_clk`` cycles fails the run.
 - Whether a partition's clock stops at its root is not seen at the ports. The
   idle run sees it through the clock-gate model (see Gated clocks), and only
   the idle-power measurement covers it where that model is not simulated.
