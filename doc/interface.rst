@@ -834,7 +834,9 @@ addresses 0 to 255 (0 to 63 for the coefficient store). During the run,
 ``bist_busy`` is 1 and every partition clock runs. Samples that arrive are
 discarded, do not advance the sample index, and set ``bist_discard``. At the end,
 ``bist_done`` is set and ``bist_fail`` shows each SRAM that read a wrong bit.
-The run takes fewer than 2,700 cycles.
+The march makes no access but those listed, so the result of a fault-free
+SRAM does not depend on what it held at the start. The run takes fewer than
+2,700 cycles.
 
 After BIST the coefficient store and history hold march data. The sample index
 and block count restart from 0 as after a core reset, so blocks 1 to 4 after
